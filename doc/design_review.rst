@@ -1,0 +1,229 @@
+Frigate-LCS design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it,
+and the plan as specified was reviewed again for the hazards of the design
+itself. Every finding below was shown with a failing case, and the plan and
+the interface specification were corrected. The fixes describe the design as
+it is now specified.
+
+A finding is serious when its case gives a wrong matrix, a hang or a missed
+budget, and minor when it costs margin or layout room. Bench runs are named by
+their ``+test=`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - At power-up with no probe running, the partition clock gate stayed
+       closed. The partitions' synchronous resets never saw an edge, and their
+       flops were unknown at the first trigger. A memory test started with the
+       sounder stopped never reached the 40 partition macros and never
+       finished.
+     - serious
+     - The top-level gate is also on during ``core_rst_n`` and for 16 cycles
+       after it, and during a memory test. Leaf gates are forced on in reset.
+       ``bist_start`` is refused while the sounder is armed or running.
+     - ``+test=reset_core``, ``+test=regs_bist`` (test with the sounder
+       stopped), ``+test=idle``
+   * - P2
+     - A reset of one domain alone broke the toggle crossings. After a DFE
+       reset its copy of ``DELAY`` fell back to 1 while the register still read
+       the written value. A register reset flipped a toggle and stopped a run at
+       an arbitrary point. ``rx_tready`` accepted beats while the core was in
+       reset.
+     - serious
+     - Each domain's reset state is synchronized into the other two. A source
+       holds its request while the far end is in reset, and a domain reloads
+       its configuration when its reset ends. A DFE or core reset ends the run,
+       and ``rx_tready`` is low while either is in reset.
+     - ``+test=reset_reg``, ``+test=reset_dfe``, ``+test=reset_core``, each
+       in mid-traffic with a non-default configuration and an access in the
+       first cycle after the reset
+   * - P3
+     - A partition enabled in the middle of a probe resumed a frozen pass,
+       skipped the first-block write and added later blocks to stale sums,
+       which then set the shared exponent. With two partitions disabled, the
+       top waited for four peaks and hung.
+     - serious
+     - ``ANT_MASK`` is taken at the start of each period and stored in the
+       header, and the exponent combines only the groups enabled for that
+       period. A rejoining group starts with a first block, and its terms that
+       need chip words from before its first set count as zero.
+     - ``+test=mask``, ``+test=half``,
+       tests/model/test_alignment.py (rejoining group),
+       tests/model/test_periods.py (disabled group)
+   * - P4
+     - Samples were paired with delayed chips by arrival time. A legal
+       one-cycle gap in ``rx_tvalid`` moved a set onto the next chip, one lag
+       off. A misplaced ``rx_tlast`` shifted the antennas of every partition.
+       At a delay of 256 the ring's read raced the write of the next chip.
+     - serious
+     - Set ``s`` is paired with delayed word ``s`` by count, through a FIFO of
+       at most 8 waiting words. The ring is read ``D`` words back before it is
+       written. A misplaced ``rx_tlast`` ends the run with ``tlast_error``.
+     - ``+test=delay_edges`` (random gaps and bursts at delays 1 and 256),
+       ``+test=tlast``, tests/model/test_alignment.py (ring at delays 1, 2,
+       255 and 256)
+   * - P5
+     - The first matrix after a start correlated against delay-line and
+       chip-buffer words that had never been written. In four-state
+       simulation every entry was unknown, and in hardware each lag summed
+       chips left from an earlier run.
+     - serious
+     - Delayed words for ``s < D`` hold no chip, and a term whose chip lies
+       before chip 0 counts as zero. In the first period lag ``l`` sums
+       ``L - l - D`` terms.
+     - ``+test=delay_edges`` (first matrix after a trigger at delays 1 and
+       256), tests/model/test_alignment.py (first matrix term counts)
+   * - P6
+     - Taking a probe's two Gold bits directly as its rotation index made one
+       component of every probe a shift of the same m-sequence. Two probes
+       whose shifts differed by up to 31 chips coupled at half amplitude at
+       that lag offset.
+     - serious
+     - The chip is ``((-1)^i + j(-1)^q) / sqrt(2)``, carried inside the block
+       as rotation index ``r = 2q + (i xor q)``.
+     - tests/model/test_gold.py (every probe pair and each probe's I against
+       its Q within 65 over lags -31 to 31)
+   * - P7
+     - The sweep's reads of the previous probe's sums met the next probe's
+       first-block writes on the single-port banks, about 32 times a probe.
+     - serious
+     - Slice writes have priority. The sweep reads all eight banks of an
+       address in one cycle and waits, with ``dump_valid`` low, when it meets a
+       write. It starts at least 800 cycles ahead of the writes and runs about
+       four times faster.
+     - ``+test=workload`` (back-to-back full load, every matrix compared
+       with the model, assertion on every bank port)
+   * - P8
+     - Four reads and four writes on one port, in the order first planned,
+       could not put the fourth lane sum in its bank by cycle 8.
+     - minor
+     - The port runs read, read, read, write, read, write, write, write. The
+       first sum is written at cycle 5 and the fourth at cycle 9.
+     - ``+test=workload`` (``BLOCK_CYCLES`` at most 9,000)
+   * - P9
+     - With passes numbered by lag, the first passes of a probe overwrote lags
+       28 to 31 before the sweep had read them for the previous probe.
+     - minor
+     - Passes are numbered in execution order. Address ``4p + j`` holds lag
+       ``4(7 - p div 8) + j``, which is also the beat order of the matrix
+       port.
+     - ``+test=workload``, tests/model/test_format.py (beat and dump order)
+   * - P10
+     - An IR split of 0.6% in the partition and 1.8% at the top reached the 3%
+       limit at 1.25 times full load with nothing to spare. The sideways drop
+       through the partition's M6 between bump columns fell in neither
+       level's run.
+     - serious
+     - The split is 0.5% and 1.5% at workload power, 2.5% at 1.25 times. The
+       partition's own run is fed only at 20 um windows on the bump pitch at
+       the worst alignment.
+     - runs/ records of the IR runs of both levels
+   * - P11
+     - ``LANES`` of 24 or 40 broke the eight-slot bank map and the matrix
+       store, whose partition share would grow from 65,536 to 81,920 bits at
+       40 lanes.
+     - serious
+     - ``LANES`` sets the lane array, the bank count and the lag depth. Any
+       value other than 32 sends the matrix store back to design and review.
+     - runs/ record of the first synthesis (cell count and ``LANES``)
+   * - P12
+     - The partition outline was already 56.9% full at the synthesis
+       estimate, before about 15% growth from SRAM hold buffers, repair and
+       the clock tree.
+     - minor
+     - The outlines are sized for the routed design, 183 x 122 um for the
+       partition and about 510 x 255 um for the die.
+     - runs/ record of the routed partition's utilization
+   * - P13
+     - Scan ports placed on the die's west edge had no room. That edge belongs
+       to the partitions, and M7 cannot leave westward.
+     - minor
+     - The scan ports are on the north edge of the top region.
+     - runs/ record of the pin-side check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A partition dropped from ``ANT_MASK`` at a period boundary had its
+       clock stopped while its last block of the ending period was still in
+       its passes and before its sums were swept. That matrix lost the group's
+       entries, or the top waited for its peak and hung.
+     - serious
+     - A partition's clock runs while it is enabled for the current period and
+       also while it still processes blocks or sweeps sums of an earlier period
+       (``stat_busy``).
+     - ``+test=mask``, ``+test=half``
+   * - S2
+     - Dropping a set with a misplaced ``rx_tlast`` discarded that probe's
+       matrix but moved every later set one chip against the delayed stream.
+       Every later probe then came out one lag off.
+     - serious
+     - A misplaced ``rx_tlast`` ends the run at once with ``tlast_error``, and a
+       new run needs ``arm`` and a trigger. Matrices of periods that ended
+       before the error are kept.
+     - ``+test=tlast``
+   * - S3
+     - A lane that applies only the sign and swap of the rotation index forms
+       ``x exp(-j 90r)``, which is ``x conj(c) / (1 - j)``. A path of coupling
+       1 then appeared at 45 degrees instead of 0.
+     - serious
+     - The specification defines ``V`` with the exact conjugate chip. The
+       sweep multiplies each accumulator by the common rotation ``(1 - j)``
+       before rounding, and the peak is tracked as ``|A| + |B|``, which equals
+       the larger component of the rotated entry.
+     - tests/model/test_mapping.py (unit path at phase 0),
+       ``+test=fullscale``
+   * - S4
+     - With the chip enable started by the trigger, or set 0 counted from the
+       trigger, one loop gave lag ``l`` or ``l + 1`` depending on where within a
+       chip time the trigger fell.
+     - serious
+     - The chip enable comes from a counter that runs from the release of
+       ``dfe_rst_n``. Chip 0 is sent at the first enable after the trigger, and
+       set 0 is the first set whose first beat is accepted in or after chip
+       0's cycle.
+     - tests/model/test_alignment.py (same lag at all 32 trigger phases),
+       ``+test=delay_edges``
+   * - S5
+     - A memory test started while a matrix waited to be read overwrote the
+       matrix macros. A trigger during the test started a run on memories
+       under test.
+     - serious
+     - ``bist_start`` is refused, with ``bist_refused``, while the sounder is
+       armed or running, the core is busy, a matrix is unread, a test runs or
+       a domain is in reset. During a test ``arm`` is refused and triggers are
+       ignored, and the test leaves no matrix stored.
+     - ``+test=regs_bist``, tests/bist_fault
+   * - S6
+     - A register-domain reset during a run cleared the source side of a
+       toggle synchronizer. The DFE side read the changed parity as a new
+       request and acted on a stop or a configuration change at an arbitrary
+       point of the run.
+     - serious
+     - A register reset ends the run as ``tlast_error`` does, without the
+       flag, and the period in progress gives no matrix. The DFE logic then
+       takes the reset configuration. Sources hold their requests while the
+       far end is in reset, and mirrored status reads zero until refreshed.
+     - ``+test=reset_reg``

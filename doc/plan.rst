@@ -1,0 +1,793 @@
+Frigate-LCS plan
+================
+
+Frigate-LCS is the leakage-path sounder of a 16T16R full-duplex radio. It
+sends a QPSK Gold-code probe on each of the 16 transmit chains, correlates
+each of the 16 receive streams against each delayed probe over lags 0 to 31,
+and stores a 16 x 16 x 32 complex matrix with a shared exponent for the
+canceller. What is seen at the ports and in the registers is given in the
+interface specification.
+
+The design has two levels. The top ``lcs_top`` holds the register port, the
+probe generator, the delay line, the receive ingest, the sequencer, the matrix
+store and the memory test controller. The partition ``lcs_part`` is hardened
+once and placed four times (``u_part0`` to ``u_part3``). Each instance serves
+one group of four receive antennas against all 16 probes with ``LANES`` = 32
+correlator lanes.
+
+The kit's SRAM views are typical-only. Figures that rest on them are marked as
+estimates.
+
+Data flow
+---------
+
+The probe generator in the ``dfe_clk`` domain makes one chip for each of the 16
+probes at every chip enable, which comes once in 32 cycles. The chips go out
+on the probe port and into the delay line, a 256-word ring that is read ``D``
+words back before it is written. Every delay from 1 to 256 chips therefore
+works, including 256, where the word read is the one about to be replaced. The
+receive ingest collects the four beats of a sample set, pairs set ``s`` with
+delayed word ``s`` by count, and passes both to the ``core_clk`` domain through
+held registers and a toggle synchronizer. It then sends each partition its
+four antennas and the chip word as five 32-bit ``smp_`` beats.
+
+A partition writes the samples into its block buffer and the chip words into
+its chip buffer, both rings of two blocks. When a block of 128 sets is
+complete it makes 64 passes over it. Pass ``p`` serves probe pair ``q = p mod
+8`` and lag group ``g = 7 - p div 8``, and its 32 lanes are 4 antennas x 2
+probes x 4 lags. Lane ``j`` of a pass sees sample ``n`` of the block with chip
+``n - 4g - j``. It applies the sign and swap of the chip's rotation index to
+the 12-bit sample and adds the result into 20-bit I and Q sums.
+
+At the end of a pass the 32 lane sums are captured beside the banks. The
+crossbar slice of bank ``b`` adds its four sums ``A + jB`` into 32-bit I/Q
+accumulators at addresses ``4p`` to ``4p + 3``. The matrix value is the
+accumulator times the common rotation ``(1 - j)``, that is ``V = (A + B) +
+j(B - A)``. In the last block the slice tracks the peak as ``|A| + |B|``,
+which equals the larger of ``|Re V|`` and ``|Im V|``. After the last block the
+partition reports its exponent, receives the shared one, and sweeps its banks
+into the top's matrix store, applying the rotation to each entry before it
+rounds. The readout engine sends a stored matrix on the matrix port.
+
+Every probe restarts at chip 0 of each period, and a period is a multiple of
+128 chips, never of the 1,023-chip Gold period. The correlation between two
+probes is therefore taken over a truncated sequence and is not held to the
+periodic bound. The reference model finds at most 144 per component between
+different probes or lags 1 to 31 apart at 512 chips, against 1,024 for a
+matched path (17 dB below it), and 536 against 8,192 at 4,096 chips (24 dB
+below). You can print the expected matrix of a stimulus with ``python3 -m
+model.lcs_model``, whose ``--help`` lists the options.
+
+Block schedule
+--------------
+
+A chip time is 1,125 MHz / 15.36 MHz = 73.24 ``core_clk`` cycles, and a block
+of 128 sets arrives every 128 x 73.24 = 9,375 cycles. The passes of one block
+must finish within the specification's 9,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - 64 passes x 128 chips
+     - 8,192
+   * - 64 passes x 3 cycles to prefill the chip register
+     - 192
+   * - One stall for each sample set written (128 sets)
+     - 128
+   * - Pipeline fill and the last read-modify-write
+     - 16
+   * - Total
+     - 8,528
+   * - Margin to the 9,000-cycle limit
+     - 472
+   * - Margin to the next block (9,375 cycles)
+     - 847
+
+The chip buffer is read in every cycle of a pass, and each incoming set needs
+one cycle of its single port, hence the stall. You can read the largest
+block time seen in ``BLOCK_CYCLES``, and it is checked against 9,000 in the
+workload run.
+
+Lag groups run in descending order. A pass of group ``g`` reads chip words up
+to ``4g + 3`` sets back into the previous block, which the incoming block
+overwrites in the other half of the ring. Incoming set ``k`` arrives about
+``k`` x 73.24 cycles after the passes start, and every group finishes before
+the oldest word it needs is overwritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Passes end (8 (8 - g) x 133.25)
+     - Oldest previous-block chip needed (125 - 4g)
+     - Overwritten at cycle
+   * - 7
+     - 1,066
+     - 97
+     - 7,104
+   * - 4
+     - 4,264
+     - 109
+     - 7,983
+   * - 1
+     - 7,462
+     - 121
+     - 8,862
+   * - 0
+     - 8,528
+     - 125
+     - 9,155
+
+The tightest case is group 0, with 627 cycles to spare. The testbench must
+assert that no pass reads a chip-buffer word after it has been overwritten.
+
+Word widths
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Largest magnitude
+     - Width
+   * - Sample (bits 15:4)
+     - 2,048
+     - 12 bits
+   * - Lane sum over one block
+     - 2,048 x 128 = 2^18 < 2^19
+     - 20 bits
+   * - Accumulator at 2^18 chips
+     - 2^11 x 2^18 = 2^29 < 2^31
+     - 32 bits
+   * - Rotated entry and group peak ``P_p``
+     - 2 x 2^29 = 2^30
+     - bit length 31
+   * - Exponents ``e_p`` and ``E``
+     - 31 - 15 = 16
+     - 5 bits
+
+The sign and swap keeps each component of a lane's product within 2,048, and
+128 chips fit a 20-bit sum without overflow. The longest probe has 2,048 blocks
+(2^18 chips), which brings an accumulator component to 2^29, and a 32-bit word
+holds it with room to spare. The common rotation adds the two components in
+the sweep, which brings an entry and the peak to 2^30 before rounding.
+
+The exponent reaches 16 only when a peak is exactly 2^30. That needs every term
+of the period to be 4,096 with one sign, that is, every chip of the period
+alike. A Gold probe never has that, and the largest exponent a stimulus can
+reach is 15 at 2^18 chips and 6 at 512 chips. The field still covers 0 to 16.
+
+Sweep and readout
+-----------------
+
+After the last block of a probe the partition reports its exponent, and the
+top returns the shared one once every partition enabled for that period has
+reported. The round trip is budgeted at 32 cycles. The sweep then reads all
+eight banks of one address into a 512-bit register and sends the eight entries
+on ``dump_data`` in the next eight cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event, from the start of the last block's passes
+     - Cycle
+   * - Last accumulator write of the period
+     - at most 8,528
+   * - Shared exponent returned, sweep starts
+     - at most 8,560
+   * - Next period's first block complete, its passes start
+     - 9,375
+   * - First write of the next period (end of pass 0)
+     - about 9,511
+
+The sweep starts at least 815 cycles before the next period's passes begin
+and about 950 cycles before their first write. It reads an address every 8
+cycles, while the next period writes four addresses in each pass of 133.25
+cycles, one every 33.3 cycles. The sweep is about four times faster, and its
+margin grows with every address, so it reads each address before that address
+is written again. A slice write has priority on a bank port and the sweep
+waits one cycle when it meets one. The first block writes without reading,
+four port cycles a pass, and the sweep loses at most about 64 cycles over its
+2,048.
+
+The top packs eight entries into each 256-bit word of the partition's matrix
+macro. Storing a matrix takes 256 writes in each macro over about 2,100
+cycles. At full load a period lasts 4 x 9,375 = 37,500 cycles. A matrix must
+be read completely before the next period's exponent is known, and the reader
+has about 35,400 cycles for 4,097 beats. It must accept a beat in at least 12%
+of the cycles on average, or matrices are discarded as overruns.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Clock
+     - Full-load duty
+     - Area (um2)
+   * - Block buffer
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1
+     - core
+     - at most 91%
+     - 1,404.5
+   * - Chip buffer
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 1
+     - core
+     - 91%
+     - 351.1
+   * - Accumulator banks
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 8
+     - core
+     - 5.5%
+     - 5,617.9
+   * - Partition total
+     -
+     -
+     - 10
+     -
+     -
+     - 7,373.5
+   * - Matrix store
+     - ``fakeram7_256x256``
+     - 33.25 x 84
+     - 4
+     - core
+     - 1.4%
+     - 11,172.0
+   * - Delay line
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 1
+     - dfe
+     - 6.3%
+     - 351.1
+   * - Top total
+     -
+     -
+     - 5
+     -
+     -
+     - 11,523.1
+
+The 45 macros are 4 x 10 in the partitions and 5 at the top. Each sits behind
+a wrapper (``lcs_sram_256x64`` and so on) that holds its memory-test
+multiplexers and gates its clock with its enable, and a macro is clocked only
+in cycles with an access.
+
+The duties follow from the schedule. The chip buffer is read in each of the
+8,384 pass and prefill cycles and written 128 times, (8,384 + 128) / 9,375 =
+91%. The block buffer is enabled in at most the same cycles. The delay line is
+read and written once in each 32-cycle chip time, 2 / 32 = 6.3%. A matrix
+macro is written 256 times and read 256 times in a 37,500-cycle period, 512 /
+37,500 = 1.4%. The bank duty is derived under Power.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline is sized for the routed design. Utilization is counted as
+standard-cell and macro area over core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Macros
+     - 7,374
+   * - Standard cells at synthesis (estimate)
+     - 4,500
+   * - Growth for hold buffers, repair and clock tree
+     - 675 (15%)
+   * - Routed total
+     - 12,549
+   * - Core area at 56% (12,549 / 0.56)
+     - 22,408
+   * - Outline at 1.5:1, 183 x 122 um
+     - 22,326
+   * - Routed utilization
+     - 56.2%
+   * - Utilization at synthesis
+     - 53.2%
+
+The SRAM inputs need about 50 ps of hold buffering, which is part of the 15%
+growth and rests on the typical-only views (estimate).
+
+The banks stand in facing pairs that share a pin channel. Each pair sits
+beside its two lane groups and crossbar slices, and a lane sum travels only a
+short distance to its capture register and slice. The block and chip buffers
+are placed west of the lane array. Their outputs are registered beside the
+macros and again in each lane group, and no net spans the lane array in one
+cycle. The partition routes on M1 to M6, and its supply pins are its M6
+straps.
+
+Top
+~~~
+
+The four partitions form a 2x2 cluster in the west of the die with 10 um
+channels. ``u_part0`` is south-west and ``u_part1`` south-east, both R0.
+``u_part2`` is north-west and ``u_part3`` north-east, both MX.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Cluster width, 2 x 183 + 10
+     - 376 um
+   * - Cluster height, 2 x 122 + 10
+     - 254 um
+   * - Die at 2:1
+     - about 510 x 255 um
+   * - Top region east of the cluster
+     - about 134 x 255 um
+   * - Matrix macros across the region
+     - 2 x 33.25 + 50 = 116.5 um
+   * - Matrix macros along each column
+     - 2 x 84 = 168 um
+   * - Middle band between them
+     - about 87 um
+
+The height of the die is set by the cluster and its width by the 2:1 outline,
+which leaves the strip east of the cluster to the top. The matrix macros stand
+in two columns with their pin edges facing a 50 um channel, two at the south
+end and two at the north end. The middle band holds the partition interfaces,
+the sequencer and the memory test controller, and faces the partitions'
+interface pins. The delay line sits at the south side of the middle band,
+toward the receive and probe pins. The top's macros and cells (about 14,000
+um2 after growth) fill about 41% of the strip.
+
+A partition's interface pins sit on its east edge near its north end. The MX
+instances mirror that to their south end, and all four interfaces arrive at
+the middle of the die. The eastern partitions face the top region directly.
+The western ones reach it through the middle channel, 236 signals in a 10 um
+channel that offers 208 M4 and 156 M6 tracks, about 65% of them. Their
+repeaters are placed in the channel's rows.
+
+Pins
+----
+
+The partition's pins, counted from the specification's partition interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - In
+     - Out
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - 0
+   * - ``smp_data``, ``smp_valid``, ``smp_first``, ``smp_flags``
+     - 38
+     - 0
+   * - ``exp_data``, ``exp_valid``
+     - 6
+     - 0
+   * - ``peak_exp``, ``peak_valid``
+     - 0
+     - 6
+   * - ``dump_data``, ``dump_valid``, ``dump_last``
+     - 0
+     - 34
+   * - ``stat_busy``, ``stat_cycles``, ``stat_valid``
+     - 0
+     - 16
+   * - ``bist_start``, ``bist_done``, ``bist_fail``
+     - 1
+     - 2
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 7
+     - 6
+   * - Total, 118 pins
+     - 54
+     - 64
+
+At eight M4 tracks (0.384 um) apiece, the 118 pins take about 45 um of the
+122 um east edge.
+
+The top's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge
+   * - Receive stream (``rx_``)
+     - 131
+     - south
+   * - Probe chips (``probe_``)
+     - 34
+     - south
+   * - ``dfe_clk``, ``dfe_rst_n``
+     - 2
+     - south
+   * - Slot trigger
+     - 1
+     - north
+   * - Register port (``csr_``)
+     - 73
+     - north
+   * - Scan (``scan_en``, 30 ``scan_in``, 30 ``scan_out``)
+     - 61
+     - north
+   * - ``reg_clk``, ``reg_rst_n``
+     - 2
+     - north
+   * - Matrix port (``mat_``)
+     - 67
+     - east
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - east
+   * - Total
+     - 373
+     -
+
+The south and north edges of the top region carry 167 and 137 pins on about
+134 um, about 0.8 um apiece. The west edge of the die belongs to the
+partitions and carries no pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Uncertainty (setup, hold)
+     - Logic
+   * - ``core_clk``
+     - 1.125 GHz
+     - 888.9 ps
+     - 27 ps, 8 ps
+     - partitions, sequencer, matrix store and port
+   * - ``dfe_clk``
+     - 491.52 MHz
+     - 2,034.5 ps
+     - 60 ps, 8 ps
+     - probe generator, delay line, receive ingest
+   * - ``reg_clk``
+     - 200 MHz
+     - 5,000 ps
+     - 150 ps, 8 ps
+     - register port
+
+The three clocks are asynchronous. The chip rate is an enable from a
+free-running 5-bit counter in the ``dfe_clk`` domain, never a divided clock.
+Data crosses between domains only as held registers qualified by a toggle
+synchronizer, and each domain's reset state is synchronized into the other
+two.
+
+The top's ``core_clk`` tree feeds each partition's clock pin through a
+top-level clock gate. Its enable is quasi-static and follows the
+specification's power states. It is on while the partition is enabled for the
+current period, while it still processes blocks or sweeps sums of an earlier
+period (``stat_busy``), during a memory test, and during ``core_rst_n`` and for
+16 cycles after it. Gates whose enables change at pass rate sit at the leaves,
+never at the root. The top's tree is balanced against the partitions'
+insertion delay, and flat timing across the hierarchy confirms it.
+
+In the ``shift`` mode every clock port runs at 100 MHz.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's. The internal share is what is
+left of the period after the external budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - External
+     - Internal share
+   * - Receive stream
+     - dfe_clk
+     - 900 ps
+     - 1,074.5 ps
+   * - Probe chips
+     - dfe_clk
+     - 800 ps
+     - 1,174.5 ps
+   * - Slot trigger
+     - dfe_clk
+     - 400 ps
+     - 1,574.5 ps
+   * - Register port
+     - reg_clk
+     - 2.0 ns
+     - 2,850 ps
+   * - Matrix port
+     - core_clk
+     - 400 ps
+     - 461.9 ps
+   * - Scan in ``shift``
+     - 100 MHz
+     - 3.0 ns
+     - about 7 ns
+
+Every partition port is registered inside the partition, and the top drives
+each partition input from a flop and captures each output in a flop. A path
+across the boundary is then one flop, a wire through the channel and one flop.
+The partition is constrained with half the period on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Value
+     - Left for the partition
+   * - Input delay
+     - 444 ps (50% of 888.9 ps)
+     - 444 - 27 = 417 ps, pin to flop
+   * - Output delay
+     - 444 ps
+     - 417 ps, flop to pin
+   * - Minimum delays
+     - 0 ps
+     - hold is closed in flat timing
+
+The split is even because neither side needs more than half. The top's half
+covers its flop, up to about 200 um of buffered wire from the middle band to a
+western partition, and the skew that the balanced tree leaves at the
+partition's gate. The partition's half covers the run from its pins at the
+north end of its east edge to a port register that may sit beside a bank (the
+``dump_`` bus) or at the buffers (the ``smp_`` bus). With fixed budgets each
+level closes on its own, and flat timing across the hierarchy checks the sum.
+
+Power
+-----
+
+The specification's budgets are set against full load, which is all 16
+probes at 512 chips with the readout running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Plan
+   * - Standard-cell power in idle
+     - 15%
+     - partition clocks stopped
+   * - Standard-cell power with half the antennas
+     - 60%
+     - two partitions' clocks stopped
+   * - SRAM enabled in idle
+     - none
+     - every wrapper gated by enable
+   * - Accumulator bank enable duty at full load
+     - 8%
+     - 5.5%
+
+Each bank port serves one slice. In a block that reads, a pass takes four
+reads and four writes on each bank, and in the first block of a probe only
+four writes. The sweep reads each address once per probe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a 512-chip probe (37,500 cycles)
+     - Enabled cycles
+     - Duty
+   * - First block, 64 passes x 4 writes
+     - 256
+     -
+   * - Three blocks, 64 passes x 8 accesses
+     - 1,536
+     -
+   * - Sweep, 256 reads
+     - 256
+     -
+   * - Total
+     - 2,048
+     - 5.5%
+
+Longer probes tend to 512 / 9,375 = 5.5% as well.
+
+In idle the sounder is armed, every partition clock is stopped at its
+top-level gate and no macro is enabled. What remains is the leakage of all
+cells, the top's clock trees up to their gates, the chip counter and the
+synchronizers. The partitions hold about 104,000 of the 119,000 cells and
+nearly all the logic that switches in every cycle at full load (lanes, buffers
+and slices), and the idle figure is set mainly by leakage.
+
+With two partitions stopped, power falls by their dynamic power and keeps
+their leakage. The 60% budget holds if the four partitions' dynamic power is
+at least 80% of full load, since the two stopped ones then remove at least
+40%. This is the tighter of the two budgets, and the ``half`` run measures it.
+The macros' own share rests on the typical-only power views (estimate).
+
+Power grid and IR drop
+----------------------
+
+Bumps lie on a 50 um grid offset 25 um from the die's corner, VDD and VSS in a
+checkerboard, which gives 10 x 5 = 50 bumps on a 510 x 255 um die. Each feeds
+the M7 straps under a 20 um square. M7 runs only north and south, and current
+reaches the M7 straps between bump columns sideways through the partitions'
+M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of static IR drop
+     - At workload
+     - At 1.25 times
+   * - Partition grid (M1 to M6)
+     - 0.5%
+     - 0.625%
+   * - Top grid (M7 and the top's own rails)
+     - 1.5%
+     - 1.875%
+   * - Total
+     - 2.0%
+     - 2.5%
+   * - Limit
+     -
+     - 3%
+
+Static drop scales with current, and the shares checked at workload power are
+multiplied by 1.25, which leaves 0.5% of the 3% limit unused. The partition's
+own run is fed only at 20 um windows on the 50 um pitch at the worst
+alignment, and the sideways drop through its M6 falls in its share.
+
+For IR, each SRAM adds 2 mW per 64 data bits times its enable duty to its
+Liberty power (estimate, typical-only views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Full access
+     - Duty
+     - Added
+     - Count
+   * - Block buffer
+     - 4 mW
+     - 91%
+     - 3.6 mW
+     - 4
+   * - Chip buffer
+     - 1 mW
+     - 91%
+     - 0.9 mW
+     - 4
+   * - Accumulator bank
+     - 2 mW
+     - 5.5%
+     - 0.11 mW
+     - 32
+   * - Matrix store
+     - 8 mW
+     - 1.4%
+     - 0.11 mW
+     - 4
+   * - Delay line
+     - 1 mW
+     - 6.3%
+     - 0.06 mW
+     - 1
+
+A partition adds about 5.4 mW and the top about 0.5 mW.
+
+Clock gating and scan
+---------------------
+
+At least 92% of the flops at each level must sit behind clock gates. Every
+register group with an enable gets a leaf gate, and only the state registers
+that run whenever the clock runs stay ungated. The table counts the
+partition's flops ahead of the first synthesis (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flops
+     - Gate enable
+   * - Lane sums, 32 x 2 x 20
+     - 1,280
+     - pass active
+   * - Dump capture beside the banks
+     - 1,280
+     - end of pass
+   * - Slice pipelines, 8 x about 170
+     - 1,360
+     - slice busy
+   * - Sweep register and rounding
+     - about 580
+     - sweep active
+   * - Lane-group and buffer output registers
+     - about 420
+     - pass active
+   * - Ingest and port registers
+     - about 280
+     - beat valid
+   * - Control, counters and memory test
+     - about 400
+     - partly ungated
+   * - Total
+     - about 5,600
+     -
+
+Even with all 400 control flops ungated the share is 93%, which meets the
+target with a small margin. The first synthesis replaces these counts.
+
+Scan uses mux-D flops in chains of one clock domain each, at most 2,000 flops
+long, stitched by location. No chain ends on a synchronizer's first stage,
+and clock gates take ``scan_en`` as their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+     - Capacity
+   * - Partition
+     - 6 on ``core_clk``
+     - 0 to 23
+     - 12,000, about 5,600 used
+   * - Top
+     - 3 on ``core_clk``
+     - 24 to 26
+     - 6,000
+   * - Top
+     - 2 on ``dfe_clk``
+     - 27 and 28
+     - 4,000
+   * - Top
+     - 1 on ``reg_clk``
+     - 29
+     - 2,000
+
+At 100 MHz a 2,000-flop chain shifts in 20 us.
+
+Special cases
+-------------
+
+A mask change takes effect at the next period. A partition that leaves the
+mask keeps its clock until it has processed its last block and swept its sums,
+and one that rejoins starts with a first block that writes without reading.
+The terms of a rejoining group that need chip words from before its first set
+count as zero.
+
+A misplaced ``rx_tlast`` ends the run at once. No set is ever dropped, and the
+pairing by count of later sets never slips.
+
+A reset of one domain ends a run. The register domain's reset gives no matrix
+for the period in progress and sends the reset configuration to the other
+domains. A DFE or core reset holds ``rx_tready`` low, and each domain reloads
+its configuration copy when its reset ends.
+
+A matrix whose predecessor has not been read when its exponent is known is
+discarded and counted in ``OVERRUN_COUNT``. Storing and reading never share a
+macro.
+
+The memory test is refused while the sounder is armed or running, while the
+core logic is busy or a matrix is unread, and while a domain is in reset.
+While it runs, arming is refused and triggers are ignored.
+
+Layout results
+--------------
+
+The figures of both levels come from the runs recorded in runs/.
