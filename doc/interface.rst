@@ -669,4 +669,4 @@ matrix port. ``dump_valid`` may be low between entries.
 
 The memory test is started by a rising ``bist_start``. The partition answers
 with ``bist_done`` and ``bist_fail``, holds them while ``bist_start`` is high,
-and drops ``bist_done`` in the cycle after ``bist_start`` falls.
+and drops ``bist_done`` within two cycles after ``bist_start`` falls.
