@@ -1,0 +1,23 @@
+# Tools and their command lines
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 8
+
+# Synthesis: level, output folder, file list, then black boxes
+SYNTH = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
+
+# Layout: one stage script, with BLOCK (and CORNER for views) in the environment
+PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# Simulation: file list, top and seed follow
+SIM = $(POPPY) sim
+
+# Equivalence: the reference from the RTL, then a job file
+EQUIV_REF = $(GATESYN) ref --threads $(THREADS)
+EQUIV = $(EQCHECK) --config
+
+# Versions, for the record
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
