@@ -1,0 +1,21 @@
+# lcs_top settings
+
+# Outline of 2:1, in whole sites and rows
+set die_width 510.03
+set die_height 254.88
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M7
+
+# Macros
+set sram_masters {fakeram7_256x256 fakeram7_256x32}
+set block_masters {lcs_part}
+
+# Scan
+set scan_chains {24 core_clk 25 core_clk 26 core_clk 27 dfe_clk 28 dfe_clk 29 reg_clk}
+set scan_chain_limit 2000
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,53 @@
+# Design loading
+
+set block $::env(BLOCK)
+set build build/$block
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+source flow/$block/setup.tcl
+if {![info exists corner]} { set corner slow }
+set code [dict get {slow SS typical TT fast FF} $corner]
+puts "load: $block, stage $stage, $corner corner"
+
+# Technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $sram_masters {
+  read_lef $platform/lef/$master.lef
+}
+foreach master $block_masters {
+  read_lef build/$master/views/$master.lef
+}
+
+# Timing at one corner
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+}
+foreach master $sram_masters {
+  read_liberty $lib_dir/$master.lib
+}
+foreach master $block_masters {
+  read_liberty build/$master/views/${master}_$corner.lib
+}
+
+# Netlist or the previous stage
+if {$stage eq "floorplan"} {
+  read_verilog $build/synth.v
+  link_design $block
+} else {
+  read_db $build/$previous_stage.odb
+}
+
+# Constraints
+read_sdc constraints/$block.func.sdc
+source $platform/setRC.tcl
+source flow/$block/clock.tcl
+
+# Cells that repair leaves alone
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*_ASAP7_75t_*}
