@@ -1,0 +1,3 @@
+# Partition case floorplan
+
+set macro_halo 2.0

@@ -1,0 +1,18 @@
+# Top case settings
+
+# Outline
+set die_width 380.0
+set die_height 190.0
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M7
+
+# Macros
+set sram_masters {fakeram7_256x256 fakeram7_256x32}
+set block_masters {lcs_part}
+
+# Scan
+set scan_chains {24 core_clk 25 core_clk 26 core_clk 27 dfe_clk 28 dfe_clk 29 reg_clk}
+set scan_chain_limit 2000
