@@ -1,0 +1,78 @@
+// Toggle handshake between clock domains
+
+module lcs_handshake #(
+  parameter bit ACKNOWLEDGE = 1'b1
+) (
+  input  logic src_clk,
+  input  logic src_rst_n,
+  input  logic src_link,
+  input  logic src_send,
+  output logic src_busy,
+
+  input  logic dst_clk,
+  input  logic dst_rst_n,
+  input  logic dst_link,
+  input  logic dst_accept,
+  output logic dst_pending
+);
+
+  logic request;
+  logic request_sync;
+  logic request_late;
+  logic acknowledge;
+
+  // Toggle the request, parked low while either end is down
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n || !src_link) begin
+      request <= 1'b0;
+    end else if (src_send) begin
+      request <= ~request;
+    end
+  end
+
+  lcs_sync u_request_sync (
+    .clk   (dst_clk),
+    .rst_n (dst_rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  // Delay the request one stage beyond the link state. A source reset parks
+  // the request in the cycle that drops the source's up flag, so the link
+  // is seen down before the parked request can look like an event.
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
+      request_late <= 1'b0;
+    end else begin
+      request_late <= request_sync;
+    end
+  end
+
+  // Acknowledge, parked low while either end is down
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n || !dst_link) begin
+      acknowledge <= 1'b0;
+    end else if (dst_accept) begin
+      acknowledge <= ~acknowledge;
+    end
+  end
+
+  assign dst_pending = dst_link && (request_late != acknowledge);
+
+  // Return the acknowledge, or rely on the source's own spacing
+  if (ACKNOWLEDGE) begin : g_acknowledge
+    logic acknowledge_sync;
+
+    lcs_sync u_acknowledge_sync (
+      .clk   (src_clk),
+      .rst_n (src_rst_n),
+      .d     (acknowledge),
+      .q     (acknowledge_sync)
+    );
+
+    assign src_busy = !src_link || (request != acknowledge_sync);
+  end else begin : g_spaced
+    assign src_busy = !src_link;
+  end
+
+endmodule

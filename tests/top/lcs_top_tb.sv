@@ -1,0 +1,1071 @@
+// Top unit tests
+
+`timescale 1ps / 1ps
+
+module lcs_top_tb;
+
+  localparam int CORE_HALF = 444;
+  localparam int DFE_HALF  = 1017;
+  localparam int REG_HALF  = 2500;
+  localparam int MAX_CHIPS = 16384;
+
+  logic         core_clk = 1'b0;
+  logic         dfe_clk  = 1'b0;
+  logic         reg_clk  = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         dfe_rst_n  = 1'b0;
+  logic         reg_rst_n  = 1'b0;
+
+  logic [127:0] rx_tdata = '0;
+  logic         rx_tvalid = 1'b0;
+  logic         rx_tlast = 1'b0;
+  logic         rx_tready;
+  logic [31:0]  probe_chip;
+  logic         probe_valid;
+  logic         probe_start;
+  logic         slot_trigger = 1'b0;
+  logic         csr_req = 1'b0;
+  logic         csr_write = 1'b0;
+  logic [5:0]   csr_addr = '0;
+  logic [31:0]  csr_wdata = '0;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+  logic [63:0]  mat_data;
+  logic         mat_valid;
+  logic         mat_last;
+  logic         mat_ready = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [29:0]  scan_in = '0;
+  logic [29:0]  scan_out;
+
+  lcs_top dut (.*);
+
+  always #(CORE_HALF) core_clk = ~core_clk;
+  always #(DFE_HALF)  dfe_clk  = ~dfe_clk;
+  always #(REG_HALF)  reg_clk  = ~reg_clk;
+
+  int errors = 0;
+  string test_name;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0t ps: ERROR %s", $time, message);
+  endtask
+
+  // No output may be unknown once the resets have acted
+  always @(posedge core_clk) begin
+    if ($time > 200000 && $isunknown({rx_tready, probe_valid, probe_start, probe_chip, csr_ack, csr_rdata,
+                                      mat_valid, mat_last, mat_data, scan_out})) begin
+      fail("output unknown after reset");
+    end
+  end
+
+  // Gold code model
+
+  logic [31:0] period_iq [MAX_CHIPS];
+  logic [31:0] run_rotation [MAX_CHIPS];
+
+  function automatic logic [31:0] rotation_of(input logic [31:0] iq);
+    logic [31:0] word;
+    for (int t = 0; t < 16; t++) begin
+      word[2*t]   = iq[2*t] ^ iq[2*t+1];
+      word[2*t+1] = iq[2*t+1];
+    end
+    return word;
+  endfunction
+
+  task automatic build_gold(input int length);
+    logic [9:0] g1;
+    logic [9:0] g2 [32];
+    g1 = 10'h3FF;
+    for (int k = 0; k < 32; k++) begin
+      g2[k] = 10'(k + 1);
+    end
+    for (int n = 0; n < length; n++) begin
+      for (int k = 0; k < 32; k++) begin
+        period_iq[n][k] = g1[9] ^ g2[k][9];
+      end
+      g1 = {g1[8:0], g1[2] ^ g1[9]};
+      for (int k = 0; k < 32; k++) begin
+        g2[k] = {g2[k][8:0], g2[k][1] ^ g2[k][2] ^ g2[k][5] ^ g2[k][7] ^ g2[k][8] ^ g2[k][9]};
+      end
+    end
+  endtask
+
+  // Register port
+
+  int   ack_latency_max = 0;
+  logic csr_no_wait = 1'b0;
+
+  task automatic csr_access(input logic write, input logic [5:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int cycles;
+    // Drive and sample on the falling edge, holding the request through the acknowledge
+    if (!csr_no_wait) begin
+      @(negedge reg_clk);
+    end
+    csr_no_wait = 1'b0;
+    csr_req   = 1'b1;
+    csr_write = write;
+    csr_addr  = addr;
+    csr_wdata = wdata;
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (!csr_ack && cycles < 20);
+    if (!csr_ack) begin
+      fail($sformatf("no csr_ack for address %0h", addr));
+    end else if (cycles < 2 || cycles > 4) begin
+      fail($sformatf("csr_ack after %0d cycles", cycles));
+    end
+    if (cycles > ack_latency_max) begin
+      ack_latency_max = cycles;
+    end
+    rdata = csr_rdata;
+    @(negedge reg_clk);
+    csr_req = 1'b0;
+  endtask
+
+  task automatic csr_wr(input logic [5:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused_rdata;
+    csr_access(1'b1, addr, wdata, unused_rdata);
+  endtask
+
+  task automatic csr_rd(input logic [5:0] addr, output logic [31:0] rdata);
+    csr_access(1'b0, addr, 32'd0, rdata);
+  endtask
+
+  task automatic csr_expect(input logic [5:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] rdata;
+    csr_rd(addr, rdata);
+    if (rdata !== value) begin
+      fail($sformatf("%s: read %08h, expected %08h", what, rdata, value));
+    end
+  endtask
+
+  task automatic wait_register(input logic [5:0] addr, input logic [31:0] value, input int limit_us);
+    logic [31:0] rdata;
+    int count;
+    count = 0;
+    do begin
+      csr_rd(addr, rdata);
+      count++;
+    end while (rdata !== value && count < limit_us * 40);
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input int limit_us);
+    logic [31:0] rdata;
+    int count;
+    count = 0;
+    forever begin
+      csr_rd(6'h02, rdata);
+      if (rdata[bit_index] === value) begin
+        break;
+      end
+      count++;
+      if (count > limit_us * 40) begin
+        fail($sformatf("STATUS bit %0d did not reach %0d", bit_index, value));
+        break;
+      end
+    end
+  endtask
+
+  // Read data must be zero outside the acknowledge
+  always @(negedge reg_clk) begin
+    if (reg_rst_n && !csr_ack && csr_rdata !== 32'd0) begin
+      fail("csr_rdata not zero outside csr_ack");
+    end
+  end
+
+  // Run model: chips, set numbering, masks
+
+  int          run_length = 512;
+  int          run_delay = 1;
+  int          run_chips = 0;
+  int          run_sets = 0;
+  int          run_set_limit = 1 << 30;
+  logic        run_numbering = 1'b0;
+  logic        run_open = 1'b0;
+  logic [3:0]  period_mask [64];
+  int          tag_to_set [4096];
+  int          last_probe_valid = 1000;
+  int          sets_seen [4][64];
+  int          start_seen [4][64];
+
+  // Check the probe port against the Gold model
+  always @(posedge dfe_clk) begin
+    if (!dfe_rst_n) begin
+      last_probe_valid <= 1000;
+    end else if (probe_valid) begin
+      if (probe_start && run_chips % run_length != 0) begin
+        fail($sformatf("probe_start on chip %0d", run_chips));
+      end
+      if (!probe_start && run_chips % run_length == 0) begin
+        fail($sformatf("no probe_start on chip %0d", run_chips));
+      end
+      if (probe_chip !== period_iq[run_chips % run_length]) begin
+        fail($sformatf("probe_chip %08h on chip %0d, expected %08h", probe_chip, run_chips,
+                       period_iq[run_chips % run_length]));
+      end
+      if (run_chips == 0) begin
+        run_numbering <= 1'b1;
+      end
+      run_rotation[run_chips % MAX_CHIPS] <= rotation_of(period_iq[run_chips % run_length]);
+      run_chips <= run_chips + 1;
+      last_probe_valid <= 0;
+    end else begin
+      if (probe_start) begin
+        fail("probe_start without probe_valid");
+      end
+      if (last_probe_valid > 33 && probe_chip !== 32'd0) begin
+        fail("probe_chip not zero between runs");
+      end
+      last_probe_valid <= last_probe_valid + 1;
+    end
+  end
+
+  // Number accepted sets from the one that meets chip 0
+  int beat_position = 0;
+
+  always @(posedge dfe_clk) begin
+    if (rx_tvalid && rx_tready) begin
+      if (beat_position == 0) begin
+        if ((run_numbering || (probe_valid && probe_start && run_chips == 0)) && run_sets < run_set_limit) begin
+          tag_to_set[rx_tdata[15:4]] <= run_sets;
+          run_sets <= run_sets + 1;
+        end else begin
+          tag_to_set[rx_tdata[15:4]] <= -1;
+        end
+      end
+      beat_position <= rx_tlast ? 0 : beat_position + 1;
+    end
+  end
+
+  // Rebuild each set from the partition port and check it
+  logic [31:0] beat_seen [4][5];
+  logic [3:0]  flags_seen [4];
+  int          beats_seen [4];
+  int          gate_open [4];
+  logic        stat_busy_before [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_check
+    always @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        beats_seen[p] <= 5;
+      end else if (dut.smp_valid[p]) begin
+        if (gate_open[p] < 3) begin
+          fail($sformatf("beat to partition %0d with its clock open for %0d cycles", p, gate_open[p]));
+        end
+        if (dut.smp_first[p]) begin
+          beats_seen[p] <= 1;
+          beat_seen[p][0] <= dut.smp_data[p];
+          flags_seen[p]   <= dut.smp_flags[p];
+        end else if (beats_seen[p] >= 5) begin
+          fail($sformatf("beat to partition %0d without smp_first", p));
+        end else begin
+          beats_seen[p] <= beats_seen[p] + 1;
+          beat_seen[p][beats_seen[p]] <= dut.smp_data[p];
+          if (dut.smp_flags[p] !== flags_seen[p]) begin
+            fail($sformatf("smp_flags of partition %0d changed inside a set", p));
+          end
+          if (beats_seen[p] == 4) begin
+            check_set(p, beat_seen[p][0], beat_seen[p][1], beat_seen[p][2], beat_seen[p][3], dut.smp_data[p], flags_seen[p]);
+          end
+        end
+      end
+    end
+
+    // The clock may not stop under a busy partition
+    always @(posedge core_clk) begin
+      gate_open[p]        <= dut.gate_enable[p] === 1'b1 ? gate_open[p] + 1 : 0;
+      stat_busy_before[p] <= dut.stat_busy[p];
+      if (core_rst_n && $time > 20 * CORE_HALF && gate_open[p] > 0 && dut.gate_enable[p] !== 1'b1 && stat_busy_before[p]) begin
+        fail($sformatf("clock of partition %0d stopped while it was busy", p));
+      end
+    end
+
+    // The gate's enable is itself reset on the first core edges
+    always @(posedge core_clk) begin
+      if ($time > 20 * CORE_HALF && dut.g_part[p].u_gate.gated_clk === 1'bx) begin
+        fail("partition clock unknown");
+      end
+    end
+  end
+
+  task automatic check_set(input int p, input logic [31:0] a0, input logic [31:0] a1, input logic [31:0] a2,
+                           input logic [31:0] a3, input logic [31:0] chip, input logic [3:0] flags);
+    logic [31:0] sample [4];
+    logic [11:0] tag;
+    int          s;
+    int          n;
+    int          period;
+    logic        start_expected;
+    sample[0] = a0;
+    sample[1] = a1;
+    sample[2] = a2;
+    sample[3] = a3;
+    tag = a0[15:4];
+    s   = tag_to_set[tag];
+    if (s < 0) begin
+      fail($sformatf("partition %0d received an unnumbered set (tag %0d)", p, tag));
+      return;
+    end
+    n      = s % run_length;
+    period = s / run_length;
+    if (!period_mask[period % 64][p]) begin
+      fail($sformatf("partition %0d received set %0d of period %0d outside its mask", p, s, period));
+    end
+    for (int a = 0; a < 4; a++) begin
+      if (sample[a] !== {tag ^ {4'(4 * p + a), 8'h3C}, 4'h0, tag, 4'h0}) begin
+        fail($sformatf("partition %0d antenna %0d of set %0d: %08h", p, a, s, sample[a]));
+      end
+    end
+    if (flags[3] !== (s >= run_delay)) begin
+      fail($sformatf("partition %0d set %0d: chip_valid %0d with delay %0d", p, s, flags[3], run_delay));
+    end else if (s >= run_delay && chip !== run_rotation[(s - run_delay) % MAX_CHIPS]) begin
+      fail($sformatf("partition %0d set %0d: chip word %08h, expected %08h", p, s, chip,
+                     run_rotation[(s - run_delay) % MAX_CHIPS]));
+    end
+    if (flags[1] !== (n < 128) || flags[2] !== (n >= run_length - 128)) begin
+      fail($sformatf("partition %0d set %0d: block flags %b", p, s, flags[2:1]));
+    end
+    start_expected = n == 0 && (period == 0 || !period_mask[(period - 1) % 64][p]);
+    if (flags[0] !== start_expected) begin
+      fail($sformatf("partition %0d set %0d: start %0d", p, s, flags[0]));
+    end
+    if (flags[0]) begin
+      start_seen[p][period % 64]++;
+    end
+    sets_seen[p][period % 64]++;
+  endtask
+
+  // Follow peaks, the shared exponent, block times and the sweep of each stored matrix
+  logic [4:0]  last_peak [4];
+  int          block_cycles_max = 0;
+  logic        capturing = 1'b0;
+  logic [3:0]  capture_mask;
+  logic [4:0]  capture_exponent;
+  logic [15:0] capture_frame;
+  int          capture_count [4];
+  logic [31:0] stored_entry [4][2048];
+
+  always @(posedge core_clk) begin
+    logic [4:0] e;
+    if (core_rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        if (dut.peak_valid[p]) begin
+          last_peak[p] = dut.peak_exp[p];
+        end
+        if (dut.stat_valid[p] && int'(dut.stat_cycles[p]) > block_cycles_max) begin
+          block_cycles_max = dut.stat_cycles[p];
+        end
+      end
+      if (dut.exp_valid != 4'd0) begin
+        e = 5'd0;
+        for (int p = 0; p < 4; p++) begin
+          if (dut.exp_valid[p] && last_peak[p] > e) begin
+            e = last_peak[p];
+          end
+        end
+        if (dut.exp_data !== e) begin
+          fail($sformatf("shared exponent %0d, expected %0d", dut.exp_data, e));
+        end
+      end
+      if (dut.store_start) begin
+        if (dut.store_mask != 4'd0 && dut.exp_valid !== dut.store_mask) begin
+          fail("store without an exponent to its partitions");
+        end
+        capturing        = 1'b1;
+        capture_mask     = dut.store_mask;
+        capture_exponent = dut.store_exponent;
+        capture_frame    = dut.store_frame;
+        for (int p = 0; p < 4; p++) begin
+          capture_count[p] = 0;
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (capturing && capture_mask[p] && dut.dump_valid[p] && capture_count[p] < 2048) begin
+          stored_entry[p][capture_count[p]] = dut.dump_data[p];
+          capture_count[p]++;
+          if (dut.dump_last[p] !== (capture_count[p] == 2048)) begin
+            fail($sformatf("dump_last of partition %0d on entry %0d", p, capture_count[p]));
+          end
+        end
+      end
+    end
+  end
+
+  // rx_tready may be low only while a complete set waits for its word
+  int fifo_peak = 0;
+  int tready_stalls = 0;
+
+  always @(posedge dfe_clk) begin
+    if (dut.u_rx_ingest.fifo_count > fifo_peak) begin
+      fifo_peak <= dut.u_rx_ingest.fifo_count;
+    end
+    if (dfe_rst_n && core_rst_n && dut.dfe_core_link && dut.u_rx_ingest.tready_next == 1'b0 &&
+        !dut.u_rx_ingest.waiting_next && dut.u_rx_ingest.run_active) begin
+      tready_stalls <= tready_stalls + 1;
+    end
+  end
+
+  // Receive stream driver
+
+  int          rx_mode = 0;
+  int          rx_stall = 0;
+  int          rx_bad_tlast_at = -1;
+  int          rx_gap_percent = 0;
+  logic [11:0] tx_tag = 12'd0;
+  int          tx_beat = 0;
+  int          tx_sets = 0;
+
+  function automatic logic [127:0] beat_data(input logic [11:0] tag, input int beat);
+    logic [127:0] data;
+    for (int a = 0; a < 4; a++) begin
+      data[32*a +: 16]      = {tag, 4'h5};
+      data[32*a + 16 +: 16] = {tag ^ {4'(4 * beat + a), 8'h3C}, 4'hA};
+    end
+    return data;
+  endfunction
+
+  always @(posedge dfe_clk) begin
+    if (rx_tvalid && rx_tready) begin
+      if (tx_beat == 3 || rx_tlast) begin
+        tx_beat <= 0;
+        tx_tag  <= tx_tag + 12'd1;
+        tx_sets <= tx_sets + 1;
+      end else begin
+        tx_beat <= tx_beat + 1;
+      end
+    end
+  end
+
+  always @(posedge dfe_clk) begin
+    int  beat;
+    logic [11:0] tag;
+    logic        moved;
+    moved = rx_tvalid && rx_tready;
+    beat  = moved ? ((tx_beat == 3 || rx_tlast) ? 0 : tx_beat + 1) : tx_beat;
+    tag   = moved && (tx_beat == 3 || rx_tlast) ? tx_tag + 12'd1 : tx_tag;
+    if (rx_tvalid && !moved) begin
+      rx_tvalid <= 1'b1;
+    end else if (rx_stall > 0) begin
+      rx_stall  <= rx_stall - 1;
+      rx_tvalid <= 1'b0;
+    end else begin
+      rx_tvalid <= rx_mode == 0 || ($urandom_range(99) >= rx_gap_percent);
+      rx_tdata  <= beat_data(tag, beat);
+      rx_tlast  <= beat == 3;
+      if (rx_bad_tlast_at >= 0 && tx_sets + (moved && (tx_beat == 3 || rx_tlast) ? 1 : 0) == rx_bad_tlast_at && beat == 1) begin
+        rx_tlast <= 1'b1;
+      end
+    end
+  end
+
+  // Matrix port consumer
+
+  int          ready_percent = 70;
+  logic        ready_hold = 1'b0;
+  int          matrices = 0;
+  int          beat_index = -1;
+  logic [3:0]  header_mask;
+  int          last_frame = -1;
+  logic        hold_valid = 1'b0;
+  logic [63:0] hold_data;
+
+  always @(posedge core_clk) begin
+    mat_ready <= !ready_hold && ($urandom_range(99) < ready_percent);
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      beat_index <= -1;
+      hold_valid <= 1'b0;
+    end else begin
+      if (hold_valid && (!mat_valid || mat_data !== hold_data)) begin
+        fail("mat_valid or mat_data changed before the beat moved");
+      end
+      hold_valid <= mat_valid && !mat_ready;
+      hold_data  <= mat_data;
+      if (mat_valid && mat_ready) begin
+        check_beat();
+      end
+    end
+  end
+
+  task automatic check_beat();
+    int p;
+    int address;
+    int k;
+    logic [63:0] expected;
+    if (beat_index < 0) begin
+      header_mask = mat_data[11:8];
+      if (mat_data !== {32'd0, capture_frame, 4'd0, capture_mask, 3'd0, capture_exponent} || mat_last) begin
+        fail($sformatf("header %016h", mat_data));
+      end
+      if (header_mask !== period_mask[mat_data[31:16] % 64]) begin
+        fail($sformatf("header mask %h for frame %0d", header_mask, mat_data[31:16]));
+      end
+      for (int q = 0; q < 4; q++) begin
+        if (capture_mask[q] && capture_count[q] != 2048) begin
+          fail($sformatf("header before partition %0d swept all its entries", q));
+        end
+      end
+      if (int'(mat_data[31:16]) <= last_frame) begin
+        fail($sformatf("frame %0d after %0d", mat_data[31:16], last_frame));
+      end
+      last_frame = mat_data[31:16];
+      beat_index <= 0;
+    end else begin
+      p       = beat_index / 1024;
+      address = (beat_index / 4) % 256;
+      k       = beat_index % 4;
+      if (header_mask[p]) begin
+        expected = {stored_entry[p][8 * address + 2 * k + 1], stored_entry[p][8 * address + 2 * k]};
+      end else begin
+        expected = 64'd0;
+      end
+      if (mat_data !== expected) begin
+        fail($sformatf("beat %0d: %016h, expected %016h", beat_index, mat_data, expected));
+      end
+      if (mat_last !== (beat_index == 4095)) begin
+        fail($sformatf("mat_last %0d on beat %0d", mat_last, beat_index));
+      end
+      if (beat_index == 4095) begin
+        matrices++;
+        capturing = 1'b0;
+        beat_index <= -1;
+      end else begin
+        beat_index <= beat_index + 1;
+      end
+    end
+  endtask
+
+  // Sequences
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    dfe_rst_n  = 1'b0;
+    reg_rst_n  = 1'b0;
+    repeat (10) @(posedge reg_clk);
+    core_rst_n = 1'b1;
+    dfe_rst_n  = 1'b1;
+    reg_rst_n  = 1'b1;
+    repeat (20) @(posedge reg_clk);
+  endtask
+
+  task automatic start_run(input int blocks, input int delay, input logic [3:0] mask);
+    run_length    = 128 * blocks;
+    run_delay     = delay;
+    run_chips     = 0;
+    run_sets      = 0;
+    run_numbering = 1'b0;
+    run_set_limit = 1 << 30;
+    block_cycles_max = 0;
+    for (int n = 0; n < 64; n++) begin
+      period_mask[n] = mask;
+      for (int p = 0; p < 4; p++) begin
+        sets_seen[p][n]  = 0;
+        start_seen[p][n] = 0;
+      end
+    end
+    build_gold(run_length);
+    csr_wr(6'h03, 32'(blocks));
+    csr_wr(6'h04, 32'(delay));
+    csr_wr(6'h05, 32'(mask));
+    csr_wr(6'h01, 32'h1);
+    wait_status(0, 1'b1, 5);
+    trigger();
+  endtask
+
+  task automatic trigger();
+    @(posedge dfe_clk);
+    slot_trigger <= 1'b1;
+    @(posedge dfe_clk);
+    slot_trigger <= 1'b0;
+  endtask
+
+  // Stop during the given period and let the run end
+  task automatic stop_in_period(input int period);
+    while (run_chips < period * run_length + run_length / 2) begin
+      @(posedge dfe_clk);
+    end
+    csr_wr(6'h01, 32'h2);
+    run_set_limit = (period + 1) * run_length;
+    wait_status(1, 1'b0, 200);
+    if (run_chips != (period + 1) * run_length) begin
+      fail($sformatf("run sent %0d chips, expected %0d", run_chips, (period + 1) * run_length));
+    end
+  endtask
+
+  task automatic wait_matrices(input int count, input int limit_us);
+    int waited;
+    waited = 0;
+    while (matrices < count && waited < limit_us) begin
+      #1000000;
+      waited++;
+    end
+    if (matrices < count) begin
+      fail($sformatf("%0d matrices read, expected %0d", matrices, count));
+    end
+  endtask
+
+  task automatic check_sets(input int periods, input string what);
+    for (int n = 0; n < periods; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (sets_seen[p][n] != (period_mask[n][p] ? run_length : 0)) begin
+          fail($sformatf("%s: partition %0d got %0d sets of period %0d", what, p, sets_seen[p][n], n));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_idle_gates(input string what);
+    int cycles;
+    cycles = 0;
+    while (dut.gate_enable != 4'd0 && cycles < 20000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (dut.gate_enable != 4'd0) begin
+      fail($sformatf("%s: partition clocks still running", what));
+    end
+  endtask
+
+  // Tests
+
+  task automatic test_csr();
+    logic [31:0] rdata;
+    csr_expect(6'h00, 32'h4C435301, "ID");
+    csr_expect(6'h01, 32'd0, "CONTROL");
+    csr_expect(6'h02, 32'd0, "STATUS after reset");
+    csr_expect(6'h03, 32'd4, "PROBE_BLOCKS reset");
+    csr_expect(6'h04, 32'd1, "DELAY reset");
+    csr_expect(6'h05, 32'hF, "ANT_MASK reset");
+    for (int a = 6; a < 10; a++) begin
+      csr_expect(6'(a), 32'd0, "count reset");
+    end
+    csr_expect(6'h0A, 32'd0, "unlisted address");
+    csr_expect(6'h3F, 32'd0, "unlisted address");
+    csr_wr(6'h3F, 32'hFFFF_FFFF);
+    csr_wr(6'h03, 32'd2);
+    csr_expect(6'h03, 32'd4, "PROBE_BLOCKS below 4");
+    csr_wr(6'h03, 32'h0001_0000);
+    csr_expect(6'h03, 32'd2048, "PROBE_BLOCKS above 2048");
+    csr_wr(6'h03, 32'd77);
+    csr_expect(6'h03, 32'd77, "PROBE_BLOCKS");
+    csr_wr(6'h04, 32'd0);
+    csr_expect(6'h04, 32'd1, "DELAY of 0");
+    csr_wr(6'h04, 32'd300);
+    csr_expect(6'h04, 32'd256, "DELAY above 256");
+    csr_wr(6'h04, 32'hFFFF_F0FF);
+    csr_expect(6'h04, 32'd256, "DELAY with high bits");
+    csr_wr(6'h05, 32'hFFFF_FFF5);
+    csr_expect(6'h05, 32'h5, "ANT_MASK");
+    csr_wr(6'h00, 32'd0);
+    csr_expect(6'h00, 32'h4C435301, "ID after write");
+
+    // Back-to-back requests, the next one starting in the cycle after csr_ack
+    for (int i = 0; i < 6; i++) begin
+      csr_wr(6'h04, 32'(i + 10));
+      csr_no_wait = 1'b1;
+    end
+    csr_expect(6'h04, 32'd15, "DELAY after back-to-back writes");
+    csr_no_wait = 1'b1;
+    csr_wr(6'h05, 32'h3);
+    csr_no_wait = 1'b1;
+    csr_wr(6'h01, 32'h2);
+    csr_no_wait = 1'b1;
+    csr_expect(6'h05, 32'h3, "ANT_MASK after back-to-back writes");
+    csr_wr(6'h05, 32'hF);
+
+    // Stop with nothing to stop, then clear
+    csr_wr(6'h01, 32'h2);
+    csr_wr(6'h01, 32'h8);
+    csr_expect(6'h02, 32'd0, "STATUS after stop and clear");
+
+    // Register reset, then a request in the first cycle after it
+    csr_wr(6'h05, 32'h6);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (5) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    csr_no_wait = 1'b1;
+    csr_rd(6'h05, rdata);
+    if (rdata !== 32'hF) begin
+      fail($sformatf("ANT_MASK right after register reset: %08h", rdata));
+    end
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (5) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    csr_no_wait = 1'b1;
+    csr_wr(6'h04, 32'd9);
+    csr_expect(6'h04, 32'd9, "DELAY written right after register reset");
+    repeat (20) @(posedge reg_clk);
+    csr_expect(6'h02, 32'd0, "STATUS after register reset");
+
+    // Reset state bits of the other domains
+    dfe_rst_n = 1'b0;
+    repeat (8) @(posedge reg_clk);
+    csr_expect(6'h02, 32'h400, "STATUS with the DFE logic in reset");
+    csr_wr(6'h01, 32'h1);
+    csr_expect(6'h02, 32'h1400, "arm refused with the DFE logic in reset");
+    csr_wr(6'h01, 32'h8);
+    dfe_rst_n = 1'b1;
+    core_rst_n = 1'b0;
+    repeat (8) @(posedge reg_clk);
+    csr_expect(6'h02, 32'h800, "STATUS with the core logic in reset");
+    csr_wr(6'h01, 32'h4);
+    csr_expect(6'h02, 32'h880, "bist refused with the core logic in reset");
+    core_rst_n = 1'b1;
+    repeat (20) @(posedge reg_clk);
+    csr_wr(6'h01, 32'h8);
+    csr_expect(6'h02, 32'd0, "STATUS once all are out of reset");
+    $display("  worst csr_ack latency %0d cycles", ack_latency_max);
+  endtask
+
+  task automatic test_run(input int delay, input int gaps);
+    rx_mode        = gaps > 0 ? 1 : 0;
+    rx_gap_percent = gaps;
+    start_run(4, delay, 4'hF);
+    stop_in_period(2);
+    wait_matrices(3, 400);
+    check_sets(3, "run");
+    csr_expect(6'h07, 32'd3, "FRAME_COUNT");
+    csr_expect(6'h06, 32'd0, "OVERRUN_COUNT");
+    csr_expect(6'h08, 32'(block_cycles_max), "BLOCK_CYCLES");
+    wait_idle_gates("after the run");
+    csr_expect(6'h02, 32'd0, "STATUS after the run");
+  endtask
+
+  task automatic test_catch_up();
+    rx_mode = 0;
+    start_run(4, 17, 4'hF);
+    // Stall the stream for six chip times, twice, then let it catch up
+    while (run_sets < 200) @(posedge dfe_clk);
+    rx_stall = 6 * 32;
+    while (run_sets < 700) @(posedge dfe_clk);
+    rx_stall = 7 * 32 + 8;
+    stop_in_period(1);
+    wait_matrices(2, 300);
+    check_sets(2, "catch-up");
+    $display("  word FIFO peak %0d, slot stalls %0d", fifo_peak, tready_stalls);
+    if (fifo_peak < 6 || tready_stalls != 0) begin
+      fail("catch-up did not fill the FIFO or stalled on a slot");
+    end
+    repeat (20) @(posedge reg_clk);
+    csr_expect(6'h02, 32'd0, "STATUS after catch-up");
+  endtask
+
+  task automatic test_mask();
+    rx_mode = 0;
+    start_run(4, 3, 4'hF);
+    period_mask[1] = 4'h5;
+    period_mask[2] = 4'hE;
+    period_mask[3] = 4'hE;
+    // Write each new mask in the middle of the period before
+    while (run_sets < 256) @(posedge dfe_clk);
+    csr_wr(6'h05, 32'h5);
+    while (run_sets < 512 + 256) @(posedge dfe_clk);
+    csr_wr(6'h05, 32'hE);
+    // With partitions 1 and 3 disabled their clocks must stop during period 1
+    while (run_sets < 512 + 500) @(posedge dfe_clk);
+    if (dut.gate_enable[1] || dut.gate_enable[3]) begin
+      fail("disabled partitions still clocked late in period 1");
+    end
+    if (!dut.gate_enable[0] || !dut.gate_enable[2]) begin
+      fail("enabled partitions not clocked in period 1");
+    end
+    stop_in_period(3);
+    wait_matrices(4, 500);
+    check_sets(4, "mask");
+    for (int p = 0; p < 4; p++) begin
+      if (start_seen[p][0] != 1 || start_seen[p][2] != (p == 1 || p == 3 ? 1 : 0) || start_seen[p][1] != 0) begin
+        fail($sformatf("partition %0d start flags %0d %0d %0d", p, start_seen[p][0], start_seen[p][1], start_seen[p][2]));
+      end
+    end
+    wait_idle_gates("after the mask run");
+  endtask
+
+  task automatic test_overrun();
+    rx_mode    = 0;
+    ready_hold = 1'b1;
+    start_run(4, 1, 4'hF);
+    stop_in_period(2);
+    // Matrix 0 waits, matrices 1 and 2 are discarded
+    wait_register(6'h06, 32'd2, 100);
+    wait_status(2, 1'b0, 20);
+    csr_expect(6'h06, 32'd2, "OVERRUN_COUNT");
+    csr_expect(6'h07, 32'd1, "FRAME_COUNT with overruns");
+    csr_expect(6'h02, 32'h8, "STATUS with a matrix unread");
+    csr_wr(6'h01, 32'h4);
+    wait_status(7, 1'b1, 5);
+    csr_expect(6'h02, 32'h88, "bist refused with a matrix unread");
+    ready_hold = 1'b0;
+    wait_matrices(1, 100);
+    repeat (200) @(posedge reg_clk);
+    if (matrices != 1 || last_frame != 0) begin
+      fail($sformatf("%0d matrices, last frame %0d", matrices, last_frame));
+    end
+    csr_wr(6'h01, 32'h8);
+    repeat (20) @(posedge reg_clk);
+    csr_expect(6'h06, 32'd0, "OVERRUN_COUNT after clear");
+    csr_expect(6'h02, 32'd0, "STATUS after clear");
+  endtask
+
+  task automatic test_tlast();
+    rx_mode = 0;
+    start_run(4, 2, 4'hF);
+    // Misplace rx_tlast in period 1, after period 0 has ended
+    rx_bad_tlast_at = tx_sets + 700;
+    run_set_limit   = 1 << 30;
+    wait_status(1, 1'b1, 5);
+    wait_status(1, 1'b0, 200);
+    rx_bad_tlast_at = -1;
+    wait_matrices(1, 100);
+    repeat (30000) @(posedge core_clk);
+    csr_expect(6'h02, 32'h100, "STATUS after a misplaced rx_tlast");
+    if (matrices != 1) begin
+      fail($sformatf("%0d matrices after a misplaced rx_tlast", matrices));
+    end
+    wait_idle_gates("after the misplaced rx_tlast");
+    csr_wr(6'h01, 32'h8);
+  endtask
+
+  task automatic test_fifo();
+    rx_mode = 0;
+    start_run(4, 2, 4'hF);
+    wait_status(1, 1'b1, 5);
+    while (run_sets < 100) @(posedge dfe_clk);
+    rx_stall = 12 * 32;
+    wait_status(1, 1'b0, 50);
+    csr_expect(6'h02, 32'h200, "STATUS after the word FIFO overflowed");
+    repeat (30000) @(posedge core_clk);
+    wait_idle_gates("after the FIFO error");
+    if (matrices != 0) begin
+      fail("matrix from a run that ended on a FIFO error");
+    end
+    csr_wr(6'h01, 32'h8);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] rdata;
+    csr_wr(6'h01, 32'h4);
+    wait_status(4, 1'b1, 5);
+    csr_wr(6'h01, 32'h1);
+    csr_wr(6'h01, 32'h4);
+    wait_status(5, 1'b1, 50);
+    csr_expect(6'h02, 32'h10A0, "STATUS after a passing memory test");
+    csr_expect(6'h09, 32'd0, "BIST_RESULT");
+    // Partition 2 reports a fault
+    force dut.part_bist_fail[2] = 1'b1;
+    csr_wr(6'h01, 32'h8 | 32'h4);
+    wait_status(5, 1'b0, 5);
+    wait_status(5, 1'b1, 50);
+    csr_expect(6'h09, 32'h4, "BIST_RESULT with partition 2 failing");
+    csr_rd(6'h02, rdata);
+    if (rdata[6] !== 1'b1) begin
+      fail("bist_fail not set");
+    end
+    release dut.part_bist_fail[2];
+    // A stuck output bit in matrix macro 1 and in the delay line
+    force dut.u_matrix_store.g_ram[1].u_ram.u_mem.rd_out[77] = 1'b1;
+    force dut.u_delay_line.u_ram.u_mem.rd_out[3] = 1'b0;
+    csr_wr(6'h01, 32'h8 | 32'h4);
+    wait_status(5, 1'b0, 5);
+    wait_status(5, 1'b1, 50);
+    csr_expect(6'h09, 32'h120, "BIST_RESULT with stuck macro bits");
+    release dut.u_matrix_store.g_ram[1].u_ram.u_mem.rd_out[77];
+    release dut.u_delay_line.u_ram.u_mem.rd_out[3];
+    csr_wr(6'h01, 32'h8 | 32'h4);
+    wait_status(5, 1'b0, 5);
+    wait_status(5, 1'b1, 50);
+    csr_expect(6'h09, 32'h0, "BIST_RESULT after the faults are gone");
+    // Refused while armed
+    csr_wr(6'h01, 32'h1);
+    wait_status(0, 1'b1, 5);
+    csr_wr(6'h01, 32'h4);
+    wait_status(7, 1'b1, 5);
+    csr_wr(6'h01, 32'h2 | 32'h8);
+    wait_status(0, 1'b0, 5);
+    // Stop and test in one write act in order
+    csr_wr(6'h01, 32'h1);
+    wait_status(0, 1'b1, 5);
+    csr_wr(6'h01, 32'h6 | 32'h8);
+    wait_status(4, 1'b1, 5);
+    wait_status(5, 1'b1, 50);
+    csr_expect(6'h02, 32'h20, "stop then bist in one write");
+    // A core reset loses a running test, and the next one runs normally
+    csr_wr(6'h01, 32'h4);
+    wait_status(4, 1'b1, 5);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    repeat (6) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    wait_status(4, 1'b0, 5);
+    repeat (20) @(posedge reg_clk);
+    csr_expect(6'h02, 32'h0, "STATUS after a core reset in a memory test");
+    csr_wr(6'h01, 32'h4);
+    wait_status(4, 1'b1, 5);
+    wait_status(5, 1'b1, 50);
+    csr_expect(6'h02, 32'h20, "memory test after a core reset");
+  endtask
+
+  task automatic test_reset_reg();
+    rx_mode = 0;
+    start_run(4, 40, 4'hF);
+    while (run_sets < 512 + 100) @(posedge dfe_clk);
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b0;
+    repeat (4) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    @(posedge reg_clk);
+    // Served in the first cycle after the reset
+    csr_expect(6'h04, 32'd1, "DELAY after register reset");
+    wait_matrices(1, 100);
+    repeat (30000) @(posedge core_clk);
+    if (matrices != 1) begin
+      fail($sformatf("%0d matrices after a register reset in period 1", matrices));
+    end
+    csr_expect(6'h02, 32'd0, "STATUS after register reset");
+    if (last_probe_valid < 100) begin
+      fail("chips still sent after the register reset");
+    end
+    // The next run takes the reset configuration
+    matrices = 0;
+    last_frame = -1;
+    run_length    = 512;
+    run_delay     = 1;
+    run_chips     = 0;
+    run_sets      = 0;
+    run_numbering = 1'b0;
+    run_set_limit = 1 << 30;
+    for (int n = 0; n < 64; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        sets_seen[p][n] = 0;
+      end
+    end
+    csr_wr(6'h01, 32'h1);
+    wait_status(0, 1'b1, 5);
+    trigger();
+    stop_in_period(0);
+    wait_matrices(1, 100);
+    check_sets(1, "run after register reset");
+  endtask
+
+  task automatic test_reset_dfe();
+    rx_mode = 0;
+    start_run(4, 200, 4'hF);
+    while (run_sets < 512 + 100) @(posedge dfe_clk);
+    @(posedge dfe_clk);
+    dfe_rst_n <= 1'b0;
+    repeat (4) @(posedge dfe_clk);
+    if (rx_tready || probe_valid) begin
+      fail("rx_tready or probe_valid high in a DFE reset");
+    end
+    // A write while the DFE logic is in reset reaches it when the reset ends
+    csr_wr(6'h04, 32'd150);
+    dfe_rst_n <= 1'b1;
+    @(posedge reg_clk);
+    csr_expect(6'h04, 32'd150, "DELAY written in a DFE reset");
+    wait_matrices(1, 100);
+    repeat (30000) @(posedge core_clk);
+    if (matrices != 1) begin
+      fail($sformatf("%0d matrices after a DFE reset in period 1", matrices));
+    end
+    csr_expect(6'h02, 32'd0, "STATUS after a DFE reset");
+    // The reloaded copy gives the next run its delay of 150
+    run_delay = 150;
+    matrices = 0;
+    last_frame = -1;
+    run_chips     = 0;
+    run_sets      = 0;
+    run_numbering = 1'b0;
+    run_set_limit = 1 << 30;
+    for (int n = 0; n < 64; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        sets_seen[p][n] = 0;
+      end
+    end
+    csr_wr(6'h01, 32'h1);
+    wait_status(0, 1'b1, 5);
+    trigger();
+    stop_in_period(0);
+    wait_matrices(1, 100);
+    check_sets(1, "run after DFE reset");
+  endtask
+
+  task automatic test_reset_core();
+    rx_mode    = 0;
+    ready_hold = 1'b1;
+    start_run(4, 8, 4'hF);
+    while (run_sets < 512 + 400) @(posedge dfe_clk);
+    if (!mat_valid) begin
+      fail("matrix 0 not offered");
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    repeat (4) @(posedge core_clk);
+    if (mat_valid) begin
+      fail("mat_valid high in a core reset");
+    end
+    repeat (4) @(posedge dfe_clk);
+    if (rx_tready) begin
+      fail("rx_tready high in a core reset");
+    end
+    core_rst_n <= 1'b1;
+    ready_hold = 1'b0;
+    wait_status(1, 1'b0, 20);
+    repeat (30000) @(posedge core_clk);
+    if (matrices != 0 || mat_valid) begin
+      fail("matrix offered after a core reset");
+    end
+    csr_expect(6'h07, 32'd0, "FRAME_COUNT after a core reset");
+    csr_expect(6'h02, 32'd0, "STATUS after a core reset");
+    wait_idle_gates("after a core reset");
+  endtask
+
+
+  initial begin
+    for (int i = 0; i < 4096; i++) begin
+      tag_to_set[i] = -1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "csr";
+    end
+    reset_all();
+    case (test_name)
+      "csr":        test_csr();
+      "run":        test_run(5, 0);
+      "delay1":     test_run(1, 30);
+      "delay256":   test_run(256, 10);
+      "catch_up":   test_catch_up();
+      "mask":       test_mask();
+      "overrun":    test_overrun();
+      "tlast":      test_tlast();
+      "fifo":       test_fifo();
+      "bist":       test_bist();
+      "reset_reg":  test_reset_reg();
+      "reset_dfe":  test_reset_dfe();
+      "reset_core": test_reset_core();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (errors == 0) begin
+      $display("TEST %s PASS", test_name);
+    end else begin
+      $display("TEST %s FAIL (%0d errors)", test_name, errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2000000000;
+    $display("watchdog: chips %0d, sets %0d, matrices %0d, beat %0d", run_chips, run_sets, matrices, beat_index);
+    $display("TEST %s FAIL (watchdog)", test_name);
+    $finish;
+  end
+
+endmodule
