@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Top-level testbench: build with Verilator and run every case
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/tb
+filelist=${LCS_FILELIST:-build/filelist.f}
+period_ns=0.8889
+tests="workload half idle reset_reg reset_dfe reset_core overrun delay_edges tlast mask fullscale regs_bist"
+if [ $# -gt 0 ]; then
+  tests="$*"
+fi
+
+if [ ! -f "$filelist" ]; then
+  echo "no RTL file list at $filelist"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Build
+mkdir -p "$build"
+echo "building the bench against $filelist"
+start=$(date +%s)
+if ! verilator --binary --timing -j 4 --top-module lcs_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Mdir "$build/obj" -o lcs_tb -f "$filelist" tb/lcs_tb.sv > "$build/build.log" 2>&1; then
+  tail -30 "$build/build.log"
+  echo "build failed, see $build/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+# Run each case; it passes when its last own line is BENCH PASS
+passed=0
+failed=0
+for name in $tests; do
+  log="$build/$name.log"
+  start=$(date +%s%N)
+  "$build/obj/lcs_tb" "+test=$name" "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+    passed=$((passed + 1))
+    printf '%-12s pass  %3d.%03d s\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000))
+  else
+    failed=$((failed + 1))
+    printf '%-12s FAIL  %3d.%03d s  (exit %d, %s)\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000)) "$status" "$log"
+    grep -m 5 '^ERROR' "$log" | sed 's/^/    /'
+  fi
+  grep '^FIGURE' "$log" | sed 's/^/    /'
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
