@@ -21,3 +21,13 @@ EQUIV = $(EQCHECK) --config
 
 # Versions, for the record
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
+
+# Project checks on netlists, at most four threads each
+CHECK_THREADS ?= 4
+EQUIV_BUDGET ?= 240
+
+# Equivalence: design description, netlist, work folder, then black boxes
+EQUIV_CHECK = env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(CHECK_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv.sh
+
+# Netlist simulation with the kit's cell models, see tools/gate_sim.sh for its arguments
+GATE_SIM = env POPPY=$(POPPY) THREADS=$(CHECK_THREADS) tools/gate_sim.sh
