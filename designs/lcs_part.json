@@ -71,7 +71,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {
