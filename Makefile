@@ -5,6 +5,7 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 PART_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -12,20 +13,29 @@ TOP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(
 PART = build/lcs_part
 TOP = build/lcs_top
 SYNTH_DIR = build/synth
-STAGES = flow/stages/load.tcl flow/stages/report.tcl $(wildcard flow/scan/*.tcl)
+STAGES = flow/stages/load.tcl flow/stages/report.tcl flow/stages/shift.tcl $(wildcard flow/scan/*.tcl)
 
 .DELETE_ON_ERROR:
-.PHONY: synth-part floorplan-part place-part views-part synth-top floorplan-top place-top place images FORCE
+.PHONY: synth-part floorplan-part place-part cts-part route-part finish-part views-part synth-top floorplan-top place-top \
+  cts-top route-top finish-top place finish feeds images FORCE
 
 synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/floorplan.odb
 place-part: $(PART)/place.odb
+cts-part: $(PART)/cts.odb
+route-part: $(PART)/route.odb
+finish-part: $(PART)/final.gds
 views-part: $(PART)/views/lcs_part_slow.lib
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+finish-top: $(TOP)/final.gds
 place: place-part place-top
-images: $(PART)/place.png $(TOP)/place.png
+finish: finish-part finish-top
+feeds: $(PART)/feeds.toml $(TOP)/feeds.toml
+images: $(PART)/place.png $(TOP)/place.png $(PART)/final.png $(TOP)/final.png
 
 # Content stamps
 # A stamp holds a sum of the names and contents of its inputs and is rewritten only when that sum changes, so a
@@ -61,8 +71,8 @@ $(PART)/floorplan.stamp: $(PART)/synth.v FORCE
 $(PART)/place.stamp: $(PART)/floorplan.odb FORCE
 	$(call stamp,$(PART)/floorplan.odb flow/stages/place.tcl $(STAGES) $(wildcard flow/lcs_part/*.tcl) constraints/lcs_part.func.sdc)
 
-$(PART)/views.stamp: $(PART)/place.odb FORCE
-	$(call stamp,$(PART)/place.odb flow/stages/views.tcl $(STAGES) $(wildcard flow/lcs_part/*.tcl) constraints/lcs_part.func.sdc)
+$(PART)/views.stamp: $(PART)/final.odb FORCE
+	$(call stamp,$(PART)/final.odb $(PART)/final.spef flow/stages/views.tcl $(STAGES) $(wildcard flow/lcs_part/*.tcl) constraints/lcs_part.func.sdc)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(PART)/views/lcs_part_slow.lib FORCE
 	$(call stamp,$(TOP)/synth.v $(PART)/views/lcs_part.lef $(PART)/views/lcs_part_slow.lib flow/stages/floorplan.tcl $(STAGES) $(wildcard flow/lcs_top/*.tcl) constraints/lcs_top.func.sdc)
@@ -75,6 +85,38 @@ $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 
 $(PART)/place.odb: $(PART)/place.stamp
 	BLOCK=lcs_part $(PNR) flow/stages/place.tcl 2>&1 | tee $(PART)/place.log; test $${PIPESTATUS[0]} -eq 0
+
+# Tree, routing and finishing, the same scripts and rules for both levels
+# Stamps and databases made by these pattern rules are kept, or make would delete them as intermediate files.
+.PRECIOUS: build/%/cts.stamp build/%/route.stamp build/%/finish.stamp build/%/cts.odb build/%/route.odb build/%/final.odb
+build/%/cts.stamp: build/%/place.odb FORCE
+	$(call stamp,build/$*/place.odb flow/stages/cts.tcl $(STAGES) $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc)
+
+build/%/route.stamp: build/%/cts.odb FORCE
+	$(call stamp,build/$*/cts.odb flow/stages/route.tcl $(STAGES) $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc)
+
+build/%/finish.stamp: build/%/route.odb FORCE
+	$(call stamp,build/$*/route.odb flow/stages/finish.tcl $(STAGES) $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc)
+
+build/%/cts.odb: build/%/cts.stamp
+	BLOCK=$* $(PNR) flow/stages/cts.tcl 2>&1 | tee build/$*/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+build/%/route.odb: build/%/route.stamp
+	BLOCK=$* $(PNR) flow/stages/route.tcl 2>&1 | tee build/$*/route.log; test $${PIPESTATUS[0]} -eq 0
+
+# The finishing stage also writes final.def, final.v and final.spef
+build/%/final.odb: build/%/finish.stamp
+	BLOCK=$* $(PNR) flow/stages/finish.tcl 2>&1 | tee build/$*/finish.log; test $${PIPESTATUS[0]} -eq 0
+
+# GDS, merged by KLayout from the DEF, the cells' layouts and those of hardened blocks
+build/%/final.gds: build/%/final.odb flow/stages/gds.py
+	BLOCK=$* $(PYTHON_EXE) flow/stages/gds.py 2>&1 | tee build/$*/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP)/final.gds: $(PART)/final.gds
+
+# Supply feed points for sign-off's drop analysis, copied by hand into the [power] table of the level's configuration
+build/%/feeds.toml: build/%/final.odb flow/stages/feeds.tcl
+	BLOCK=$* $(PNR) flow/stages/feeds.tcl 2>&1 | tee build/$*/feeds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Timing views at three corners, each in a session of its own, and the abstract with the slow one
 $(PART)/views/lcs_part_slow.lib: $(PART)/views.stamp
@@ -93,4 +135,118 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 build/%/place.png: build/%/place.odb flow/stages/image.tcl
 	BLOCK=$* STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/stages/image.tcl
 
+build/%/final.png: build/%/final.odb flow/stages/image.tcl
+	BLOCK=$* STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/stages/image.tcl
+
 FORCE:
+
+# Project checks of the placed levels
+# Every check of both levels runs and prints its figure before the target fails.
+.PHONY: check-place
+check-place:
+	@mkdir -p build/checks
+	@status=0; \
+	for level in lcs_part lcs_top; do \
+	  python3 scripts/check_floorplan.py --level $$level > build/checks/$$level.floorplan.txt 2>&1 || status=1; \
+	  cat build/checks/$$level.floorplan.txt; \
+	  python3 scripts/check_netlist.py build/$$level/place.v > build/checks/$$level.netlist.txt 2>&1 || status=1; \
+	  cat build/checks/$$level.netlist.txt; \
+	done; \
+	exit $$status
+
+# Netlist checks: equivalence, scan shift and four-state reset
+# These read the netlists that the flow left in build/ and never start the flow themselves.
+EQUIV_STAGE ?= place
+.PHONY: equiv-part equiv-top equiv-final scan-sim xcheck
+
+equiv-part:
+	$(EQUIV_CHECK) designs/lcs_part.json $(PART)/$(EQUIV_STAGE).v build/equiv/lcs_part_$(EQUIV_STAGE)
+
+equiv-top:
+	$(EQUIV_CHECK) design.json $(TOP)/$(EQUIV_STAGE).v build/equiv/lcs_top_$(EQUIV_STAGE) lcs_part
+
+# Both routed netlists; the top's check runs even when the partition's fails
+equiv-final:
+	@status=0; \
+	$(EQUIV_CHECK) designs/lcs_part.json $(PART)/final.v build/equiv/lcs_part_final || status=1; \
+	$(EQUIV_CHECK) design.json $(TOP)/final.v build/equiv/lcs_top_final lcs_part || status=1; \
+	exit $$status
+
+scan-sim:
+	GATE_SIM='$(GATE_SIM)' tests/scan/run.sh
+
+xcheck:
+	GATE_SIM='$(GATE_SIM)' tests/xcheck/run.sh
+
+# Flat timing across the hierarchy
+# Each mode and corner is timed in a session of its own, on the routed netlists and parasitics that the flow left in
+# build/. Every session runs and prints its figures before the target fails.
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+.PHONY: flat-timing flat-timing-test
+flat-timing flat-timing-test: THREADS = $(CHECK_THREADS)
+
+flat-timing:
+	@mkdir -p build/flat_timing
+	@status=0; start=$$SECONDS; : > build/flat_timing/summary.txt; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    session=build/flat_timing/$${mode}_$$corner; \
+	    rm -rf $$session; \
+	    mkdir -p $$session; \
+	    MODE=$$mode CORNER=$$corner $(PNR) scripts/flat_timing.tcl 2>&1 | tee $$session/session.log \
+	      | grep --line-buffered -E '^(flat:|Error|\[ERROR)'; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	    if [ -s $$session/summary.txt ]; then \
+	      tee -a build/flat_timing/summary.txt < $$session/summary.txt; \
+	    else \
+	      echo "flat timing $$mode $$corner: FAIL, no summary, see $$session/session.log" | tee -a build/flat_timing/summary.txt; \
+	      status=1; \
+	    fi; \
+	    echo | tee -a build/flat_timing/summary.txt; \
+	  done; \
+	done; \
+	echo "flat timing: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), $$((SECONDS - start)) s" \
+	  | tee -a build/flat_timing/summary.txt; \
+	exit $$status
+
+flat-timing-test:
+	PNR='$(PNR)' tests/flat_timing/run.sh
+
+# Power, memory enables, IR at 1.25 times and the memory test on the netlists
+# These read the RTL, the routed levels and the sign-off reports in build/, and never start the flow themselves.
+# power-cells takes its windows from power-sram, and power-ir the reports of a full sign-off run of both levels.
+POWER_DIR = build/power
+POWER_THREADS ?= 4
+POWER_RTL_SIM = $(SIM) --threads $(POWER_THREADS)
+POWER_NETLIST_SIM = env POPPY=$(POPPY) THREADS=$(POWER_THREADS) tools/netlist_sim.sh
+POWER_OPENROAD = $(OPENROAD) -threads $(POWER_THREADS) -no_splash -exit
+POWER_SIGNOFF ?= build/signoff
+MBIST_STAGE ?= final
+.PHONY: power power-sram power-cells power-ir power-mbist power-bad
+
+power-sram:
+	python3 scripts/power_sram.py --run --sim '$(POWER_RTL_SIM)' --out $(POWER_DIR)/sram
+
+power-cells:
+	python3 scripts/power_cells.py --windows $(POWER_DIR)/sram/duties.json --out $(POWER_DIR)/cells \
+	  --netlist-sim '$(POWER_NETLIST_SIM)' --openroad '$(POWER_OPENROAD)'
+
+power-ir:
+	python3 scripts/power_ir.py --part $(POWER_SIGNOFF)/lcs_part --top $(POWER_SIGNOFF)/lcs_top
+
+power-mbist:
+	python3 scripts/power_mbist.py --stage $(MBIST_STAGE) --out $(POWER_DIR)/mbist --netlist-sim '$(POWER_NETLIST_SIM)'
+
+# Every check runs and prints its figures before the target fails
+power:
+	@status=0; \
+	$(MAKE) --no-print-directory power-sram || status=1; \
+	$(MAKE) --no-print-directory power-cells || status=1; \
+	$(MAKE) --no-print-directory power-ir || status=1; \
+	$(MAKE) --no-print-directory power-mbist || status=1; \
+	exit $$status
+
+# The scripts on good and bad inputs
+power-bad:
+	SIM='$(POWER_RTL_SIM)' tests/power/run_bad.sh

@@ -1,7 +1,18 @@
-# lcs_part repair after placement
+# lcs_part repair on the routed block
 
-# Slew, load and fanout, the shift enable's tree included
-repair_design
+# Time the routed wires at both corners
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/reports/eco.spef
+read_spef $build/reports/eco.spef
+puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps on extracted wires"
 
-# Setup at the slow corner
-repair_timing -setup
+# Repair only a miss of the margins, then legalize and route the changed nets again
+# A repair on a layout that meets them would still resize cells and reroute their nets for no gain.
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+}

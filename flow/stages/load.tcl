@@ -5,9 +5,9 @@ set build build/$block
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 source flow/$block/setup.tcl
-if {![info exists corner]} { set corner slow }
-set code [dict get {slow SS typical TT fast FF} $corner]
-puts "load: $block, stage $stage, $corner corner"
+if {![info exists corners]} { set corners [list [expr {[info exists corner] ? $corner : "slow"}]] }
+set corner [lindex $corners 0]
+puts "load: $block, stage $stage, corners $corners"
 
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -21,19 +21,25 @@ foreach master $block_masters {
   read_lef build/$master/views/$master.lef
 }
 
-# Timing at one corner
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
-}
-foreach master $sram_masters {
-  read_liberty $lib_dir/$master.lib
-}
-foreach master $block_masters {
-  read_liberty build/$master/views/${master}_$corner.lib
+# Timing at one corner, or at several in one session from the clock tree on
+# The SRAM views are typical-only, so every corner reads the same file.
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner_name $corners {
+  set code [dict get {slow SS typical TT fast FF} $corner_name]
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  foreach master $sram_masters {
+    read_liberty {*}$scene $lib_dir/$master.lib
+  }
+  foreach master $block_masters {
+    read_liberty {*}$scene build/$master/views/${master}_$corner_name.lib
+  }
 }
 
 # Netlist or the previous stage

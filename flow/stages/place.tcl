@@ -5,8 +5,8 @@ set previous_stage floorplan
 source flow/stages/load.tcl
 file mkdir $build/reports
 
-# Shift paths are timed beside the functional ones, so that they get hold repair
-unset_case_analysis [get_ports scan_en]
+# Shift paths beside the functional ones
+source flow/stages/shift.tcl
 
 # Port buffers, which keep the inside loads off the ports and drive the wires outside
 buffer_ports
@@ -17,9 +17,24 @@ global_placement -timing_driven -virtual_cts -density $place_density
 # Scan chains by location
 source flow/scan/stitch.tcl
 
-# Repair and legal placement
+# Buffer each scan input that the chains join straight to their first flop
+# The ports were buffered ahead of stitching, while these inputs still drove nothing.
+set db_block [ord::get_db_block]
+foreach port [get_ports scan_in*] {
+  set net [[$db_block findBTerm [get_full_name $port]] getNet]
+  set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {![llength $cells] || [llength [lsearch -all -inline -not -glob $cells BUF*]] == 0} continue
+  set chain [regsub -all {\D} [get_full_name $port] ""]
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_$chain
+  puts "place: buffered [get_full_name $port]"
+}
+global_connect
+
+# Repair slew, load and fanout, the shift enable's tree included, then setup at the slow corner
 estimate_parasitics -placement
-source flow/$block/eco.tcl
+repair_design
+repair_timing -setup
 detailed_placement
 
 # Reports

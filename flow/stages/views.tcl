@@ -1,18 +1,20 @@
-# Abstract and timing view of a placed block
+# Abstract and timing view of a routed block
 
 set stage views
-set previous_stage place
+set previous_stage final
 set corner $::env(CORNER)
 set port_drivers 0
+set clock_tree_built 1
 source flow/stages/load.tcl
 file mkdir $build/views
+set_propagated_clock [all_clocks]
 
-# Clock tree for the views alone
-# Without it the views would carry the delay and slew of one unbuffered clock net to every register.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
-estimate_parasitics -placement
+# Keep the arcs of both modes
+# The shift enable is left free, so that the view holds the scan arcs too; the top's case analysis then picks the mode.
+unset_case_analysis [get_ports scan_en]
 
-# Timing view of this corner
+# Timing view of this corner, on the extracted wires
+read_spef $build/final.spef
 write_timing_model -library_name ${block}_$corner $build/views/${block}_$corner.lib
 puts "views: wrote $build/views/${block}_$corner.lib"
 

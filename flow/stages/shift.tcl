@@ -1,0 +1,9 @@
+# Shift paths beside the functional ones
+
+# Time shift paths with the functional ones, so that they get hold repair
+# The enable switches only in the shift mode, at 100 MHz, so its setup is left to that mode. The scan ports keep the
+# hold check that the shift mode gives them, where the functional constraints bound them like asynchronous inputs.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -to [get_ports scan_out*]
