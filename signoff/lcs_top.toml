@@ -874,3 +874,88 @@ sources.VSS = [
   ["M7", 466.400, 232.500],
   ["M7", 466.400, 235.000],
 ]
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["rx_tdata[0]", "rx_tdata[1]", "rx_tdata[2]", "rx_tdata[3]", "rx_tdata[16]", "rx_tdata[17]", "rx_tdata[18]", "rx_tdata[19]", "rx_tdata[32]", "rx_tdata[33]", "rx_tdata[34]", "rx_tdata[35]", "rx_tdata[48]", "rx_tdata[49]", "rx_tdata[50]", "rx_tdata[51]", "rx_tdata[64]", "rx_tdata[65]", "rx_tdata[66]", "rx_tdata[67]", "rx_tdata[80]", "rx_tdata[81]", "rx_tdata[82]", "rx_tdata[83]", "rx_tdata[96]", "rx_tdata[97]", "rx_tdata[98]", "rx_tdata[99]", "rx_tdata[112]", "rx_tdata[113]", "rx_tdata[114]", "rx_tdata[115]"]
+reason = "the correlator uses bits 15 to 4 of each 16-bit sample component, so the four lowest bits of every I and Q are dropped at the receive port"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_answer_handshake.acknowledge", "u_answer_handshake.request", "u_clear_handshake.request", "u_command_handshake.request", "u_control_handshake.acknowledge", "u_control_handshake.request", "u_core_status_handshake.acknowledge", "u_core_status_handshake.request", "u_dfe_status_handshake.acknowledge", "u_dfe_status_handshake.request", "u_rx_ingest.g_handshake[*].u_handshake.acknowledge", "u_rx_ingest.g_handshake[*].u_handshake.request"]
+reason = "request and acknowledge toggles of the held-register transfers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.up", "u_dfe_reset.up", "u_reg_reset.up"]
+reason = "each domain's reset state, a level that the other two domains sample"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_reg_reset.u_reset_sync.meta", "u_reg_reset.u_reset_sync.rst_n_out"]
+reason = "register domain reset, asserted at once and released on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["dfe_rst_n"]
+to = ["u_dfe_reset.u_reset_sync.meta", "u_dfe_reset.u_reset_sync.rst_n_out"]
+reason = "DFE domain reset, asserted at once and released on dfe_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.u_reset_sync.meta", "u_core_reset.u_reset_sync.rst_n_out"]
+reason = "core domain reset, asserted at once and released on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dfe_ctrl.control_word"]
+to = ["u_seq.control_q"]
+reason = "trigger and memory-test request held in the DFE domain and loaded in the core domain on the toggle of u_control_handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_ingest.slot_beat", "u_rx_ingest.slot_chip"]
+to = ["u_rx_ingest.smp_data"]
+reason = "sample sets held in one of three DFE slots until the core domain has sent them, selected on the toggle of that slot's handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_ingest.slot_flags"]
+to = ["u_rx_ingest.set_flags"]
+reason = "set flags held with their sample set and loaded on the toggle of that slot's handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.command_word"]
+to = ["u_dfe_ctrl.ant_mask", "u_dfe_ctrl.command_bits", "u_dfe_ctrl.delay", "u_dfe_ctrl.probe_blocks"]
+reason = "configuration and commands held in the register domain and loaded in the DFE domain on the toggle of u_command_handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq.answer_word"]
+to = ["u_dfe_ctrl.answer_q"]
+reason = "memory-test answer held in the core domain and loaded in the DFE domain on the toggle of u_answer_handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq.status_word"]
+to = ["u_csr.block_cycles", "u_csr.core_busy", "u_csr.frame_count", "u_csr.matrix_ready", "u_csr.overrun_count"]
+reason = "core status held until acknowledged and loaded in the register domain on the toggle of u_core_status_handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dfe_ctrl.status_word"]
+reason = "DFE status held until acknowledged and loaded in the register domain on the toggle of u_dfe_status_handshake"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan data, taken only in shift mode; in the functional mode scan_en is 0 and no flop loads it"
