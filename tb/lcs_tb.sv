@@ -25,33 +25,33 @@ module lcs_tb;
   localparam logic [31:0] CMD_CLEAR = 32'h8;
 
   // STATUS bits
-  localparam logic [31:0] S_ARMED = 32'h0001;
-  localparam logic [31:0] S_RUNNING = 32'h0002;
-  localparam logic [31:0] S_CORE_BUSY = 32'h0004;
-  localparam logic [31:0] S_MATRIX_READY = 32'h0008;
-  localparam logic [31:0] S_BIST_BUSY = 32'h0010;
-  localparam logic [31:0] S_BIST_DONE = 32'h0020;
-  localparam logic [31:0] S_BIST_FAIL = 32'h0040;
-  localparam logic [31:0] S_BIST_REFUSED = 32'h0080;
-  localparam logic [31:0] S_TLAST_ERROR = 32'h0100;
-  localparam logic [31:0] S_FIFO_ERROR = 32'h0200;
-  localparam logic [31:0] S_DFE_IN_RESET = 32'h0400;
-  localparam logic [31:0] S_CORE_IN_RESET = 32'h0800;
-  localparam logic [31:0] S_ARM_REFUSED = 32'h1000;
-  localparam logic [31:0] S_UNUSED = 32'hFFFF_E000;
-  localparam logic [31:0] S_STICKY = S_BIST_REFUSED | S_TLAST_ERROR | S_FIFO_ERROR | S_ARM_REFUSED;
-  localparam logic [31:0] S_ACTIVITY = S_ARMED | S_RUNNING | S_CORE_BUSY | S_MATRIX_READY | S_BIST_BUSY
-                                     | S_DFE_IN_RESET | S_CORE_IN_RESET;
+  localparam logic [31:0] ARMED = 32'h0001;
+  localparam logic [31:0] RUNNING = 32'h0002;
+  localparam logic [31:0] CORE_BUSY = 32'h0004;
+  localparam logic [31:0] MATRIX_READY = 32'h0008;
+  localparam logic [31:0] BIST_BUSY = 32'h0010;
+  localparam logic [31:0] BIST_DONE = 32'h0020;
+  localparam logic [31:0] BIST_FAIL = 32'h0040;
+  localparam logic [31:0] BIST_REFUSED = 32'h0080;
+  localparam logic [31:0] TLAST_ERROR = 32'h0100;
+  localparam logic [31:0] FIFO_ERROR = 32'h0200;
+  localparam logic [31:0] DFE_IN_RESET = 32'h0400;
+  localparam logic [31:0] CORE_IN_RESET = 32'h0800;
+  localparam logic [31:0] ARM_REFUSED = 32'h1000;
+  localparam logic [31:0] UNUSED_BITS = 32'hFFFF_E000;
+  localparam logic [31:0] STICKY = BIST_REFUSED | TLAST_ERROR | FIFO_ERROR | ARM_REFUSED;
+  localparam logic [31:0] ACTIVITY = ARMED | RUNNING | CORE_BUSY | MATRIX_READY | BIST_BUSY
+                                     | DFE_IN_RESET | CORE_IN_RESET;
 
   // Sample patterns of the receive-stream source
-  localparam int PAT_NOISE = 0;
-  localparam int PAT_CHANNEL = 1;
-  localparam int PAT_FULLSCALE = 2;
+  localparam int PATTERN_NOISE = 0;
+  localparam int PATTERN_CHANNEL = 1;
+  localparam int PATTERN_FULLSCALE = 2;
 
   // Source pacing
-  localparam int SRC_OFF = 0;
-  localparam int SRC_STEADY = 1;
-  localparam int SRC_JITTER = 2;
+  localparam int PACE_OFF = 0;
+  localparam int PACE_STEADY = 1;
+  localparam int PACE_JITTER = 2;
 
   localparam real DFE_PERIOD_NS = 2.0345;
   localparam real REG_PERIOD_NS = 5.0;
@@ -164,9 +164,7 @@ module lcs_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // Error reporting
-  // ---------------------------------------------------------------------
 
   string test_name;
   int errors = 0;
@@ -216,9 +214,7 @@ module lcs_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // Gold codes
-  // ---------------------------------------------------------------------
 
   // Chip words in the probe_chip format, {q, i} of probe t at 2t+1:2t.
   // The shift registers repeat after 1,023 steps.
@@ -251,9 +247,7 @@ module lcs_tb;
     return gold_word[(k % length) % 1023];
   endfunction
 
-  // ---------------------------------------------------------------------
   // Register shadow
-  // ---------------------------------------------------------------------
 
   int shadow_blocks = 4;
   int shadow_delay = 1;
@@ -291,9 +285,7 @@ module lcs_tb;
     endcase
   endfunction
 
-  // ---------------------------------------------------------------------
   // Reference model of the matrices
-  // ---------------------------------------------------------------------
 
   bit model_active = 1'b0;
   int model_length = 0;
@@ -306,6 +298,8 @@ module lcs_tb;
   int acc_re [16][16][32];
   int acc_im [16][16][32];
   int model_exponents [$];
+  int period_done = -1;
+  real period_end_ns = 0.0;
 
   // Expected matrices, in the order their periods ended
   logic [63:0] expected_beat [SLOTS][4096];
@@ -328,6 +322,7 @@ module lcs_tb;
     model_period = -1;
     model_previous_mask = 4'h0;
     model_exponents.delete();
+    period_done = -1;
   endfunction
 
   function automatic void model_abort(input string reason);
@@ -394,7 +389,10 @@ module lcs_tb;
     // A period joined in the middle counts nothing
     if (model_period != s / model_length) return;
 
-    for (int l = 0; l < lags; l++) words[l] = (s - l - model_delay >= 0) ? run_chip(s - l - model_delay, model_length) : 32'h0;
+    for (int l = 0; l < lags; l++) begin
+      words[l] = 32'h0;
+      if (s - l - model_delay >= 0) words[l] = run_chip(s - l - model_delay, model_length);
+    end
 
     for (int m = 0; m < antennas; m++) begin
       if (model_mask[m / 4]) begin
@@ -475,12 +473,12 @@ module lcs_tb;
     end
     pending_tail++;
     model_exponents.push_back(exponent);
+    period_done = model_period;
+    period_end_ns = $realtime;
     note($sformatf("period %0d complete: mask %h, exponent %0d", model_period, model_mask, exponent));
   endfunction
 
-  // ---------------------------------------------------------------------
   // Receive-stream source settings and the leakage channel
-  // ---------------------------------------------------------------------
 
   int source_mode = 0;
   int source_pattern = 0;
@@ -524,9 +522,7 @@ module lcs_tb;
     return value12 * 16 + int'($urandom_range(15, 0));
   endfunction
 
-  // ---------------------------------------------------------------------
-  // Clock-domain monitors: DFE side (chips, receive stream, source)
-  // ---------------------------------------------------------------------
+  // Chip and stream monitors and the stream source (DFE clock)
 
   int dfe_cycle = 0;
   int dfe_reset_cycles = 0;
@@ -627,7 +623,7 @@ module lcs_tb;
 
   // Full-scale test patterns, one for each probe period:
   //   0: small samples and entries of +-32,767, exponent 0
-  //   1: an entry of -32,768, exponent 1
+  //   1: an entry of -32,768, exponent 1, in the first bank of the first group
   //   2: entries that round to 32,768 (saturated) and to +-32,767, exponent 5
   //   3: every antenna aligned at full scale, exponent 6
   function automatic void fill_fullscale_set(input int s);
@@ -651,7 +647,7 @@ module lcs_tb;
           if (m == 6) begin target_probe = 10; target_lag = 0; total = -32767; end
         end
         1: begin
-          if (m == 2) begin target_probe = 0; target_lag = 31; total = -32768; end
+          if (m == 0) begin target_probe = 0; target_lag = 31; total = -32768; end
           if (m == 9) begin target_probe = 7; target_lag = 12; total = 32767; end
         end
         2: begin
@@ -692,8 +688,8 @@ module lcs_tb;
 
   function automatic void fill_set(input int index);
     case (source_pattern)
-      PAT_CHANNEL: fill_channel_set(index);
-      PAT_FULLSCALE: fill_fullscale_set(index);
+      PATTERN_CHANNEL: fill_channel_set(index);
+      PATTERN_FULLSCALE: fill_fullscale_set(index);
       default: begin
         for (int m = 0; m < antennas; m++) begin
           source_i[m] = 16'(random_signed(source_noise));
@@ -821,7 +817,7 @@ module lcs_tb;
         source_active = 1'b0;
       end else begin
         source_beat++;
-        source_gap = (source_mode == SRC_JITTER && $urandom_range(3, 0) == 0) ? $urandom_range(3, 1) : 0;
+        source_gap = (source_mode == PACE_JITTER && $urandom_range(3, 0) == 0) ? $urandom_range(3, 1) : 0;
       end
     end
 
@@ -835,7 +831,7 @@ module lcs_tb;
 
     // Vary the lead and lag of the sets against the chips once a chip time
     if (dfe_cycle % 32 == 0) begin
-      if (source_mode == SRC_JITTER) begin
+      if (source_mode == PACE_JITTER) begin
         if ($urandom_range(3, 0) == 0) source_hold = $urandom_range(4, 0);
         if ($urandom_range(3, 0) == 0) source_lead = $urandom_range(2, 0);
       end else begin
@@ -845,7 +841,7 @@ module lcs_tb;
     end
 
     // Start a set: paced by the chips in a run, free-running outside
-    if (!source_active && source_mode != SRC_OFF) begin
+    if (!source_active && source_mode != PACE_OFF) begin
       start = 1'b0;
       if (source_in_run) begin
         allowance = chip_active ? chip_count + source_lead - source_hold : chips_total;
@@ -859,7 +855,7 @@ module lcs_tb;
         if (source_in_run) source_started++;
         source_active = 1'b1;
         source_beat = 0;
-        source_gap = (source_mode == SRC_JITTER && source_in_run) ? $urandom_range(1, 0) : 0;
+        source_gap = (source_mode == PACE_JITTER && source_in_run) ? $urandom_range(1, 0) : 0;
         source_bad = (index >= 0 && index == inject_index) ? inject_kind : 0;
         if (source_bad != 0) note($sformatf("set %0d is sent with a misplaced rx_tlast", index));
       end
@@ -872,7 +868,7 @@ module lcs_tb;
       rx_tlast <= (source_bad == 1) ? (source_beat == 1) : (source_bad == 2) ? 1'b0 : (source_beat == 3);
     end else begin
       rx_tvalid <= 1'b0;
-      if (source_mode == SRC_JITTER) begin
+      if (source_mode == PACE_JITTER) begin
         rx_tdata <= {$urandom(), $urandom(), $urandom(), $urandom()};
         rx_tlast <= 1'($urandom());
       end
@@ -891,9 +887,7 @@ module lcs_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Clock-domain monitors: core side (matrix port)
-  // ---------------------------------------------------------------------
+  // Matrix port monitor (core clock)
 
   int core_cycle = 0;
   int core_reset_cycles = 0;
@@ -912,7 +906,8 @@ module lcs_tb;
   logic previous_last = '0;
   logic core_reset_previous = '0;
 
-  function automatic void report_entry(input int i, input int half, input logic [31:0] expected, input logic [31:0] got);
+  function automatic void report_entry(input int i, input int half, input logic [31:0] expected,
+                                       input logic [31:0] got);
     int m;
     int l;
     int t;
@@ -949,12 +944,13 @@ module lcs_tb;
       frames_skipped.push_back(expected_period[slot]);
       note($sformatf("matrix of period %0d was discarded", expected_period[slot]));
       if (last_read_done_ns < 0.0 || last_read_done_ns <= expected_end_ns[slot])
-        fail($sformatf("matrix of period %0d discarded although the matrix before it had been read", expected_period[slot]));
+        fail($sformatf("matrix of period %0d discarded although the matrix before it had been read",
+                       expected_period[slot]));
     end
     slot = found % SLOTS;
     if (last_read_done_ns > expected_end_ns[slot] + late_store_ns)
-      fail($sformatf("matrix of period %0d stored although the matrix before it was read %0.0f ns after the period ended",
-                     expected_period[slot], last_read_done_ns - expected_end_ns[slot]));
+      fail($sformatf("matrix of period %0d stored although the matrix before it was read %0.0f ns after %s",
+                     expected_period[slot], last_read_done_ns - expected_end_ns[slot], "the period ended"));
     if (int'(header[4:0]) != expected_exponent[slot])
       fail($sformatf("period %0d: exponent %0d, expected %0d", frame, header[4:0], expected_exponent[slot]));
     if (header[11:8] != expected_mask[slot])
@@ -986,13 +982,15 @@ module lcs_tb;
     if (core_cycle > 5 && !bench_done) begin
       if ($isunknown(mat_valid)) fail("mat_valid unknown");
       if (core_reset_cycles >= 5 && mat_valid !== 1'b0) fail("mat_valid high during the core reset");
-      if (mat_valid === 1'b1 && ($isunknown(mat_data) || $isunknown(mat_last))) fail("mat_data or mat_last unknown with mat_valid");
+      if (mat_valid === 1'b1 && ($isunknown(mat_data) || $isunknown(mat_last)))
+        fail("mat_data or mat_last unknown with mat_valid");
       if (mat_valid === 1'b1 && expect_no_matrix) fail("mat_valid high where no matrix may be sent");
 
       // Check that a waiting beat holds
       if (previous_pending && core_rst_n === 1'b1 && core_reset_previous === 1'b1) begin
         if (mat_valid !== 1'b1) fail("mat_valid fell before its beat moved");
-        else if (mat_data !== previous_data || mat_last !== previous_last) fail("mat_data changed before its beat moved");
+        else if (mat_data !== previous_data || mat_last !== previous_last)
+          fail("mat_data changed before its beat moved");
       end
 
       // Beats that move while the reset takes effect are discarded
@@ -1006,8 +1004,10 @@ module lcs_tb;
         end else begin
           matrix_data(matrix_beat - 1, mat_data, mat_last);
           if (mat_last === 1'b1 || matrix_beat == 4096) begin
-            if (matrix_beat != 4096) fail($sformatf("matrix of period %0d ended after %0d data beats", matrix_frame, matrix_beat));
-            if (matrix_errors > 0) fail($sformatf("period %0d: %0d of 8192 entries wrong", matrix_frame, matrix_errors));
+            if (matrix_beat != 4096)
+              fail($sformatf("matrix of period %0d ended after %0d data beats", matrix_frame, matrix_beat));
+            if (matrix_errors > 0)
+              fail($sformatf("period %0d: %0d of 8192 entries wrong", matrix_frame, matrix_errors));
             else note($sformatf("matrix of period %0d checked", matrix_frame));
             frames_received.push_back(matrix_frame);
             last_read_done_ns = $realtime;
@@ -1033,9 +1033,7 @@ module lcs_tb;
     core_rst_n <= !core_reset_hold;
   end
 
-  // ---------------------------------------------------------------------
-  // Clock-domain monitors: register side and request server
-  // ---------------------------------------------------------------------
+  // Register port monitor and request server (register clock)
 
   int reg_cycle = 0;
   int reg_reset_cycles = 0;
@@ -1110,9 +1108,7 @@ module lcs_tb;
     reg_rst_n <= !reg_reset_hold;
   end
 
-  // ---------------------------------------------------------------------
   // Register access
-  // ---------------------------------------------------------------------
 
   task automatic csr_post(input logic write, input logic [5:0] addr, input logic [31:0] data);
     csr_queue_write.push_back(write);
@@ -1155,8 +1151,8 @@ module lcs_tb;
   task automatic status_expect(input logic [31:0] value, input logic [31:0] care, input string what);
     logic [31:0] data;
     reg_read(ADDR_STATUS, data);
-    if ((data & (care | S_UNUSED)) !== (value & care))
-      fail($sformatf("%s: STATUS %h, expected %h in bits %h", what, data, value & care, care | S_UNUSED));
+    if ((data & (care | UNUSED_BITS)) !== (value & care))
+      fail($sformatf("%s: STATUS %h, expected %h in bits %h", what, data, value & care, care | UNUSED_BITS));
   endtask
 
   task automatic command(input logic [31:0] bits);
@@ -1176,9 +1172,7 @@ module lcs_tb;
     reg_cycles(40);
   endtask
 
-  // ---------------------------------------------------------------------
   // Test steps
-  // ---------------------------------------------------------------------
 
   task automatic release_resets();
     dfe_cycles(30);
@@ -1202,7 +1196,7 @@ module lcs_tb;
   task automatic arm_sounder();
     command(CMD_ARM);
     settle();
-    status_expect(S_ARMED, S_ARMED | S_RUNNING | S_BIST_BUSY | S_DFE_IN_RESET | S_CORE_IN_RESET | S_ARM_REFUSED,
+    status_expect(ARMED, ARMED | RUNNING | BIST_BUSY | DFE_IN_RESET | CORE_IN_RESET | ARM_REFUSED,
                   "after arm");
   endtask
 
@@ -1283,7 +1277,7 @@ module lcs_tb;
   // Everything read and nothing running
   task automatic expect_quiet(input logic [31:0] sticky, input string what);
     settle();
-    status_expect(sticky, S_ACTIVITY | S_STICKY, what);
+    status_expect(sticky, ACTIVITY | STICKY, what);
   endtask
 
   task automatic figure(input string name, input real value);
@@ -1294,9 +1288,7 @@ module lcs_tb;
     #(duration);
   endtask
 
-  // ---------------------------------------------------------------------
   // Tests
-  // ---------------------------------------------------------------------
 
   // Full load: all probes and antennas, back-to-back matrices
   task automatic test_workload();
@@ -1306,14 +1298,14 @@ module lcs_tb;
     make_channel(1200, 400);
     configure(4, 36 + $urandom_range(8, 0), 4'hF);
     length = shadow_blocks * 128;
-    source_pattern = PAT_CHANNEL;
-    source_mode = SRC_STEADY;
+    source_pattern = PATTERN_CHANNEL;
+    source_mode = PACE_STEADY;
     ready_mode = 2;
     ready_percent = 90;
     arm_sounder();
     start_run();
     wait_chip(length / 2);
-    status_expect(S_RUNNING, S_ARMED | S_RUNNING | S_STICKY, "in the run");
+    status_expect(RUNNING, ARMED | RUNNING | STICKY, "in the run");
     wait_chip(length);
     figure("load_start_ns", $realtime);
     wait_chip(2 * length);
@@ -1325,7 +1317,8 @@ module lcs_tb;
     frames_expect(" 0 1 2");
     reg_read(ADDR_BLOCK_CYCLES, cycles);
     $display("FIGURE block_cycles %0d", cycles);
-    if (cycles == 0 || cycles > 16383) fail($sformatf("BLOCK_CYCLES reads %0d", cycles));
+    // A block must be cleared before the next one arrives, 9,375 cycles later
+    if (cycles == 0 || cycles >= 9375) fail($sformatf("BLOCK_CYCLES reads %0d", cycles));
     reg_expect(ADDR_FRAME_COUNT, 3, "after the workload");
     reg_expect(ADDR_OVERRUN_COUNT, 0, "after the workload");
     expect_quiet(0, "after the workload");
@@ -1338,8 +1331,8 @@ module lcs_tb;
     make_channel(1200, 400);
     configure(4, 30 + $urandom_range(20, 0), 4'h3);
     length = shadow_blocks * 128;
-    source_pattern = PAT_CHANNEL;
-    source_mode = SRC_STEADY;
+    source_pattern = PATTERN_CHANNEL;
+    source_mode = PACE_STEADY;
     ready_mode = 2;
     ready_percent = 90;
     arm_sounder();
@@ -1360,9 +1353,9 @@ module lcs_tb;
   task automatic test_idle();
     watchdog_ns = 60000.0;
     configure(4, 40, 4'hF);
-    source_pattern = PAT_NOISE;
+    source_pattern = PATTERN_NOISE;
     source_noise = 2000;
-    source_mode = SRC_STEADY;
+    source_mode = PACE_STEADY;
     ready_mode = 1;
     arm_sounder();
     expect_no_matrix = 1'b1;
@@ -1371,7 +1364,7 @@ module lcs_tb;
     figure("idle_start_ns", $realtime);
     wait_ns(20500.0);
     figure("idle_end_ns", $realtime);
-    status_expect(S_ARMED, S_ACTIVITY | S_STICKY, "in idle");
+    status_expect(ARMED, ACTIVITY | STICKY, "in idle");
     if (run_count != 0) fail("a run started in idle");
     command(CMD_STOP);
     expect_quiet(0, "after the stop in idle");
@@ -1386,13 +1379,13 @@ module lcs_tb;
     make_channel(1200, 400);
     configure(5, 45, 4'hB);
     length = shadow_blocks * 128;
-    source_pattern = PAT_CHANNEL;
-    source_mode = SRC_STEADY;
+    source_pattern = PATTERN_CHANNEL;
+    source_mode = PACE_STEADY;
     ready_mode = 0;
     arm_sounder();
     start_run();
     wait_chip(length + length / 2);
-    status_expect(S_RUNNING | S_MATRIX_READY, S_ARMED | S_RUNNING | S_MATRIX_READY | S_STICKY, "before the register reset");
+    status_expect(RUNNING | MATRIX_READY, ARMED | RUNNING | MATRIX_READY | STICKY, "before the register reset");
 
     note("register reset asserted");
     reg_reset_hold = 1'b1;
@@ -1417,8 +1410,8 @@ module lcs_tb;
     if (chips_total <= length || chips_total >= 2 * length)
       fail($sformatf("run ended after %0d chips, expected inside period 1", chips_total));
     settle();
-    status_expect(S_MATRIX_READY, S_ARMED | S_RUNNING | S_MATRIX_READY | S_BIST_BUSY | S_DFE_IN_RESET
-                  | S_CORE_IN_RESET | S_STICKY, "after the register reset");
+    status_expect(MATRIX_READY, ARMED | RUNNING | MATRIX_READY | BIST_BUSY | DFE_IN_RESET
+                  | CORE_IN_RESET | STICKY, "after the register reset");
 
     // The stored matrix can still be read
     ready_mode = 1;
@@ -1446,8 +1439,8 @@ module lcs_tb;
     make_channel(1200, 400);
     configure(5, 200, 4'h6);
     length = shadow_blocks * 128;
-    source_pattern = PAT_CHANNEL;
-    source_mode = SRC_STEADY;
+    source_pattern = PATTERN_CHANNEL;
+    source_mode = PACE_STEADY;
     ready_mode = 2;
     ready_percent = 95;
     arm_sounder();
@@ -1459,7 +1452,7 @@ module lcs_tb;
     @(posedge dfe_clk);
     model_abort("DFE reset");
     settle();
-    status_expect(S_DFE_IN_RESET, S_DFE_IN_RESET | S_CORE_IN_RESET, "during the DFE reset");
+    status_expect(DFE_IN_RESET, DFE_IN_RESET | CORE_IN_RESET, "during the DFE reset");
 
     // Arm is refused, a delay written now is passed on later
     command(CMD_ARM);
@@ -1467,7 +1460,7 @@ module lcs_tb;
     reg_expect(ADDR_DELAY, 32'd77, "written during the DFE reset");
     reg_expect(ADDR_PROBE_BLOCKS, 32'd5, "during the DFE reset");
     settle();
-    status_expect(S_DFE_IN_RESET | S_ARM_REFUSED, S_ARMED | S_DFE_IN_RESET | S_ARM_REFUSED,
+    status_expect(DFE_IN_RESET | ARM_REFUSED, ARMED | DFE_IN_RESET | ARM_REFUSED,
                   "arm during the DFE reset");
     wait_ns(500.0);
 
@@ -1481,8 +1474,8 @@ module lcs_tb;
     dfe_cycles(30);
     if (beats_accepted == beats) fail("no beat accepted after the DFE reset");
     settle();
-    status_expect(S_ARM_REFUSED, S_ARMED | S_RUNNING | S_BIST_BUSY | S_DFE_IN_RESET | S_CORE_IN_RESET
-                  | S_STICKY, "after the DFE reset");
+    status_expect(ARM_REFUSED, ARMED | RUNNING | BIST_BUSY | DFE_IN_RESET | CORE_IN_RESET
+                  | STICKY, "after the DFE reset");
     if (chips_total <= length || chips_total >= 2 * length)
       fail($sformatf("run ended after %0d chips, expected inside period 1", chips_total));
     wait_drained(40000.0);
@@ -1501,22 +1494,9 @@ module lcs_tb;
     expect_quiet(0, "after the DFE reset test");
   endtask
 
-  // Core reset alone in mid-run
-  task automatic test_reset_core();
-    int length;
+  // Reset the core logic alone and check the ports around it
+  task automatic core_reset_pulse(input int fewest_chips, input int most_chips);
     int beats;
-    watchdog_ns = 200000.0;
-    make_channel(1200, 400);
-    configure(5, 99, 4'hD);
-    length = shadow_blocks * 128;
-    source_pattern = PAT_CHANNEL;
-    source_mode = SRC_STEADY;
-    ready_mode = 0;
-    arm_sounder();
-    start_run();
-    wait_chip(length + length / 2);
-    status_expect(S_RUNNING | S_MATRIX_READY, S_ARMED | S_RUNNING | S_MATRIX_READY | S_STICKY, "before the core reset");
-
     note("core reset asserted");
     core_reset_hold = 1'b1;
     @(posedge core_clk);
@@ -1525,7 +1505,7 @@ module lcs_tb;
     chip_stop_ns = $realtime + 100.0 * DFE_PERIOD_NS;
     ready_mode = 1;
     settle();
-    status_expect(S_CORE_IN_RESET, S_DFE_IN_RESET | S_CORE_IN_RESET, "during the core reset");
+    status_expect(CORE_IN_RESET, DFE_IN_RESET | CORE_IN_RESET, "during the core reset");
     reg_expect(ADDR_PROBE_BLOCKS, 32'd5, "during the core reset");
     wait_ns(500.0);
 
@@ -1537,22 +1517,62 @@ module lcs_tb;
     dfe_cycles(30);
     if (beats_accepted == beats) fail("no beat accepted after the core reset");
     settle();
-    status_expect(0, S_ACTIVITY | S_STICKY, "after the core reset");
+    status_expect(0, ACTIVITY | STICKY, "after the core reset");
     reg_expect(ADDR_FRAME_COUNT, 0, "after the core reset");
     reg_expect(ADDR_BLOCK_CYCLES, 0, "after the core reset");
-    if (chips_total <= length || chips_total >= 2 * length)
-      fail($sformatf("run ended after %0d chips, expected inside period 1", chips_total));
+    if (chips_total < fewest_chips || chips_total > most_chips)
+      fail($sformatf("run ended after %0d chips, expected %0d to %0d", chips_total, fewest_chips, most_chips));
+  endtask
+
+  // Core reset alone in mid-run: first with a matrix stored and unread,
+  // then while a matrix is being stored
+  task automatic test_reset_core();
+    int length;
+    real store_delay_ns;
+    real start_ns;
+    watchdog_ns = 300000.0;
+    make_channel(1200, 400);
+    configure(5, 99, 4'hD);
+    length = shadow_blocks * 128;
+    source_pattern = PATTERN_CHANNEL;
+    source_mode = PACE_STEADY;
+    ready_mode = 0;
+    arm_sounder();
+    start_run();
+
+    // Measure the time from the end of a period to its stored matrix
+    wait_chip(length);
+    start_ns = $realtime;
+    while (period_done < 0 || mat_valid !== 1'b1) begin
+      #(10);
+      if ($realtime - start_ns > 40000.0) break;
+    end
+    store_delay_ns = $realtime - period_end_ns;
+    note($sformatf("matrix stored %0.1f us after its period ended", store_delay_ns / 1000.0));
+    wait_chip(length + length / 2);
+    status_expect(RUNNING | MATRIX_READY, ARMED | RUNNING | MATRIX_READY | STICKY, "before the core reset");
+    core_reset_pulse(length + 1, 2 * length - 1);
     wait_ns(5000.0);
     frames_expect("");
 
-    // A new run with the same configuration
+    // Second run: reset while the matrix of period 1 is being stored
+    arm_sounder();
+    start_run();
+    start_ns = $realtime;
+    while (period_done < 1 && $realtime - start_ns < 200000.0) #(20);
+    wait_ns(period_end_ns + store_delay_ns - 600.0 - $realtime);
+    if (frames_received.size() != 1 || matrix_beat != 0) note("the matrix of period 1 was already stored at the reset");
+    core_reset_pulse(2 * length + 1, 3 * length - 1);
+    frames_expect(" 0");
+
+    // A third run with the same configuration
     arm_sounder();
     start_run();
     wait_chip(length / 2);
     command(CMD_STOP);
     wait_run_end(length);
     wait_drained(60000.0);
-    frames_expect(" 0");
+    frames_expect(" 0 0");
     reg_expect(ADDR_FRAME_COUNT, 1, "after the run that followed the core reset");
     expect_quiet(0, "after the core reset test");
   endtask
@@ -1564,13 +1584,13 @@ module lcs_tb;
     make_channel(1200, 400);
     configure(4, 20 + $urandom_range(40, 0), 4'hF);
     length = shadow_blocks * 128;
-    source_pattern = PAT_CHANNEL;
-    source_mode = SRC_STEADY;
+    source_pattern = PATTERN_CHANNEL;
+    source_mode = PACE_STEADY;
     ready_mode = 0;
     arm_sounder();
     start_run();
     wait_chip(2 * length);
-    status_expect(S_RUNNING | S_MATRIX_READY, S_RUNNING | S_MATRIX_READY | S_STICKY, "with the readout stalled");
+    status_expect(RUNNING | MATRIX_READY, RUNNING | MATRIX_READY | STICKY, "with the readout stalled");
     wait_chip(2 * length + length / 4);
     command(CMD_STOP);
     wait_chip(2 * length + length / 2);
@@ -1596,8 +1616,8 @@ module lcs_tb;
     logic [31:0] cycles;
     watchdog_ns = 160000.0;
     make_channel(1200, 400);
-    source_pattern = PAT_CHANNEL;
-    source_mode = SRC_JITTER;
+    source_pattern = PATTERN_CHANNEL;
+    source_mode = PACE_JITTER;
     ready_mode = 2;
     ready_percent = 80;
 
@@ -1632,7 +1652,7 @@ module lcs_tb;
     expect_quiet(0, "after the run at delay 256");
 
     // A stalled stream: the ninth waiting chip word ends the run
-    source_mode = SRC_OFF;
+    source_mode = PACE_OFF;
     arm_sounder();
     start_run();
     wait_run_end(-1);
@@ -1640,9 +1660,9 @@ module lcs_tb;
     if (chips_total < 8 || chips_total > 11)
       fail($sformatf("run ended after %0d chips with no sets, expected after 9", chips_total));
     settle();
-    status_expect(S_FIFO_ERROR, S_ARMED | S_RUNNING | S_BIST_BUSY | S_STICKY, "after the stream stalled");
+    status_expect(FIFO_ERROR, ARMED | RUNNING | BIST_BUSY | STICKY, "after the stream stalled");
     command(CMD_CLEAR);
-    source_mode = SRC_JITTER;
+    source_mode = PACE_JITTER;
     wait_ns(2000.0);
     frames_expect(" 0 0");
     expect_quiet(0, "after the delay test");
@@ -1655,8 +1675,8 @@ module lcs_tb;
     make_channel(1200, 400);
     configure(4, 33, 4'hF);
     length = shadow_blocks * 128;
-    source_pattern = PAT_CHANNEL;
-    source_mode = SRC_STEADY;
+    source_pattern = PATTERN_CHANNEL;
+    source_mode = PACE_STEADY;
     ready_mode = 1;
 
     // Early rx_tlast in period 1
@@ -1668,12 +1688,12 @@ module lcs_tb;
     if (chips_total < length + 100 || chips_total > length + 103)
       fail($sformatf("run ended after %0d chips, expected at once after set %0d", chips_total, length + 100));
     settle();
-    status_expect(S_TLAST_ERROR, S_ARMED | S_RUNNING | S_BIST_BUSY | S_DFE_IN_RESET | S_CORE_IN_RESET
-                  | S_STICKY, "after an early rx_tlast");
+    status_expect(TLAST_ERROR, ARMED | RUNNING | BIST_BUSY | DFE_IN_RESET | CORE_IN_RESET
+                  | STICKY, "after an early rx_tlast");
     wait_drained(40000.0);
     frames_expect(" 0");
     command(CMD_CLEAR);
-    status_expect(0, S_STICKY, "after clear");
+    status_expect(0, STICKY, "after clear");
 
     // Missing rx_tlast while a stop waits for the end of the period
     inject_index = 150;
@@ -1686,8 +1706,8 @@ module lcs_tb;
     if (chips_total < 150 || chips_total > 153)
       fail($sformatf("run ended after %0d chips, expected at once after set 150", chips_total));
     settle();
-    status_expect(S_TLAST_ERROR, S_ARMED | S_RUNNING | S_BIST_BUSY | S_DFE_IN_RESET | S_CORE_IN_RESET
-                  | S_STICKY, "after a missing rx_tlast");
+    status_expect(TLAST_ERROR, ARMED | RUNNING | BIST_BUSY | DFE_IN_RESET | CORE_IN_RESET
+                  | STICKY, "after a missing rx_tlast");
     command(CMD_CLEAR);
 
     // A clean run afterwards
@@ -1710,8 +1730,8 @@ module lcs_tb;
     make_channel(1200, 400);
     configure(4, 52, 4'hE);
     length = shadow_blocks * 128;
-    source_pattern = PAT_CHANNEL;
-    source_mode = SRC_STEADY;
+    source_pattern = PATTERN_CHANNEL;
+    source_mode = PACE_STEADY;
     ready_mode = 2;
     ready_percent = 90;
     arm_sounder();
@@ -1728,7 +1748,7 @@ module lcs_tb;
     reg_expect(ADDR_PROBE_BLOCKS, 32'd6, "written during the run");
     reg_expect(ADDR_DELAY, 32'd200, "written during the run");
     settle();
-    status_expect(S_RUNNING | S_ARM_REFUSED, S_ARMED | S_RUNNING | S_STICKY, "arm during the run");
+    status_expect(RUNNING | ARM_REFUSED, ARMED | RUNNING | STICKY, "arm during the run");
     command(CMD_CLEAR);
     wait_chip(length + length / 2);
     reg_write(ADDR_ANT_MASK, 32'hD);
@@ -1747,8 +1767,8 @@ module lcs_tb;
     watchdog_ns = 220000.0;
     configure(4, 1 + $urandom_range(63, 0), 4'hF);
     length = shadow_blocks * 128;
-    source_pattern = PAT_FULLSCALE;
-    source_mode = SRC_STEADY;
+    source_pattern = PATTERN_FULLSCALE;
+    source_mode = PACE_STEADY;
     ready_mode = 1;
     arm_sounder();
     start_run();
@@ -1770,20 +1790,20 @@ module lcs_tb;
     expect_no_matrix = 1'b1;
     command(CMD_BIST);
     settle();
-    status_expect(S_BIST_BUSY, S_ACTIVITY, "memory test started");
+    status_expect(BIST_BUSY, ACTIVITY, "memory test started");
 
     // Arm, a second start and a trigger are refused meanwhile
     command(CMD_ARM);
     command(CMD_BIST);
     pulse_trigger();
     settle();
-    status_expect(S_BIST_BUSY | S_ARM_REFUSED | S_BIST_REFUSED,
-                  S_ARMED | S_BIST_BUSY | S_ARM_REFUSED | S_BIST_REFUSED, "requests during the memory test");
+    status_expect(BIST_BUSY | ARM_REFUSED | BIST_REFUSED,
+                  ARMED | BIST_BUSY | ARM_REFUSED | BIST_REFUSED, "requests during the memory test");
     command(CMD_CLEAR);
 
     start_ns = $realtime;
     data = 32'h0;
-    while ((data & S_BIST_DONE) == 0) begin
+    while ((data & BIST_DONE) == 0) begin
       wait_ns(2000.0);
       reg_read(ADDR_STATUS, data);
       if ($realtime - start_ns > 2.0e6) begin
@@ -1793,8 +1813,8 @@ module lcs_tb;
     end
     note($sformatf("memory test finished after %0.1f us", ($realtime - start_ns) / 1000.0));
     settle();
-    status_expect(S_BIST_DONE | (expect_fail ? S_BIST_FAIL : 0),
-                  S_ACTIVITY | S_STICKY | S_BIST_DONE | S_BIST_FAIL, "after the memory test");
+    status_expect(BIST_DONE | (expect_fail ? BIST_FAIL : 0),
+                  ACTIVITY | STICKY | BIST_DONE | BIST_FAIL, "after the memory test");
     reg_expect(ADDR_BIST_RESULT, expect_result, "memory test result");
     if (run_count != 0) fail("a run started during the memory test");
     expect_no_matrix = 1'b0;
@@ -1805,9 +1825,9 @@ module lcs_tb;
     int length;
     int values [$];
     watchdog_ns = 900000.0;
-    source_pattern = PAT_NOISE;
+    source_pattern = PATTERN_NOISE;
     source_noise = 500;
-    source_mode = SRC_STEADY;
+    source_mode = PACE_STEADY;
     ready_mode = 1;
 
     // Reset values
@@ -1822,15 +1842,16 @@ module lcs_tb;
     reg_expect(ADDR_BLOCK_CYCLES, 0, "reset value");
     reg_expect(ADDR_BIST_RESULT, 0, "reset value");
 
-    // Write and read back, with clamping
+    // Write and read back, with clamping; each read follows its write
+    // in the cycle after the acknowledge
     values = '{0, 1, 3, 4, 5, 1000, 2047, 2048, 2049, 4095};
     foreach (values[k]) begin
-      reg_write(ADDR_PROBE_BLOCKS, 32'(values[k]));
+      reg_post(ADDR_PROBE_BLOCKS, 32'(values[k]));
       reg_expect(ADDR_PROBE_BLOCKS, shadow_value(ADDR_PROBE_BLOCKS), $sformatf("PROBE_BLOCKS written %0d", values[k]));
     end
     values = '{0, 1, 2, 100, 255, 256, 257, 511};
     foreach (values[k]) begin
-      reg_write(ADDR_DELAY, 32'(values[k]));
+      reg_post(ADDR_DELAY, 32'(values[k]));
       reg_expect(ADDR_DELAY, shadow_value(ADDR_DELAY), $sformatf("DELAY written %0d", values[k]));
     end
     reg_write(ADDR_ANT_MASK, 32'hFFFF_FFF5);
@@ -1877,33 +1898,33 @@ module lcs_tb;
     // Commands and their refusals
     command(CMD_STOP);
     settle();
-    status_expect(0, S_ACTIVITY | S_STICKY, "stop while stopped");
+    status_expect(0, ACTIVITY | STICKY, "stop while stopped");
     arm_sounder();
     command(CMD_ARM);
     settle();
-    status_expect(S_ARMED | S_ARM_REFUSED, S_ACTIVITY | S_STICKY, "second arm");
+    status_expect(ARMED | ARM_REFUSED, ACTIVITY | STICKY, "second arm");
     command(CMD_CLEAR);
     settle();
-    status_expect(S_ARMED, S_ACTIVITY | S_STICKY, "clear");
+    status_expect(ARMED, ACTIVITY | STICKY, "clear");
     command(CMD_BIST);
     settle();
-    status_expect(S_ARMED | S_BIST_REFUSED, S_ACTIVITY | S_STICKY, "memory test while armed");
+    status_expect(ARMED | BIST_REFUSED, ACTIVITY | STICKY, "memory test while armed");
     command(CMD_CLEAR | CMD_ARM);
     settle();
-    status_expect(S_ARMED | S_ARM_REFUSED, S_ACTIVITY | S_STICKY, "clear and arm while armed");
+    status_expect(ARMED | ARM_REFUSED, ACTIVITY | STICKY, "clear and arm while armed");
     command(CMD_CLEAR);
     command(CMD_STOP | CMD_ARM);
     settle();
-    status_expect(S_ARMED, S_ACTIVITY | S_STICKY, "stop and arm while armed");
+    status_expect(ARMED, ACTIVITY | STICKY, "stop and arm while armed");
     command(CMD_STOP);
     settle();
-    status_expect(0, S_ACTIVITY | S_STICKY, "stop while armed");
+    status_expect(0, ACTIVITY | STICKY, "stop while armed");
     command(CMD_ARM | CMD_BIST);
     settle();
-    status_expect(S_ARMED | S_BIST_REFUSED, S_ACTIVITY | S_STICKY, "arm and memory test together");
+    status_expect(ARMED | BIST_REFUSED, ACTIVITY | STICKY, "arm and memory test together");
     command(CMD_STOP | CMD_CLEAR);
     settle();
-    status_expect(0, S_ACTIVITY | S_STICKY, "stop and clear");
+    status_expect(0, ACTIVITY | STICKY, "stop and clear");
     reg_expect(ADDR_CONTROL, 0, "after commands");
 
     // Memory test with the sounder stopped
@@ -1921,7 +1942,7 @@ module lcs_tb;
     command(CMD_BIST);
     command(CMD_STOP);
     settle();
-    status_expect(S_RUNNING | S_BIST_REFUSED, S_ARMED | S_RUNNING | S_BIST_BUSY | S_BIST_REFUSED,
+    status_expect(RUNNING | BIST_REFUSED, ARMED | RUNNING | BIST_BUSY | BIST_REFUSED,
                   "memory test while running");
     command(CMD_CLEAR);
     wait_run_end(length);
@@ -1929,12 +1950,12 @@ module lcs_tb;
     settle();
     command(CMD_BIST);
     settle();
-    status_expect(S_MATRIX_READY | S_BIST_REFUSED, S_ARMED | S_RUNNING | S_MATRIX_READY | S_BIST_BUSY | S_STICKY,
+    status_expect(MATRIX_READY | BIST_REFUSED, ARMED | RUNNING | MATRIX_READY | BIST_BUSY | STICKY,
                   "memory test with a matrix stored");
     ready_mode = 1;
     wait_drained(30000.0);
     frames_expect(" 0");
-    expect_quiet(S_BIST_REFUSED, "after the run");
+    expect_quiet(BIST_REFUSED, "after the run");
     command(CMD_CLEAR);
     expect_quiet(0, "after clear");
   endtask
@@ -1944,16 +1965,14 @@ module lcs_tb;
     logic [31:0] result;
     watchdog_ns = 900000.0;
     if (!$value$plusargs("bist_result=%h", result)) result = 32'h0;
-    source_pattern = PAT_NOISE;
+    source_pattern = PATTERN_NOISE;
     source_noise = 500;
-    source_mode = SRC_STEADY;
+    source_mode = PACE_STEADY;
     ready_mode = 1;
     run_bist(1'b1, result);
   endtask
 
-  // ---------------------------------------------------------------------
   // Main
-  // ---------------------------------------------------------------------
 
   bit bench_ready = 1'b0;
 
@@ -1991,18 +2010,108 @@ module lcs_tb;
   end
 
   // Each test runs in a process of its own
-  initial begin @(posedge bench_ready); if (test_name == "workload") begin test_workload(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "half") begin test_half(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "idle") begin test_idle(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "reset_reg") begin test_reset_reg(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "reset_dfe") begin test_reset_dfe(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "reset_core") begin test_reset_core(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "overrun") begin test_overrun(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "delay_edges") begin test_delay_edges(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "tlast") begin test_tlast(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "mask") begin test_mask(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "fullscale") begin test_fullscale(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "regs_bist") begin test_regs_bist(); finish_bench(); end end
-  initial begin @(posedge bench_ready); if (test_name == "bist_fault") begin test_bist_fault(); finish_bench(); end end
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "half") begin
+      test_half();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "idle") begin
+      test_idle();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "reset_reg") begin
+      test_reset_reg();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "reset_dfe") begin
+      test_reset_dfe();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "overrun") begin
+      test_overrun();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "delay_edges") begin
+      test_delay_edges();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "tlast") begin
+      test_tlast();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "mask") begin
+      test_mask();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "fullscale") begin
+      test_fullscale();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "regs_bist") begin
+      test_regs_bist();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(posedge bench_ready);
+    if (test_name == "bist_fault") begin
+      test_bist_fault();
+      finish_bench();
+    end
+  end
 
 endmodule
