@@ -324,9 +324,12 @@ Register port
 
 A request is ``csr_req`` held high with ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` stable until ``csr_ack`` is high for one cycle. ``csr_ack``
-comes two to four cycles after the request is first seen. Read data is valid in
-the ``csr_ack`` cycle. A new request may start in the cycle after ``csr_ack``.
-Reads and writes of unlisted addresses complete, read zero and change nothing.
+comes two to five cycles after the first cycle in which ``csr_req`` is high,
+and up to six cycles later for the first request after a register reset. Read
+data is valid in the ``csr_ack`` cycle of a read; on a write's acknowledge it
+has no meaning. A new request may start in the cycle after ``csr_ack``. Reads
+and writes of unlisted addresses complete, read zero and change nothing, and a
+write to a read-only register completes and changes nothing.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -390,8 +393,9 @@ Reads and writes of unlisted addresses complete, read zero and change nothing.
        line failed
 
 A written ``PROBE_BLOCKS`` below 4 is stored as 4, above 2,048 as 2,048. A
-written ``DELAY`` of 0 is stored as 1, and values above 256 as 256. Unused bits
-read zero.
+written ``DELAY`` of 0 is stored as 1, and values above 256 as 256. The whole
+32-bit write data is compared, so a value with bits set above the field is
+stored as the largest allowed. Unused bits read zero.
 
 .. list-table:: STATUS
    :header-rows: 1

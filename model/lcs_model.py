@@ -177,11 +177,11 @@ def sample12(value):
 # Configuration
 
 def clamp_probe_blocks(value):
-    return min(max(value & 0xFFF, MIN_PROBE_BLOCKS), MAX_PROBE_BLOCKS)
+    return min(max(value & 0xFFFFFFFF, MIN_PROBE_BLOCKS), MAX_PROBE_BLOCKS)
 
 
 def clamp_delay(value):
-    return min(max(value & 0x1FF, 1), MAX_DELAY)
+    return min(max(value & 0xFFFFFFFF, 1), MAX_DELAY)
 
 
 # Run timeline

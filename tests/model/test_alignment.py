@@ -125,3 +125,5 @@ def test_register_clamps():
     # check the stored values of out-of-range writes
     assert [lcs.clamp_delay(value) for value in (0, 1, 256, 257, 511)] == [1, 1, 256, 256, 256]
     assert [lcs.clamp_probe_blocks(value) for value in (0, 3, 4, 2048, 2049, 4095)] == [4, 4, 4, 2048, 2048, 2048]
+    assert [lcs.clamp_probe_blocks(value) for value in (0x1003, 0xFFFFFFFF)] == [2048, 2048]
+    assert [lcs.clamp_delay(value) for value in (0x200, 0x10001)] == [256, 256]
