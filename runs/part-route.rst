@@ -65,9 +65,8 @@ corner is +265.5 ps and hold at the slow corner +24.7 ps.
 
 The routed utilization is 52.2%, under the 56% that the requirements set for
 a partition. The outline was sized for 4,500 um2 of cells at synthesis and
-15% growth, and the netlist came to 3,913 um2 placed and 4,288 um2 routed. An
-outline of about 176.8 x 117.8 um would hold 56% at 1.5:1, but it would also
-move the top's partitions, die and bump grid, so it is left to the plan. The
+15% growth, and the netlist came to 3,913 um2 placed and 4,288 um2 routed.
+``runs/outline.rst`` records the smaller outline that followed. The
 router also reports two pairs of banks that abut where two bank pairs meet
 (banks 1 and 2 in the south, and their twins in the north), with
 obstructions that touch (DRT-9957). Sign-off's macro,

@@ -46,230 +46,411 @@ reason = "scan chains are stitched after global placement"
 # net is fed where those squares fall on its M6 straps, for the grid's worst alignment over the partition.
 [power]
 sources.VDD = [
-  ["M6", 0.000, 44.097],
-  ["M6", 2.500, 44.097],
-  ["M6", 5.000, 44.097],
-  ["M6", 7.500, 44.097],
-  ["M6", 10.000, 44.097],
-  ["M6", 0.000, 38.697],
-  ["M6", 2.500, 38.697],
-  ["M6", 5.000, 38.697],
-  ["M6", 7.500, 38.697],
-  ["M6", 10.000, 38.697],
-  ["M6", 0.000, 33.297],
-  ["M6", 2.500, 33.297],
-  ["M6", 5.000, 33.297],
-  ["M6", 7.500, 33.297],
-  ["M6", 10.000, 33.297],
-  ["M6", 0.000, 27.897],
-  ["M6", 2.500, 27.897],
-  ["M6", 5.000, 27.897],
-  ["M6", 7.500, 27.897],
-  ["M6", 10.000, 27.897],
-  ["M6", 40.000, 92.697],
-  ["M6", 42.500, 92.697],
-  ["M6", 45.000, 92.697],
-  ["M6", 47.500, 92.697],
-  ["M6", 50.000, 92.697],
-  ["M6", 52.500, 92.697],
-  ["M6", 55.000, 92.697],
-  ["M6", 57.500, 92.697],
-  ["M6", 60.000, 92.697],
-  ["M6", 40.000, 87.297],
-  ["M6", 42.500, 87.297],
-  ["M6", 45.000, 87.297],
-  ["M6", 47.500, 87.297],
-  ["M6", 50.000, 87.297],
-  ["M6", 52.500, 87.297],
-  ["M6", 55.000, 87.297],
-  ["M6", 57.500, 87.297],
-  ["M6", 60.000, 87.297],
-  ["M6", 40.000, 81.897],
-  ["M6", 42.500, 81.897],
-  ["M6", 45.000, 81.897],
-  ["M6", 47.500, 81.897],
-  ["M6", 50.000, 81.897],
-  ["M6", 52.500, 81.897],
-  ["M6", 55.000, 81.897],
-  ["M6", 57.500, 81.897],
-  ["M6", 60.000, 81.897],
-  ["M6", 90.000, 44.097],
-  ["M6", 92.500, 44.097],
-  ["M6", 95.000, 44.097],
-  ["M6", 97.500, 44.097],
-  ["M6", 100.000, 44.097],
-  ["M6", 102.500, 44.097],
-  ["M6", 105.000, 44.097],
-  ["M6", 107.500, 44.097],
-  ["M6", 110.000, 44.097],
-  ["M6", 90.000, 38.697],
-  ["M6", 92.500, 38.697],
-  ["M6", 95.000, 38.697],
-  ["M6", 97.500, 38.697],
-  ["M6", 100.000, 38.697],
-  ["M6", 102.500, 38.697],
-  ["M6", 105.000, 38.697],
-  ["M6", 107.500, 38.697],
-  ["M6", 110.000, 38.697],
-  ["M6", 90.000, 33.297],
-  ["M6", 92.500, 33.297],
-  ["M6", 95.000, 33.297],
-  ["M6", 97.500, 33.297],
-  ["M6", 100.000, 33.297],
-  ["M6", 102.500, 33.297],
-  ["M6", 105.000, 33.297],
-  ["M6", 107.500, 33.297],
-  ["M6", 110.000, 33.297],
-  ["M6", 90.000, 27.897],
-  ["M6", 92.500, 27.897],
-  ["M6", 95.000, 27.897],
-  ["M6", 97.500, 27.897],
-  ["M6", 100.000, 27.897],
-  ["M6", 102.500, 27.897],
-  ["M6", 105.000, 27.897],
-  ["M6", 107.500, 27.897],
-  ["M6", 110.000, 27.897],
-  ["M6", 140.000, 92.697],
-  ["M6", 142.500, 92.697],
-  ["M6", 145.000, 92.697],
-  ["M6", 147.500, 92.697],
-  ["M6", 150.000, 92.697],
-  ["M6", 152.500, 92.697],
-  ["M6", 155.000, 92.697],
-  ["M6", 157.500, 92.697],
-  ["M6", 160.000, 92.697],
-  ["M6", 140.000, 87.297],
-  ["M6", 142.500, 87.297],
-  ["M6", 145.000, 87.297],
-  ["M6", 147.500, 87.297],
-  ["M6", 150.000, 87.297],
-  ["M6", 152.500, 87.297],
-  ["M6", 155.000, 87.297],
-  ["M6", 157.500, 87.297],
-  ["M6", 160.000, 87.297],
-  ["M6", 140.000, 81.897],
-  ["M6", 142.500, 81.897],
-  ["M6", 145.000, 81.897],
-  ["M6", 147.500, 81.897],
-  ["M6", 150.000, 81.897],
-  ["M6", 152.500, 81.897],
-  ["M6", 155.000, 81.897],
-  ["M6", 157.500, 81.897],
-  ["M6", 160.000, 81.897],
+  ["M6", 27.500, 47.053],
+  ["M6", 30.000, 47.053],
+  ["M6", 32.500, 47.053],
+  ["M6", 35.000, 47.053],
+  ["M6", 37.500, 47.053],
+  ["M6", 40.000, 47.053],
+  ["M6", 42.500, 47.053],
+  ["M6", 45.000, 47.053],
+  ["M6", 47.500, 47.053],
+  ["M6", 27.500, 44.353],
+  ["M6", 30.000, 44.353],
+  ["M6", 32.500, 44.353],
+  ["M6", 35.000, 44.353],
+  ["M6", 37.500, 44.353],
+  ["M6", 40.000, 44.353],
+  ["M6", 42.500, 44.353],
+  ["M6", 45.000, 44.353],
+  ["M6", 47.500, 44.353],
+  ["M6", 27.500, 41.653],
+  ["M6", 30.000, 41.653],
+  ["M6", 32.500, 41.653],
+  ["M6", 35.000, 41.653],
+  ["M6", 37.500, 41.653],
+  ["M6", 40.000, 41.653],
+  ["M6", 42.500, 41.653],
+  ["M6", 45.000, 41.653],
+  ["M6", 47.500, 41.653],
+  ["M6", 27.500, 38.953],
+  ["M6", 30.000, 38.953],
+  ["M6", 32.500, 38.953],
+  ["M6", 35.000, 38.953],
+  ["M6", 37.500, 38.953],
+  ["M6", 40.000, 38.953],
+  ["M6", 42.500, 38.953],
+  ["M6", 45.000, 38.953],
+  ["M6", 47.500, 38.953],
+  ["M6", 27.500, 36.253],
+  ["M6", 30.000, 36.253],
+  ["M6", 32.500, 36.253],
+  ["M6", 35.000, 36.253],
+  ["M6", 37.500, 36.253],
+  ["M6", 40.000, 36.253],
+  ["M6", 42.500, 36.253],
+  ["M6", 45.000, 36.253],
+  ["M6", 47.500, 36.253],
+  ["M6", 27.500, 33.553],
+  ["M6", 30.000, 33.553],
+  ["M6", 32.500, 33.553],
+  ["M6", 35.000, 33.553],
+  ["M6", 37.500, 33.553],
+  ["M6", 40.000, 33.553],
+  ["M6", 42.500, 33.553],
+  ["M6", 45.000, 33.553],
+  ["M6", 47.500, 33.553],
+  ["M6", 27.500, 30.853],
+  ["M6", 30.000, 30.853],
+  ["M6", 32.500, 30.853],
+  ["M6", 35.000, 30.853],
+  ["M6", 37.500, 30.853],
+  ["M6", 40.000, 30.853],
+  ["M6", 42.500, 30.853],
+  ["M6", 45.000, 30.853],
+  ["M6", 47.500, 30.853],
+  ["M6", 27.500, 28.153],
+  ["M6", 30.000, 28.153],
+  ["M6", 32.500, 28.153],
+  ["M6", 35.000, 28.153],
+  ["M6", 37.500, 28.153],
+  ["M6", 40.000, 28.153],
+  ["M6", 42.500, 28.153],
+  ["M6", 45.000, 28.153],
+  ["M6", 47.500, 28.153],
+  ["M6", 77.500, 95.653],
+  ["M6", 80.000, 95.653],
+  ["M6", 82.500, 95.653],
+  ["M6", 85.000, 95.653],
+  ["M6", 87.500, 95.653],
+  ["M6", 90.000, 95.653],
+  ["M6", 92.500, 95.653],
+  ["M6", 95.000, 95.653],
+  ["M6", 97.500, 95.653],
+  ["M6", 77.500, 92.953],
+  ["M6", 80.000, 92.953],
+  ["M6", 82.500, 92.953],
+  ["M6", 85.000, 92.953],
+  ["M6", 87.500, 92.953],
+  ["M6", 90.000, 92.953],
+  ["M6", 92.500, 92.953],
+  ["M6", 95.000, 92.953],
+  ["M6", 97.500, 92.953],
+  ["M6", 77.500, 90.253],
+  ["M6", 80.000, 90.253],
+  ["M6", 82.500, 90.253],
+  ["M6", 85.000, 90.253],
+  ["M6", 87.500, 90.253],
+  ["M6", 90.000, 90.253],
+  ["M6", 92.500, 90.253],
+  ["M6", 95.000, 90.253],
+  ["M6", 97.500, 90.253],
+  ["M6", 77.500, 87.553],
+  ["M6", 80.000, 87.553],
+  ["M6", 82.500, 87.553],
+  ["M6", 85.000, 87.553],
+  ["M6", 87.500, 87.553],
+  ["M6", 90.000, 87.553],
+  ["M6", 92.500, 87.553],
+  ["M6", 95.000, 87.553],
+  ["M6", 97.500, 87.553],
+  ["M6", 77.500, 84.853],
+  ["M6", 80.000, 84.853],
+  ["M6", 82.500, 84.853],
+  ["M6", 85.000, 84.853],
+  ["M6", 87.500, 84.853],
+  ["M6", 90.000, 84.853],
+  ["M6", 92.500, 84.853],
+  ["M6", 95.000, 84.853],
+  ["M6", 97.500, 84.853],
+  ["M6", 77.500, 82.153],
+  ["M6", 80.000, 82.153],
+  ["M6", 82.500, 82.153],
+  ["M6", 85.000, 82.153],
+  ["M6", 87.500, 82.153],
+  ["M6", 90.000, 82.153],
+  ["M6", 92.500, 82.153],
+  ["M6", 95.000, 82.153],
+  ["M6", 97.500, 82.153],
+  ["M6", 77.500, 79.453],
+  ["M6", 80.000, 79.453],
+  ["M6", 82.500, 79.453],
+  ["M6", 85.000, 79.453],
+  ["M6", 87.500, 79.453],
+  ["M6", 90.000, 79.453],
+  ["M6", 92.500, 79.453],
+  ["M6", 95.000, 79.453],
+  ["M6", 97.500, 79.453],
+  ["M6", 127.500, 47.053],
+  ["M6", 130.000, 47.053],
+  ["M6", 132.500, 47.053],
+  ["M6", 135.000, 47.053],
+  ["M6", 137.500, 47.053],
+  ["M6", 140.000, 47.053],
+  ["M6", 142.500, 47.053],
+  ["M6", 145.000, 47.053],
+  ["M6", 147.500, 47.053],
+  ["M6", 127.500, 44.353],
+  ["M6", 130.000, 44.353],
+  ["M6", 132.500, 44.353],
+  ["M6", 135.000, 44.353],
+  ["M6", 137.500, 44.353],
+  ["M6", 140.000, 44.353],
+  ["M6", 142.500, 44.353],
+  ["M6", 145.000, 44.353],
+  ["M6", 147.500, 44.353],
+  ["M6", 127.500, 41.653],
+  ["M6", 130.000, 41.653],
+  ["M6", 132.500, 41.653],
+  ["M6", 135.000, 41.653],
+  ["M6", 137.500, 41.653],
+  ["M6", 140.000, 41.653],
+  ["M6", 142.500, 41.653],
+  ["M6", 145.000, 41.653],
+  ["M6", 147.500, 41.653],
+  ["M6", 127.500, 38.953],
+  ["M6", 130.000, 38.953],
+  ["M6", 132.500, 38.953],
+  ["M6", 135.000, 38.953],
+  ["M6", 137.500, 38.953],
+  ["M6", 140.000, 38.953],
+  ["M6", 142.500, 38.953],
+  ["M6", 145.000, 38.953],
+  ["M6", 147.500, 38.953],
+  ["M6", 127.500, 36.253],
+  ["M6", 130.000, 36.253],
+  ["M6", 132.500, 36.253],
+  ["M6", 135.000, 36.253],
+  ["M6", 137.500, 36.253],
+  ["M6", 140.000, 36.253],
+  ["M6", 142.500, 36.253],
+  ["M6", 145.000, 36.253],
+  ["M6", 147.500, 36.253],
+  ["M6", 127.500, 33.553],
+  ["M6", 130.000, 33.553],
+  ["M6", 132.500, 33.553],
+  ["M6", 135.000, 33.553],
+  ["M6", 137.500, 33.553],
+  ["M6", 140.000, 33.553],
+  ["M6", 142.500, 33.553],
+  ["M6", 145.000, 33.553],
+  ["M6", 147.500, 33.553],
+  ["M6", 127.500, 30.853],
+  ["M6", 130.000, 30.853],
+  ["M6", 132.500, 30.853],
+  ["M6", 135.000, 30.853],
+  ["M6", 137.500, 30.853],
+  ["M6", 140.000, 30.853],
+  ["M6", 142.500, 30.853],
+  ["M6", 145.000, 30.853],
+  ["M6", 147.500, 30.853],
+  ["M6", 127.500, 28.153],
+  ["M6", 130.000, 28.153],
+  ["M6", 132.500, 28.153],
+  ["M6", 135.000, 28.153],
+  ["M6", 137.500, 28.153],
+  ["M6", 140.000, 28.153],
+  ["M6", 142.500, 28.153],
+  ["M6", 145.000, 28.153],
+  ["M6", 147.500, 28.153],
 ]
 sources.VSS = [
-  ["M6", 0.000, 92.313],
-  ["M6", 2.500, 92.313],
-  ["M6", 5.000, 92.313],
-  ["M6", 7.500, 92.313],
-  ["M6", 10.000, 92.313],
-  ["M6", 0.000, 86.913],
-  ["M6", 2.500, 86.913],
-  ["M6", 5.000, 86.913],
-  ["M6", 7.500, 86.913],
-  ["M6", 10.000, 86.913],
-  ["M6", 0.000, 81.513],
-  ["M6", 2.500, 81.513],
-  ["M6", 5.000, 81.513],
-  ["M6", 7.500, 81.513],
-  ["M6", 10.000, 81.513],
-  ["M6", 40.000, 43.713],
-  ["M6", 42.500, 43.713],
-  ["M6", 45.000, 43.713],
-  ["M6", 47.500, 43.713],
-  ["M6", 50.000, 43.713],
-  ["M6", 52.500, 43.713],
-  ["M6", 55.000, 43.713],
-  ["M6", 57.500, 43.713],
-  ["M6", 60.000, 43.713],
-  ["M6", 40.000, 38.313],
-  ["M6", 42.500, 38.313],
-  ["M6", 45.000, 38.313],
-  ["M6", 47.500, 38.313],
-  ["M6", 50.000, 38.313],
-  ["M6", 52.500, 38.313],
-  ["M6", 55.000, 38.313],
-  ["M6", 57.500, 38.313],
-  ["M6", 60.000, 38.313],
-  ["M6", 40.000, 32.913],
-  ["M6", 42.500, 32.913],
-  ["M6", 45.000, 32.913],
-  ["M6", 47.500, 32.913],
-  ["M6", 50.000, 32.913],
-  ["M6", 52.500, 32.913],
-  ["M6", 55.000, 32.913],
-  ["M6", 57.500, 32.913],
-  ["M6", 60.000, 32.913],
-  ["M6", 40.000, 27.513],
-  ["M6", 42.500, 27.513],
-  ["M6", 45.000, 27.513],
-  ["M6", 47.500, 27.513],
-  ["M6", 50.000, 27.513],
-  ["M6", 52.500, 27.513],
-  ["M6", 55.000, 27.513],
-  ["M6", 57.500, 27.513],
-  ["M6", 60.000, 27.513],
-  ["M6", 90.000, 92.313],
-  ["M6", 92.500, 92.313],
-  ["M6", 95.000, 92.313],
-  ["M6", 97.500, 92.313],
-  ["M6", 100.000, 92.313],
-  ["M6", 102.500, 92.313],
-  ["M6", 105.000, 92.313],
-  ["M6", 107.500, 92.313],
-  ["M6", 110.000, 92.313],
-  ["M6", 90.000, 86.913],
-  ["M6", 92.500, 86.913],
-  ["M6", 95.000, 86.913],
-  ["M6", 97.500, 86.913],
-  ["M6", 100.000, 86.913],
-  ["M6", 102.500, 86.913],
-  ["M6", 105.000, 86.913],
-  ["M6", 107.500, 86.913],
-  ["M6", 110.000, 86.913],
-  ["M6", 90.000, 81.513],
-  ["M6", 92.500, 81.513],
-  ["M6", 95.000, 81.513],
-  ["M6", 97.500, 81.513],
-  ["M6", 100.000, 81.513],
-  ["M6", 102.500, 81.513],
-  ["M6", 105.000, 81.513],
-  ["M6", 107.500, 81.513],
-  ["M6", 110.000, 81.513],
-  ["M6", 140.000, 43.713],
-  ["M6", 142.500, 43.713],
-  ["M6", 145.000, 43.713],
-  ["M6", 147.500, 43.713],
-  ["M6", 150.000, 43.713],
-  ["M6", 152.500, 43.713],
-  ["M6", 155.000, 43.713],
-  ["M6", 157.500, 43.713],
-  ["M6", 160.000, 43.713],
-  ["M6", 140.000, 38.313],
-  ["M6", 142.500, 38.313],
-  ["M6", 145.000, 38.313],
-  ["M6", 147.500, 38.313],
-  ["M6", 150.000, 38.313],
-  ["M6", 152.500, 38.313],
-  ["M6", 155.000, 38.313],
-  ["M6", 157.500, 38.313],
-  ["M6", 160.000, 38.313],
-  ["M6", 140.000, 32.913],
-  ["M6", 142.500, 32.913],
-  ["M6", 145.000, 32.913],
-  ["M6", 147.500, 32.913],
-  ["M6", 150.000, 32.913],
-  ["M6", 152.500, 32.913],
-  ["M6", 155.000, 32.913],
-  ["M6", 157.500, 32.913],
-  ["M6", 160.000, 32.913],
-  ["M6", 140.000, 27.513],
-  ["M6", 142.500, 27.513],
-  ["M6", 145.000, 27.513],
-  ["M6", 147.500, 27.513],
-  ["M6", 150.000, 27.513],
-  ["M6", 152.500, 27.513],
-  ["M6", 155.000, 27.513],
-  ["M6", 157.500, 27.513],
-  ["M6", 160.000, 27.513],
+  ["M6", 27.500, 95.013],
+  ["M6", 30.000, 95.013],
+  ["M6", 32.500, 95.013],
+  ["M6", 35.000, 95.013],
+  ["M6", 37.500, 95.013],
+  ["M6", 40.000, 95.013],
+  ["M6", 42.500, 95.013],
+  ["M6", 45.000, 95.013],
+  ["M6", 47.500, 95.013],
+  ["M6", 27.500, 92.313],
+  ["M6", 30.000, 92.313],
+  ["M6", 32.500, 92.313],
+  ["M6", 35.000, 92.313],
+  ["M6", 37.500, 92.313],
+  ["M6", 40.000, 92.313],
+  ["M6", 42.500, 92.313],
+  ["M6", 45.000, 92.313],
+  ["M6", 47.500, 92.313],
+  ["M6", 27.500, 89.613],
+  ["M6", 30.000, 89.613],
+  ["M6", 32.500, 89.613],
+  ["M6", 35.000, 89.613],
+  ["M6", 37.500, 89.613],
+  ["M6", 40.000, 89.613],
+  ["M6", 42.500, 89.613],
+  ["M6", 45.000, 89.613],
+  ["M6", 47.500, 89.613],
+  ["M6", 27.500, 86.913],
+  ["M6", 30.000, 86.913],
+  ["M6", 32.500, 86.913],
+  ["M6", 35.000, 86.913],
+  ["M6", 37.500, 86.913],
+  ["M6", 40.000, 86.913],
+  ["M6", 42.500, 86.913],
+  ["M6", 45.000, 86.913],
+  ["M6", 47.500, 86.913],
+  ["M6", 27.500, 84.213],
+  ["M6", 30.000, 84.213],
+  ["M6", 32.500, 84.213],
+  ["M6", 35.000, 84.213],
+  ["M6", 37.500, 84.213],
+  ["M6", 40.000, 84.213],
+  ["M6", 42.500, 84.213],
+  ["M6", 45.000, 84.213],
+  ["M6", 47.500, 84.213],
+  ["M6", 27.500, 81.513],
+  ["M6", 30.000, 81.513],
+  ["M6", 32.500, 81.513],
+  ["M6", 35.000, 81.513],
+  ["M6", 37.500, 81.513],
+  ["M6", 40.000, 81.513],
+  ["M6", 42.500, 81.513],
+  ["M6", 45.000, 81.513],
+  ["M6", 47.500, 81.513],
+  ["M6", 27.500, 78.813],
+  ["M6", 30.000, 78.813],
+  ["M6", 32.500, 78.813],
+  ["M6", 35.000, 78.813],
+  ["M6", 37.500, 78.813],
+  ["M6", 40.000, 78.813],
+  ["M6", 42.500, 78.813],
+  ["M6", 45.000, 78.813],
+  ["M6", 47.500, 78.813],
+  ["M6", 77.500, 46.413],
+  ["M6", 80.000, 46.413],
+  ["M6", 82.500, 46.413],
+  ["M6", 85.000, 46.413],
+  ["M6", 87.500, 46.413],
+  ["M6", 90.000, 46.413],
+  ["M6", 92.500, 46.413],
+  ["M6", 95.000, 46.413],
+  ["M6", 97.500, 46.413],
+  ["M6", 77.500, 43.713],
+  ["M6", 80.000, 43.713],
+  ["M6", 82.500, 43.713],
+  ["M6", 85.000, 43.713],
+  ["M6", 87.500, 43.713],
+  ["M6", 90.000, 43.713],
+  ["M6", 92.500, 43.713],
+  ["M6", 95.000, 43.713],
+  ["M6", 97.500, 43.713],
+  ["M6", 77.500, 41.013],
+  ["M6", 80.000, 41.013],
+  ["M6", 82.500, 41.013],
+  ["M6", 85.000, 41.013],
+  ["M6", 87.500, 41.013],
+  ["M6", 90.000, 41.013],
+  ["M6", 92.500, 41.013],
+  ["M6", 95.000, 41.013],
+  ["M6", 97.500, 41.013],
+  ["M6", 77.500, 38.313],
+  ["M6", 80.000, 38.313],
+  ["M6", 82.500, 38.313],
+  ["M6", 85.000, 38.313],
+  ["M6", 87.500, 38.313],
+  ["M6", 90.000, 38.313],
+  ["M6", 92.500, 38.313],
+  ["M6", 95.000, 38.313],
+  ["M6", 97.500, 38.313],
+  ["M6", 77.500, 35.613],
+  ["M6", 80.000, 35.613],
+  ["M6", 82.500, 35.613],
+  ["M6", 85.000, 35.613],
+  ["M6", 87.500, 35.613],
+  ["M6", 90.000, 35.613],
+  ["M6", 92.500, 35.613],
+  ["M6", 95.000, 35.613],
+  ["M6", 97.500, 35.613],
+  ["M6", 77.500, 32.913],
+  ["M6", 80.000, 32.913],
+  ["M6", 82.500, 32.913],
+  ["M6", 85.000, 32.913],
+  ["M6", 87.500, 32.913],
+  ["M6", 90.000, 32.913],
+  ["M6", 92.500, 32.913],
+  ["M6", 95.000, 32.913],
+  ["M6", 97.500, 32.913],
+  ["M6", 77.500, 30.213],
+  ["M6", 80.000, 30.213],
+  ["M6", 82.500, 30.213],
+  ["M6", 85.000, 30.213],
+  ["M6", 87.500, 30.213],
+  ["M6", 90.000, 30.213],
+  ["M6", 92.500, 30.213],
+  ["M6", 95.000, 30.213],
+  ["M6", 97.500, 30.213],
+  ["M6", 77.500, 27.513],
+  ["M6", 80.000, 27.513],
+  ["M6", 82.500, 27.513],
+  ["M6", 85.000, 27.513],
+  ["M6", 87.500, 27.513],
+  ["M6", 90.000, 27.513],
+  ["M6", 92.500, 27.513],
+  ["M6", 95.000, 27.513],
+  ["M6", 97.500, 27.513],
+  ["M6", 127.500, 95.013],
+  ["M6", 130.000, 95.013],
+  ["M6", 132.500, 95.013],
+  ["M6", 135.000, 95.013],
+  ["M6", 137.500, 95.013],
+  ["M6", 140.000, 95.013],
+  ["M6", 142.500, 95.013],
+  ["M6", 145.000, 95.013],
+  ["M6", 147.500, 95.013],
+  ["M6", 127.500, 92.313],
+  ["M6", 130.000, 92.313],
+  ["M6", 132.500, 92.313],
+  ["M6", 135.000, 92.313],
+  ["M6", 137.500, 92.313],
+  ["M6", 140.000, 92.313],
+  ["M6", 142.500, 92.313],
+  ["M6", 145.000, 92.313],
+  ["M6", 147.500, 92.313],
+  ["M6", 127.500, 89.613],
+  ["M6", 130.000, 89.613],
+  ["M6", 132.500, 89.613],
+  ["M6", 135.000, 89.613],
+  ["M6", 137.500, 89.613],
+  ["M6", 140.000, 89.613],
+  ["M6", 142.500, 89.613],
+  ["M6", 145.000, 89.613],
+  ["M6", 147.500, 89.613],
+  ["M6", 127.500, 86.913],
+  ["M6", 130.000, 86.913],
+  ["M6", 132.500, 86.913],
+  ["M6", 135.000, 86.913],
+  ["M6", 137.500, 86.913],
+  ["M6", 140.000, 86.913],
+  ["M6", 142.500, 86.913],
+  ["M6", 145.000, 86.913],
+  ["M6", 147.500, 86.913],
+  ["M6", 127.500, 84.213],
+  ["M6", 130.000, 84.213],
+  ["M6", 132.500, 84.213],
+  ["M6", 135.000, 84.213],
+  ["M6", 137.500, 84.213],
+  ["M6", 140.000, 84.213],
+  ["M6", 142.500, 84.213],
+  ["M6", 145.000, 84.213],
+  ["M6", 147.500, 84.213],
+  ["M6", 127.500, 81.513],
+  ["M6", 130.000, 81.513],
+  ["M6", 132.500, 81.513],
+  ["M6", 135.000, 81.513],
+  ["M6", 137.500, 81.513],
+  ["M6", 140.000, 81.513],
+  ["M6", 142.500, 81.513],
+  ["M6", 145.000, 81.513],
+  ["M6", 147.500, 81.513],
+  ["M6", 127.500, 78.813],
+  ["M6", 130.000, 78.813],
+  ["M6", 132.500, 78.813],
+  ["M6", 135.000, 78.813],
+  ["M6", 137.500, 78.813],
+  ["M6", 140.000, 78.813],
+  ["M6", 142.500, 78.813],
+  ["M6", 145.000, 78.813],
+  ["M6", 147.500, 78.813],
 ]

@@ -160,6 +160,15 @@ sources.VDD = [
   ["M7", 121.440, 230.000],
   ["M7", 121.440, 232.500],
   ["M7", 121.440, 235.000],
+  ["M7", 182.032, 65.000],
+  ["M7", 182.032, 67.500],
+  ["M7", 182.032, 70.000],
+  ["M7", 182.032, 72.500],
+  ["M7", 182.032, 75.000],
+  ["M7", 182.032, 77.500],
+  ["M7", 182.032, 80.000],
+  ["M7", 182.032, 82.500],
+  ["M7", 182.032, 85.000],
   ["M7", 175.440, 65.000],
   ["M7", 175.440, 67.500],
   ["M7", 175.440, 70.000],
@@ -169,6 +178,15 @@ sources.VDD = [
   ["M7", 175.440, 80.000],
   ["M7", 175.440, 82.500],
   ["M7", 175.440, 85.000],
+  ["M7", 182.032, 165.000],
+  ["M7", 182.032, 167.500],
+  ["M7", 182.032, 170.000],
+  ["M7", 182.032, 172.500],
+  ["M7", 182.032, 175.000],
+  ["M7", 182.032, 177.500],
+  ["M7", 182.032, 180.000],
+  ["M7", 182.032, 182.500],
+  ["M7", 182.032, 185.000],
   ["M7", 175.440, 165.000],
   ["M7", 175.440, 167.500],
   ["M7", 175.440, 170.000],
@@ -576,6 +594,15 @@ sources.VSS = [
   ["M7", 120.800, 180.000],
   ["M7", 120.800, 182.500],
   ["M7", 120.800, 185.000],
+  ["M7", 182.672, 15.000],
+  ["M7", 182.672, 17.500],
+  ["M7", 182.672, 20.000],
+  ["M7", 182.672, 22.500],
+  ["M7", 182.672, 25.000],
+  ["M7", 182.672, 27.500],
+  ["M7", 182.672, 30.000],
+  ["M7", 182.672, 32.500],
+  ["M7", 182.672, 35.000],
   ["M7", 174.800, 15.000],
   ["M7", 174.800, 17.500],
   ["M7", 174.800, 20.000],
@@ -585,6 +612,15 @@ sources.VSS = [
   ["M7", 174.800, 30.000],
   ["M7", 174.800, 32.500],
   ["M7", 174.800, 35.000],
+  ["M7", 182.672, 115.000],
+  ["M7", 182.672, 117.500],
+  ["M7", 182.672, 120.000],
+  ["M7", 182.672, 122.500],
+  ["M7", 182.672, 125.000],
+  ["M7", 182.672, 127.500],
+  ["M7", 182.672, 130.000],
+  ["M7", 182.672, 132.500],
+  ["M7", 182.672, 135.000],
   ["M7", 174.800, 115.000],
   ["M7", 174.800, 117.500],
   ["M7", 174.800, 120.000],
@@ -594,6 +630,15 @@ sources.VSS = [
   ["M7", 174.800, 130.000],
   ["M7", 174.800, 132.500],
   ["M7", 174.800, 135.000],
+  ["M7", 182.672, 215.000],
+  ["M7", 182.672, 217.500],
+  ["M7", 182.672, 220.000],
+  ["M7", 182.672, 222.500],
+  ["M7", 182.672, 225.000],
+  ["M7", 182.672, 227.500],
+  ["M7", 182.672, 230.000],
+  ["M7", 182.672, 232.500],
+  ["M7", 182.672, 235.000],
   ["M7", 174.800, 215.000],
   ["M7", 174.800, 217.500],
   ["M7", 174.800, 220.000],

@@ -1,8 +1,9 @@
 # lcs_part settings
 
-# Outline of 1.5:1, in whole sites and rows
-set die_width 183.06
-set die_height 122.04
+# Outline of 1.5:1, in whole sites and an even number of rows, sized for 56% after routing
+# With an odd row count the edge rails' via stacks pushed M5 past the die's edge.
+set die_width 177.39
+set die_height 118.26
 
 # Layers
 set signal_layers M2-M6

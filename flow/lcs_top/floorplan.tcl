@@ -19,8 +19,9 @@ if {[llength $partitions] != 4 || [llength $matrix_stores] != 4 || [llength $del
 
 # Partitions as a 2x2 cluster in the west, the northern pair mirrored
 # The interface pins of each partition sit near its north end, so the mirrored pair brings them to the middle
-# channel too.
-set channel 10.0
+# channel too. The mirrored pair is moved up onto the tracks by up to 0.06 um, so the channels are asked at 9.9 um
+# to stay within 10 um.
+set channel 9.9
 lassign [master_size [lindex $partitions 0]] part_width part_height
 foreach part $partitions index {0 1 2 3} {
   set x [expr {($index % 2) * ($part_width + $channel)}]

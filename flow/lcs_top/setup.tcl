@@ -1,8 +1,8 @@
 # lcs_top settings
 
 # Outline of 2:1, in whole sites and rows
-set die_width 510.03
-set die_height 254.88
+set die_width 493.56
+set die_height 246.78
 
 # Layers
 set signal_layers M2-M7

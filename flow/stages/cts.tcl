@@ -18,9 +18,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Hang the SRAM clocks on the register tree
-# Each SRAM is clocked through its wrapper's gate and a buffer, so it lags the registers on the same leaf by about
-# one tree level. Each gate moves to the parent net of its leaf where that brings the SRAM nearer the mean arrival
-# of its clock's registers at the slow corner.
+# Each SRAM is clocked through its wrapper's gate, which the tree puts on a register leaf, and a buffer, so the SRAM
+# lags the registers. Each gate moves to the parent net of its leaf where that brings the SRAM nearer the mean
+# arrival of its clock's registers at the slow corner.
 proc clock_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
   if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} { error "cts: no clock arrival at $pin" }

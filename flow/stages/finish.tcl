@@ -19,7 +19,7 @@ source flow/stages/shift.tcl
 source flow/$block/eco.tcl
 
 # Fill every row, with fillers of each threshold's implant
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
+# Plain fillers are used, since decap cells placed after routing can break spacing to the wires.
 set fillers [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 filler_placement $fillers
 global_connect

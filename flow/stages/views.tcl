@@ -10,7 +10,7 @@ file mkdir $build/views
 set_propagated_clock [all_clocks]
 
 # Keep the arcs of both modes
-# The shift enable is left free, so that the view holds the scan arcs too; the top's case analysis then picks the mode.
+# The shift enable is left free, so that the view holds the scan arcs too. The top's case analysis picks the mode.
 unset_case_analysis [get_ports scan_en]
 
 # Timing view of this corner, on the extracted wires

@@ -1,0 +1,148 @@
+Runs
+====
+
+Every run that decided something, in the order it ran. Slacks are the flow's
+own at the slow corner for setup and the fast corner for hold, on ``core_clk``,
+extracted once a level is routed; sign-off rows give sign-off's worst figures.
+Overflow is global routing's, after its own rounds. DRC counts the router's
+markers at the end of the run, and area is the standard-cell area with taps
+and without fillers, with the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC count
+     - Area
+   * - ``part-cts-sram-clocks``, stock tree
+     - ``lcs_part``
+     - clock tree
+     - +11.4 ps
+     - 0
+     - +6.6 ps
+     -
+     -
+     - 4,224 um2, 51.9%
+   * - ``part-cts-sram-clocks``, SRAM pins detached
+     - ``lcs_part``
+     - clock tree, not repaired
+     - -16.6 ps
+     - -123.3 ps
+     - -160.7 ps
+     -
+     -
+     -
+   * - ``part-route``
+     - ``lcs_part``
+     - GDS
+     - +32.0 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 4,288 um2, 52.2%
+   * - ``part-signoff``, first run
+     - ``lcs_part``
+     - sign-off
+     - +33.0 ps
+     - 0
+     - +7.8 ps
+     -
+     - drc passed
+     - 4,186 um2
+   * - ``top-place-scan-enable``
+     - ``lcs_top``
+     - placement
+     - -362.2 ps
+     - -1,264.0 ps
+     -
+     -
+     -
+     - 3,060 um2, 80.0%
+   * - ``top-finish-repair``, placement repair on routed wires
+     - ``lcs_top``
+     - finishing, stopped
+     - not timed
+     -
+     - not timed
+     - 0
+     - 19,989
+     -
+   * - ``top-finish-repair``, repair only where needed
+     - ``lcs_top``
+     - GDS
+     - +106.3 ps
+     - 0
+     - +6.3 ps
+     - 0
+     - 0
+     - 3,796 um2, 80.5%
+   * - ``top-signoff-first``
+     - ``lcs_top``
+     - sign-off, stopped at drc
+     - +107.9 ps
+     - 0
+     - -53.2 ps (shift)
+     -
+     - not finished
+     -
+   * - ``part-ir-grid``, straps at 1.8 um
+     - ``lcs_part``
+     - GDS, trial
+     - +16.2 ps
+     - 0
+     - +8.3 ps
+     - 3,617
+     - 0
+     - 52.2%
+   * - ``part-ir-grid``, straps at 2.7 um
+     - ``lcs_part``
+     - GDS, trial
+     - +30.6 ps
+     - 0
+     - +9.4 ps
+     - 53
+     - 0
+     - 52.2%
+   * - ``part-ir-grid``, two via columns to the rails
+     - ``lcs_part``
+     - GDS
+     - +15.3 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 4,283 um2, 52.2%
+   * - ``outline``, 437 rows
+     - ``lcs_part``
+     - detailed routing, stopped
+     - +15.5 ps
+     - 0
+     - +8.7 ps
+     - 0
+     - 2
+     - 4,239 um2, 55.6%
+   * - ``outline``, 438 rows
+     - ``lcs_part``
+     - GDS
+     - +22.2 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 4,279 um2, 55.5%
+   * - ``outline``, top
+     - ``lcs_top``
+     - GDS
+     - +111.6 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0
+     - 3,698 um2, 81.4%
