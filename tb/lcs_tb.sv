@@ -1431,6 +1431,23 @@ module lcs_tb;
     expect_quiet(0, "after the register reset test");
   endtask
 
+  // Reset the DFE logic for 8 cycles while queued reads keep the register
+  // port busy, so that no reload of the configuration crosses before the DFE
+  // logic is up again. A command left in the crossing would then be taken anew.
+  task automatic dfe_reset_while_reading(input string what);
+    int first;
+    note("short DFE reset with the register port busy");
+    first = csr_completed;
+    repeat (16) csr_post(1'b0, ADDR_STATUS, 32'h0);
+    while (csr_completed < first + 2) @(posedge reg_clk);
+    dfe_reset_hold = 1'b1;
+    dfe_cycles(8);
+    dfe_reset_hold = 1'b0;
+    while (csr_completed < csr_issued) @(posedge reg_clk);
+    settle();
+    status_expect(0, ARMED | RUNNING | DFE_IN_RESET | CORE_IN_RESET | ARM_REFUSED, what);
+  endtask
+
   // DFE reset alone in mid-run
   task automatic test_reset_dfe();
     int length;
@@ -1443,6 +1460,15 @@ module lcs_tb;
     source_mode = PACE_STEADY;
     ready_mode = 2;
     ready_percent = 95;
+
+    // A short DFE reset disarms the sounder. The write between the two rounds
+    // changes the parity of the commands sent, so a stale command shows in one.
+    arm_sounder();
+    dfe_reset_while_reading("after a short DFE reset while armed");
+    reg_write(ADDR_ANT_MASK, 32'h6);
+    arm_sounder();
+    dfe_reset_while_reading("after a second short DFE reset while armed");
+
     arm_sounder();
     start_run();
     wait_chip(length + length / 2);
