@@ -219,7 +219,7 @@ flat-timing-test:
 POWER_DIR = build/power
 POWER_THREADS ?= 4
 POWER_RTL_SIM = $(SIM) --threads $(POWER_THREADS)
-POWER_NETLIST_SIM = env POPPY=$(POPPY) THREADS=$(POWER_THREADS) tools/netlist_sim.sh
+POWER_NETLIST_SIM = env SIM="$(SIM)" THREADS=$(POWER_THREADS) tools/netlist_sim.sh
 POWER_OPENROAD = $(OPENROAD) -threads $(POWER_THREADS) -no_splash -exit
 POWER_SIGNOFF ?= build/signoff
 MBIST_STAGE ?= final
@@ -249,4 +249,55 @@ power:
 
 # The scripts on good and bad inputs
 power-bad:
-	SIM='$(POWER_RTL_SIM)' tests/power/run_bad.sh
+	SIM='$(POWER_RTL_SIM)' NETLIST_SIM='$(POWER_NETLIST_SIM)' tests/power/run_bad.sh
+
+# Sign-off and hand-off
+# make signoff rebuilds both levels to GDS, runs the sign-off command on each and then the project's own checks,
+# and fails if any of them fails, after all have run.
+.PHONY: signoff signoff-part signoff-top check-final views picture ci
+
+signoff-part: finish-part views-part
+	signoff run signoff/lcs_part.toml -j 8
+
+signoff-top: finish-top
+	signoff run signoff/lcs_top.toml -j 4
+
+check-final:
+	@mkdir -p build/checks
+	@status=0; \
+	for level in lcs_part lcs_top; do \
+	  python3 scripts/check_floorplan.py --level $$level --def build/$$level/final.def --routed || status=1; \
+	  python3 scripts/check_netlist.py build/$$level/final.v || status=1; \
+	done; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k check-final equiv-final scan-sim xcheck flat-timing power || status=1; \
+	exit $$status
+
+# Hand-off views of both levels, collected from the routed builds
+HANDOFF = build/handoff
+
+views: finish views-part
+	@mkdir -p $(HANDOFF)/lcs_part $(HANDOFF)/lcs_top
+	cp $(PART)/final.gds $(PART)/final.v $(PART)/final.spef $(PART)/views/lcs_part.lef $(PART)/views/lcs_part_*.lib $(HANDOFF)/lcs_part/
+	cp constraints/lcs_part.func.sdc constraints/lcs_part.shift.sdc $(HANDOFF)/lcs_part/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/lcs_top/
+	cp constraints/lcs_top.func.sdc constraints/lcs_top.shift.sdc $(HANDOFF)/lcs_top/
+	for corner in slow typical fast; do \
+	  BLOCK=lcs_top CORNER=$$corner $(PNR) flow/stages/views.tcl > $(TOP)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(TOP)/views/lcs_top.lef $(TOP)/views/lcs_top_*.lib $(HANDOFF)/lcs_top/
+	@ls -l $(HANDOFF)/lcs_part $(HANDOFF)/lcs_top
+
+# README picture, drawn from the routed GDS
+picture: doc/images/lcs_top.png
+
+doc/images/lcs_top.png: $(TOP)/final.gds flow/stages/picture.py
+	BLOCK=lcs_top WIDTH=900 $(PYTHON_EXE) flow/stages/picture.py $@
+
+ci:
+	bash tests/ci.sh

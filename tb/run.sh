@@ -12,6 +12,11 @@ if [ $# -gt 0 ]; then
   tests="$*"
 fi
 
+# Write the default file list from the design description
+if [ -z "${LCS_FILELIST:-}" ]; then
+  mkdir -p build
+  python3 tb/filelist.py "$filelist" || exit 1
+fi
 if [ ! -f "$filelist" ]; then
   echo "no RTL file list at $filelist"
   echo "0 passed, 1 failed"

@@ -11,6 +11,11 @@ filelist=${LCS_FILELIST:-build/filelist.f}
 # 7:4 matrix macros, 8 the delay line
 cases="fakeram_256x64:00F fakeram7_256x256:0F0 fakeram7_256x32:10F"
 
+# Write the default file list from the design description
+if [ -z "${LCS_FILELIST:-}" ]; then
+  mkdir -p build
+  python3 tb/filelist.py "$filelist" || exit 1
+fi
 if [ ! -f "$filelist" ]; then
   echo "no RTL file list at $filelist"
   echo "0 passed, 1 failed"
