@@ -564,6 +564,9 @@ def main():
     def check_utilization():
         cell_area = macro_area = 0.0
         for master, _ in design.components.values():
+            # Count cells, taps and macros, as the utilization target does; fill and decap are not cells of the design
+            if master.startswith(("FILLER", "DECAP")):
+                continue
             area = masters[master].size[0] * masters[master].size[1]
             if masters[master].block:
                 macro_area += area
