@@ -790,4 +790,38 @@ While it runs, arming is refused and triggers are ignored.
 Layout results
 --------------
 
-The figures of both levels come from the runs recorded in runs/.
+The figures of both levels come from the runs recorded in runs/, and the
+README's table of targets gives the latest of them with the run that made
+each.
+
+The first routed partition filled only 52.2% of the planned 183 x 122 um,
+because the cells came to about 4,280 um2 routed against the 4,500 um2 at
+synthesis that the outline was sized for. Both outlines were therefore sized
+again from the routed area, in whole sites and rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Aspect
+     - Routed utilization
+   * - ``lcs_part``
+     - 177.39 x 118.26 um (438 rows)
+     - 1.500:1
+     - 55.5%
+   * - ``lcs_top``
+     - 493.56 x 246.78 um
+     - 2.000:1
+     - partitions and macros 78.4%, own cells 15.5%
+
+The channels between the partitions are asked at 9.9 um, because the mirrored
+northern pair moves onto the routing tracks by up to 0.06 um when it is
+placed; they measure 9.936 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section, with the outlines
+above. From here on an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in runs/ with that reason.

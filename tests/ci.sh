@@ -37,7 +37,7 @@ signoff_partial() {
 }
 
 # Sources, bench and model
-check signoff_top_bench signoff_partial signoff/lcs_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top
+check signoff_top_bench signoff_partial signoff/lcs_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
 check signoff_part_design signoff_partial signoff/lcs_part.toml --only lock,design --out build/ci/signoff_part
 check model python3 -m pytest -q tests/model
 check part_unit bash tests/part/run.sh
