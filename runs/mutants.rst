@@ -54,3 +54,93 @@ with and without the mutant, and a directed scratch case was tried:
 * ``lcs_mbist`` ``start`` stuck at 0: the matrix macros go untested, which only
   a faulty macro shows. ``tests/bist_fault`` catches it (``BIST_RESULT`` 0x000
   where 0x0F0 is expected); the sign-off bench cannot swap macro models.
+
+Partition mutants
+-----------------
+
+The partition's own check (``signoff run signoff/lcs_part.toml --only
+bench,mutants``) draws its mutants in ``rtl/part`` and runs the same twelve
+bench runs, so the four partitions are tested in place as ``u_part0`` to
+``u_part3``. The first run caught 25 of 30 over all modules, under the bar of
+26, and 17 of 20 in control logic. Each survivor was applied by hand to a
+scratch copy of the RTL, and the affected run was repeated with and without
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+   * - First, bench as written
+     - 25 of 30
+     - 17 of 20
+   * - After the exponent, busy and block-time tests
+     - 28 of 30
+     - 18 of 20
+
+Four survivors now fail a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect at the ports
+     - Run and failure with the mutant
+   * - ``lcs_dump`` ``peak_exponent`` constant bit 1 inverted for peak bit 18
+     - A period with exponent 4 is stored with exponent 6. No run had such a
+       period (the runs gave 0 to 3, 5 and 6).
+     - ``fullscale``: ``period 4: exponent 6, expected 4``
+   * - ``lcs_accum_slice`` ``peak_enable`` inverted in bank 7 (control logic)
+     - The peak is sampled only between accumulator writes, so a final sum
+       that the adder replaces at once (lag 18 of its pass here) is missed
+       and the exponent can come out one short.
+     - ``fullscale``: ``period 4: exponent 3, expected 4``
+   * - ``lcs_part`` ``stat_busy`` stuck at 0
+     - After a run ends on a misplaced ``rx_tlast``, the block still in its
+       passes no longer holds ``STATUS.core_busy``, because the dropped
+       period leaves nothing else pending.
+     - ``tlast``: ``STATUS 00000100, expected 00000104``
+   * - ``lcs_pass_seq`` ``act_age`` bit 9 stuck at 0
+     - ``BLOCK_CYCLES`` wraps below 512 and reads 322 where the RTL gives
+       8,514.
+     - ``workload``: ``BLOCK_CYCLES reads 322``
+
+The ``fullscale`` run has a fifth probe period for the first two. Its largest
+entry lies just above 2^18, in bank 7 of partition 3 at lag 18, and the next
+largest, in partition 0, gives exponent 3, so any loss of that one entry
+shows in the header and in every data beat. The ``tlast`` run now expects
+``core_busy`` after the missing ``rx_tlast`` at set 150, while block 0 is
+still in its passes (until about set 240). The ``workload`` run bounds
+``BLOCK_CYCLES`` from below by the 64 passes of 131 cycles (8,384), as well
+as by the 9,375 cycles between blocks.
+
+Four survivors remain. For each, a trace of every output port (register
+port, matrix port, ``rx_tready``, probe outputs and ``scan_out``, at every
+edge of its clock) is identical with and without the mutant in all twelve
+runs:
+
+* ``lcs_part_bist`` ``element <= 3'd4`` stuck at 0, and ``next_second`` stuck
+  at 1 in the ``RUN`` branch (control logic): elements 1 to 4 of March C-
+  lose their reads, so only the final read of zeros is compared. Fault-free
+  macros give the same result, and the test at the top still waits for its
+  own March over the matrix macros, so the top's done moves about three
+  ``core_clk`` cycles earlier. No read resolves that, and ``STATUS`` may
+  follow the event by up to 16 ``reg_clk`` cycles.
+  With a scratch model of ``fakeram_256x64`` whose read bit 37 is stuck at
+  zero, the RTL reports ``BIST_RESULT`` 0x00F and both mutants report 0x000.
+  ``tests/bist_fault`` has only stuck-at-one faults in partition macros,
+  which the final read still finds. A stuck-at-zero case there would catch
+  both mutants.
+* ``lcs_part_bist`` ``drain[1]`` inverted in ``drain == 2'd1``: the drain
+  lasts one cycle instead of three, so ``bist_done`` rises two cycles early,
+  but in the same cycle as the fail flag of the last compare. The result is
+  unchanged, and the top's done moves by one ``core_clk`` cycle.
+* ``lcs_pass_seq`` ``pend_age`` bit 2 stuck at 0 (control logic): as for the
+  same counter in the top-level list, the age only grows while a complete
+  block waits for the previous one, which does not happen at the specified
+  clocks.
+
+The fifth probe period adds about 33 us of simulated time to ``fullscale``,
+which now takes about 5 s where it took about 4 s. The twelve runs took
+between 28 and 33 s together on a loaded machine.

@@ -626,6 +626,8 @@ module lcs_tb;
   //   1: an entry of -32,768, exponent 1, in the first bank of the first group
   //   2: entries that round to 32,768 (saturated) and to +-32,767, exponent 5
   //   3: every antenna aligned at full scale, exponent 6
+  //   4: one entry just above 2^18, exponent 4, the next largest giving 3; it
+  //      lies in the last bank at lag 18, whose sum the adder replaces at once
   function automatic void fill_fullscale_set(input int s);
     int period;
     int vi;
@@ -659,6 +661,10 @@ module lcs_tb;
           if (m == 4) begin target_probe = 12; target_lag = 20; total = (1 << 20) - 17; end
           if (m == 13) begin target_probe = 1; target_lag = 2; total = -((1 << 20) - 3); end
         end
+        4: begin
+          if (m == 2) begin target_probe = 14; target_lag = 30; total = -((1 << 17) + 7); end
+          if (m == 15) begin target_probe = 9; target_lag = 18; total = (1 << 18) + 3; end
+        end
         default: ;
       endcase
       if (target_probe >= 0) begin
@@ -677,7 +683,7 @@ module lcs_tb;
         source_i[m] = 16'h7FFF;
         source_q[m] = 16'h7FFF;
       end
-      if (period >= 3) begin
+      if (period == 3) begin
         word = run_chip(s - (7 * m) % 32 - trigger_delay, trigger_length);
         target_probe = (5 * m + 3) % 16;
         source_i[m] = word[2*target_probe] ? 16'h8000 : 16'h7FFF;
@@ -1317,8 +1323,9 @@ module lcs_tb;
     frames_expect(" 0 1 2");
     reg_read(ADDR_BLOCK_CYCLES, cycles);
     $display("FIGURE block_cycles %0d", cycles);
-    // A block must be cleared before the next one arrives, 9,375 cycles later
-    if (cycles == 0 || cycles >= 9375) fail($sformatf("BLOCK_CYCLES reads %0d", cycles));
+    // A block must be cleared before the next one arrives, 9,375 cycles later,
+    // and cannot take less than its 64 passes of 128 chips and 3 prefill cycles
+    if (cycles < 64 * 131 || cycles >= 9375) fail($sformatf("BLOCK_CYCLES reads %0d", cycles));
     reg_expect(ADDR_FRAME_COUNT, 3, "after the workload");
     reg_expect(ADDR_OVERRUN_COUNT, 0, "after the workload");
     expect_quiet(0, "after the workload");
@@ -1731,9 +1738,10 @@ module lcs_tb;
     wait_run_end(-1);
     if (chips_total < 150 || chips_total > 153)
       fail($sformatf("run ended after %0d chips, expected at once after set 150", chips_total));
+    // Block 0 keeps the core busy, its passes running until about set 240
     settle();
-    status_expect(TLAST_ERROR, ARMED | RUNNING | BIST_BUSY | DFE_IN_RESET | CORE_IN_RESET
-                  | STICKY, "after a missing rx_tlast");
+    status_expect(TLAST_ERROR | CORE_BUSY, ARMED | RUNNING | CORE_BUSY | BIST_BUSY | DFE_IN_RESET
+                  | CORE_IN_RESET | STICKY, "after a missing rx_tlast");
     command(CMD_CLEAR);
 
     // A clean run afterwards
@@ -1798,14 +1806,14 @@ module lcs_tb;
     ready_mode = 1;
     arm_sounder();
     start_run();
-    wait_chip(3 * length + length / 2);
+    wait_chip(4 * length + length / 2);
     command(CMD_STOP);
-    wait_run_end(4 * length);
+    wait_run_end(5 * length);
     wait_drained(80000.0);
-    frames_expect(" 0 1 2 3");
+    frames_expect(" 0 1 2 3 4");
     got = "";
     foreach (model_exponents[k]) got = {got, $sformatf(" %0d", model_exponents[k])};
-    if (got != " 0 1 5 6") fail($sformatf("bench: the patterns gave exponents {%s}, meant {0 1 5 6}", got));
+    if (got != " 0 1 5 6 4") fail($sformatf("bench: the patterns gave exponents {%s}, meant {0 1 5 6 4}", got));
     expect_quiet(0, "after the full-scale test");
   endtask
 
