@@ -9,7 +9,8 @@ filelist=${LCS_FILELIST:-build/filelist.f}
 
 # Faulty model and the BIST_RESULT it must give: bits 3:0 partitions,
 # 7:4 matrix macros, 8 the delay line
-cases="fakeram_256x64:00F fakeram7_256x256:0F0 fakeram7_256x32:10F"
+# Each case: faulty model file, the macro it replaces, and the result
+cases="fakeram_256x64:fakeram_256x64:00F fakeram_256x64_low:fakeram_256x64:00F fakeram7_256x256:fakeram7_256x256:0F0 fakeram7_256x32:fakeram7_256x32:10F"
 
 # Write the default file list from the design description
 if [ -z "${LCS_FILELIST:-}" ]; then
@@ -26,10 +27,12 @@ mkdir -p "$build"
 passed=0
 failed=0
 for entry in $cases; do
-  model=${entry%%:*}
+  name=${entry%%:*}
   result=${entry##*:}
-  list="$build/$model.f"
-  log="$build/$model.log"
+  model=${entry#*:}
+  model=${model%%:*}
+  list="$build/$name.f"
+  log="$build/$name.log"
 
   # Swap the good model for the faulty one
   if ! grep -q "tb/models/$model.v" "$filelist"; then
@@ -38,27 +41,27 @@ for entry in $cases; do
     continue
   fi
   grep -v "tb/models/$model.v" "$filelist" > "$list"
-  echo "tests/bist_fault/$model.v" >> "$list"
+  echo "tests/bist_fault/$name.v" >> "$list"
 
-  echo "$model: building"
+  echo "$name: building"
   if ! verilator --binary --timing -j 4 --top-module lcs_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      -Mdir "$build/$model" -o lcs_tb -f "$list" tb/lcs_tb.sv > "$build/$model.build.log" 2>&1; then
-    tail -20 "$build/$model.build.log"
-    echo "$model: build failed"
+      -Mdir "$build/$name" -o lcs_tb -f "$list" tb/lcs_tb.sv > "$build/$name.build.log" 2>&1; then
+    tail -20 "$build/$name.build.log"
+    echo "$name: build failed"
     failed=$((failed + 1))
     continue
   fi
 
-  echo "$model: running the memory test, expecting BIST_RESULT $result"
-  "$build/$model/lcs_tb" +test=bist_fault "+bist_result=$result" +period_ns=0.8889 > "$log" 2>&1
+  echo "$name: running the memory test, expecting BIST_RESULT $result"
+  "$build/$name/lcs_tb" +test=bist_fault "+bist_result=$result" +period_ns=0.8889 > "$log" 2>&1
   status=$?
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
     passed=$((passed + 1))
-    echo "$model: pass"
+    echo "$name: pass"
   else
     failed=$((failed + 1))
-    echo "$model: FAIL (exit $status, $log)"
+    echo "$name: FAIL (exit $status, $log)"
     grep -m 5 '^ERROR' "$log" | sed 's/^/    /'
   fi
 done

@@ -1,0 +1,25 @@
+// Faulty model of fakeram_256x64: read data bit 37 stuck at zero
+
+module fakeram_256x64 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [63:0]  wd_in,
+  output reg  [63:0]  rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in] & ~64'h0000_0020_0000_0000;
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
