@@ -129,9 +129,9 @@ runs:
   follow the event by up to 16 ``reg_clk`` cycles.
   With a scratch model of ``fakeram_256x64`` whose read bit 37 is stuck at
   zero, the RTL reports ``BIST_RESULT`` 0x00F and both mutants report 0x000.
-  ``tests/bist_fault`` has only stuck-at-one faults in partition macros,
-  which the final read still finds. A stuck-at-zero case there would catch
-  both mutants.
+  ``tests/bist_fault`` then gained that stuck-at-zero case
+  (``fakeram_256x64_low.v``), which catches both mutants; the sign-off
+  bench cannot swap macro models, so they stay survivors there.
 * ``lcs_part_bist`` ``drain[1]`` inverted in ``drain == 2'd1``: the drain
   lasts one cycle instead of three, so ``bist_done`` rises two cycles early,
   but in the same cycle as the fail flag of the last compare. The result is
