@@ -45,6 +45,10 @@ reason = "scan chains are stitched after global placement"
 # Bumps feed the partition only through the top's M7 straps over 20 um squares on the 50 um bump grid. Each
 # net is fed where those squares fall on its M6 straps, for the grid's worst alignment over the partition.
 [power]
+# Each SRAM counts 2 mW per 64 data bits at full access, times its full-load enable duty (make power-sram)
+macro_mw.fakeram_256x128 = 3.55
+macro_mw.fakeram7_256x32 = 0.91
+macro_mw.fakeram_256x64 = 0.11
 sources.VDD = [
   ["M6", 27.500, 47.053],
   ["M6", 30.000, 47.053],

@@ -42,6 +42,11 @@ reason = "scan chains are stitched after global placement"
 # Bumps on a 50 um grid 25 um in from the die's corner, VDD and VSS in a checkerboard, each feeding the M7 straps
 # under its 20 um square.
 [power]
+# Each SRAM counts 2 mW per 64 data bits at full access, times its full-load enable duty (make power-sram)
+# A partition draws its own sign-off run's 16.4 mW at the workload and its SRAMs' 5.33 mW by the same count.
+macro_mw.fakeram7_256x256 = 0.11
+macro_mw.fakeram7_256x32 = 0.06
+macro_mw.lcs_part = 21.7
 sources.VDD = [
   ["M7", 24.240, 15.000],
   ["M7", 24.240, 17.500],
