@@ -146,3 +146,12 @@ and without fillers, with the utilization of the core.
      - 0
      - 0
      - 3,698 um2, 81.4%
+   * - ``part-signoff``, second run
+     - ``lcs_part``
+     - sign-off
+     - +26.5 ps
+     - 0
+     - +8.3 ps
+     -
+     - 0 (drc passed)
+     - 4,176 um2, 55.5%
