@@ -25,6 +25,18 @@ The shift-mode hold miss of the first run (``scan_in[25]`` to a matrix-store
 flop, -53.2 ps) and its missing port buffer are gone. The run's drop figure
 counted the partitions by their timing views only, which carry no power; the
 drop with every current counted is in ``drop-count.rst`` (0.62% and 0.51%,
-within the top's share). DRC had not finished when this record was written,
-and the levels and record checks stay open until the partition passes and a
-run with ``--record`` is committed.
+within the top's share). The run then ended ``SIGNOFF FAIL`` with 27 checks passed and three failed:
+
+.. code-block:: text
+
+   FAIL  drc     fail rule/M4.S.2: 48 of 'Min. horizontal spacing between M4 : 40nm' at (276.57, 128.27) ...
+                 fail rule/M4.W.3: 124 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   FAIL  levels  fail lcs_part: no run of its own has judged this GDS
+   ERROR record  runs/signoff.csv has no row for lcs_top
+
+The DRC markers sit at the SRAM supply pins, where the grid's default via
+arrays between M4 and M5 leave M4 patches 96 nm tall, an even multiple of the
+minimum width, within 24 nm of the pins' signal wires. Single-cut vias, two
+to a strap, are the fix planned for the next run; it has not been run. The
+levels and record checks stay open until the partition passes and a run with
+``--record`` is committed. Setup slack was +120 ps and hold +5.5 ps.
