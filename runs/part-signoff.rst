@@ -2,7 +2,7 @@ Partition sign-off
 ==================
 
 The partition was signed off with ``signoff run signoff/lcs_part.toml --out
-build/signoff_part_full``, twice.
+build/signoff_part_full`` three times.
 
 First run
 ---------
@@ -83,3 +83,22 @@ router's default activity, not at the workload's.
 The surviving mutants are in the partition's memory test, peak exponent and
 busy status, and the record needs a run with ``--record`` once the layout is
 settled. Neither is a layout matter.
+
+Third run
+---------
+
+The third run judged the partition with the SRAM pins joined by two single
+cuts (``runs/sram-pin-vias.rst``), with every SRAM's current counted for the
+drop (``runs/drop-count.rst``), and with the bench's new checks. It ended
+``SIGNOFF OPEN``: 27 checks passed, and the drop and the record stand on the
+pending list.
+
+.. code-block:: text
+
+   OPEN  ir      fail drop/VDD: 0.76486 % (at most 0.5), 5.35 mV at clkbuf_leaf_3_core_clk (26.19, 74.25)
+                 fail drop/VSS: 0.86671 % (at most 0.5), 6.07 mV at clkbuf_leaf_11_core_clk (30.726, 44.28)
+   OPEN  record  error run: runs/signoff.csv has no row for lcs_part: run once with --record, and commit it
+   figures: power_mw=21.727 setup_slack_ns=0.031048 hold_slack_ns=0.007305 cell_area_um2=4177.9
+
+Setup slack was +31.0 ps and hold +7.3 ps (the flow read +24.6 ps and +8.1
+ps), DRC passed on its sample of windows, and the mutants now pass.

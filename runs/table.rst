@@ -155,3 +155,39 @@ and without fillers, with the utilization of the core.
      -
      - 0 (drc passed)
      - 4,176 um2, 55.5%
+   * - ``sram-pin-vias``, partition
+     - ``lcs_part``
+     - GDS
+     - +24.6 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 4,281 um2, 55.6%
+   * - ``sram-pin-vias``, top
+     - ``lcs_top``
+     - GDS
+     - +99.6 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 3,758 um2, 81.4%
+   * - ``part-signoff``, third run
+     - ``lcs_part``
+     - sign-off
+     - +31.0 ps
+     - 0
+     - +7.3 ps
+     -
+     - 0 (drc passed)
+     - 4,178 um2, 55.6%
+   * - ``sram-pin-vias``, top sign-off
+     - ``lcs_top``
+     - sign-off
+     - +113.4 ps
+     - 0
+     - +5.6 ps
+     -
+     - 0 (drc passed but for two stale pending rows)
+     - 3,663 um2

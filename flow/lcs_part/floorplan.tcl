@@ -67,7 +67,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo [list $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+# The SRAM pins take single-cut vias, two to a strap: pdngen's own arrays leave M4 patches 96 nm tall, an even
+# multiple of the width that the deck forbids, and reach to within 24 nm of the signal pins' wires.
+add_pdn_connect -grid sram -layers {M4 M5} -fixed_vias VIA45 -max_columns 2
 pdngen
 
 # Pins on the east edge near the north end
