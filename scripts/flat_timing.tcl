@@ -149,7 +149,10 @@ set dangling 0
 foreach name [regexp -all -inline -line {^ +\S+$} $text] {
   set pin [get_pins -quiet [string trim $name]]
   set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+  # An output left unconnected in the netlist has no net at all, and drives nothing either.
+  if {[llength $pin] && ![llength $net]} {
+    incr dangling
+  } elseif {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
     incr dangling
   } else {
     lappend loaded [string trim $name]
