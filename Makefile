@@ -251,6 +251,20 @@ power:
 power-bad:
 	SIM='$(POWER_RTL_SIM)' NETLIST_SIM='$(POWER_NETLIST_SIM)' tests/power/run_bad.sh
 
+# Drop sensitivity of the partition grid, from the powers of the last whole sign-off run
+IR_CASES = base: lower_ideal:M1,0.01,V1,0.01,M2,0.01,V2,0.01,M3,0.01,V3,0.01,M4,0.01,V4,0.01 \
+  upper_ideal:M5,0.01,M6,0.01 m6_double:M6,0.5 upper_double:M5,0.5,M6,0.5 \
+  upper_vias_double:M5,0.5,M6,0.5,V2,0.5,V3,0.5,V4,0.5
+.PHONY: ir-sensitivity
+ir-sensitivity:
+	@test -f build/signoff/lcs_part/power/instances.tsv || { echo "ir-sensitivity: no sign-off power report"; exit 1; }
+	@for entry in $(IR_CASES); do \
+	  BLOCK=lcs_part CASE=$${entry%%:*} SCALES="$$(echo $${entry#*:} | tr , ' ')" \
+	    POWER_TSV=build/signoff/lcs_part/power/instances.tsv $(PNR) scripts/ir_sensitivity.tcl \
+	    > build/lcs_part/ir_sensitivity_$${entry%%:*}.log 2>&1 || { tail -n 3 build/lcs_part/ir_sensitivity_$${entry%%:*}.log; exit 1; }; \
+	  grep '^ir_sensitivity:' build/lcs_part/ir_sensitivity_$${entry%%:*}.log; \
+	done
+
 # Sign-off and hand-off
 # make signoff rebuilds both levels to GDS, runs the sign-off command on each and then the project's own checks,
 # and fails if any of them fails, after all have run.

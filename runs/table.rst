@@ -191,3 +191,30 @@ and without fillers, with the utilization of the core.
      -
      - 0 (drc passed but for two stale pending rows)
      - 3,663 um2
+   * - ``ir-sensitivity``, M5 and M6 at 1.35 um
+     - ``lcs_part``
+     - global route
+     -
+     -
+     -
+     - 2,245
+     -
+     -
+   * - ``ir-sensitivity``, M5 0.984 um, M6 at 1.35 um
+     - ``lcs_part``
+     - global route
+     - +16.2 ps (placement)
+     - 0
+     -
+     - 367
+     -
+     - 53.8% at placement
+   * - ``ir-sensitivity``, the same with signals to M5
+     - ``lcs_part``
+     - global route
+     - +45.0 ps (placement)
+     - 0
+     -
+     - 763
+     -
+     - 53.9% at placement
