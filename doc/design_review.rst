@@ -143,8 +143,10 @@ Plan review
        estimate, before about 15% growth from SRAM hold buffers, repair and
        the clock tree.
      - minor
-     - The outlines are sized for the routed design, 183 x 122 um for the
-       partition and about 510 x 255 um for the die.
+     - The outlines are sized for the routed design. The plan's 183 x 122 um
+       for the partition and about 510 x 255 um for the die were set again
+       from the first routed partition, to 177.39 x 118.26 um and
+       493.56 x 246.78 um.
      - runs/ record of the routed partition's utilization
    * - P13
      - Scan ports placed on the die's west edge had no room. That edge belongs

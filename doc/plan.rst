@@ -622,7 +622,8 @@ Power grid and IR drop
 ----------------------
 
 Bumps lie on a 50 um grid offset 25 um from the die's corner, VDD and VSS in a
-checkerboard, which gives 10 x 5 = 50 bumps on a 510 x 255 um die. Each feeds
+checkerboard, which gives 10 x 5 = 50 bumps on the die (the planned
+510 x 255 um and the routed 493.56 x 246.78 um alike). Each feeds
 the M7 straps under a 20 um square. M7 runs only north and south, and current
 reaches the M7 straps between bump columns sideways through the partitions'
 M6.
