@@ -218,3 +218,21 @@ and without fillers, with the utilization of the core.
      - 763
      -
      - 53.9% at placement
+   * - ``signoff-record``, partition
+     - ``lcs_part``
+     - sign-off, recorded
+     - +31.0 ps
+     - 0
+     - +7.3 ps
+     -
+     - 0 (drc passed)
+     - 4,178 um2, 55.6%
+   * - ``signoff-record``, top
+     - ``lcs_top``
+     - sign-off, recorded
+     - +113.4 ps
+     - 0
+     - +5.6 ps
+     -
+     - 0 (drc passed)
+     - 3,663 um2
