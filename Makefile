@@ -251,6 +251,14 @@ power:
 power-bad:
 	SIM='$(POWER_RTL_SIM)' NETLIST_SIM='$(POWER_NETLIST_SIM)' tests/power/run_bad.sh
 
+# Drop maps of both levels, from the pin voltages of the last whole sign-off runs
+.PHONY: drop-maps
+drop-maps:
+	python3 scripts/ir_map.py build/signoff/lcs_part/ir/VDD.voltage.csv doc/images/lcs_part_ir_vdd.png --scale 0.9
+	python3 scripts/ir_map.py build/signoff/lcs_part/ir/VSS.voltage.csv doc/images/lcs_part_ir_vss.png --scale 0.9 --ground
+	python3 scripts/ir_map.py build/signoff/lcs_top/ir/VDD.voltage.csv doc/images/lcs_top_ir_vdd.png --scale 0.9 --zoom 1
+	python3 scripts/ir_map.py build/signoff/lcs_top/ir/VSS.voltage.csv doc/images/lcs_top_ir_vss.png --scale 0.9 --zoom 1 --ground
+
 # Drop sensitivity of the partition grid, from the powers of the last whole sign-off run
 IR_CASES = base: lower_ideal:M1,0.01,V1,0.01,M2,0.01,V2,0.01,M3,0.01,V3,0.01,M4,0.01,V4,0.01 \
   upper_ideal:M5,0.01,M6,0.01 m6_double:M6,0.5 upper_double:M5,0.5,M6,0.5 \
