@@ -42,7 +42,16 @@ with and without the mutant, and a directed scratch case was tried:
   the second period (partition 3 about 7 cycles late) gave identical traces.
 * ``lcs_seq`` ``linger`` value stuck at 1: partition 0's clock gate stays on
   in idle (23,569 of 25,135 cycles against 105). This is a power regression
-  that no port shows; the idle power figure is the check that would see it.
+  that no port shows. The ``idle`` run now counts each partition's clock
+  edges over its 20.5 us window and fails above 1% of the ``core_clk``
+  cycles, since the specification stops the partition clocks in idle. The
+  count reaches into the hierarchy (``dut.u_part0.core_clk``), which the
+  sign-off command's mutant and netlist benches flatten, so only
+  ``tb/run.sh`` turns it on (``LCS_PARTITION_CLOCK_PROBES``) and CI runs it
+  as ``idle_clocks``. On a scratch copy of ``lcs_seq`` whose ``linger`` never
+  counts down for partition 0, the run fails with ``partition 0 clock ran
+  23062 edges in idle, at most 231``; the RTL as built gives 0 edges on all
+  four. The sign-off mutants check still counts this mutant as a survivor.
 * ``lcs_pass_seq`` ``pend_age`` bit 2 inverted: the age only matters when a
   complete block waits for the previous one, which cannot happen at the
   specified clocks (blocks arrive at least 8,716 cycles apart, processing

@@ -980,6 +980,18 @@ module lcs_tb;
     last_read_done_ns = -1.0;
   endfunction
 
+  // Partition clock edges in idle
+  // A partition's clock gate must stay shut while the sounder waits for a trigger, so only the idle run counts them.
+  // The probes reach into the design's hierarchy, which a flattened netlist lacks, so only tb/run.sh turns them on.
+  bit count_partition_clocks = 1'b0;
+  int unsigned partition_clock_edges [4];
+`ifdef LCS_PARTITION_CLOCK_PROBES
+  always @(posedge dut.u_part0.core_clk) if (count_partition_clocks) partition_clock_edges[0]++;
+  always @(posedge dut.u_part1.core_clk) if (count_partition_clocks) partition_clock_edges[1]++;
+  always @(posedge dut.u_part2.core_clk) if (count_partition_clocks) partition_clock_edges[2]++;
+  always @(posedge dut.u_part3.core_clk) if (count_partition_clocks) partition_clock_edges[3]++;
+`endif
+
   always @(posedge core_clk) begin : core_side
     bit ready;
     core_cycle++;
@@ -1369,8 +1381,22 @@ module lcs_tb;
     expect_ready_high = 1'b1;
     wait_ns(1000.0);
     figure("idle_start_ns", $realtime);
+    partition_clock_edges = '{default: 0};
+    count_partition_clocks = 1'b1;
     wait_ns(20500.0);
+    count_partition_clocks = 1'b0;
     figure("idle_end_ns", $realtime);
+
+    // Check that every partition clock stayed gated for at least 99% of the idle window
+`ifdef LCS_PARTITION_CLOCK_PROBES
+    for (int p = 0; p < 4; p++) begin
+      int unsigned limit = int'(20500.0 / core_period_ns / 100.0);
+      if (partition_clock_edges[p] > limit)
+        fail($sformatf("partition %0d clock ran %0d edges in idle, at most %0d", p, partition_clock_edges[p], limit));
+      else
+        $display("idle: partition %0d clock ran %0d edges", p, partition_clock_edges[p]);
+    end
+`endif
     status_expect(ARMED, ACTIVITY | STICKY, "in idle");
     if (run_count != 0) fail("a run started in idle");
     command(CMD_STOP);

@@ -28,7 +28,7 @@ mkdir -p "$build"
 echo "building the bench against $filelist"
 start=$(date +%s)
 if ! verilator --binary --timing -j 4 --top-module lcs_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Mdir "$build/obj" -o lcs_tb -f "$filelist" tb/lcs_tb.sv > "$build/build.log" 2>&1; then
+    +define+LCS_PARTITION_CLOCK_PROBES -Mdir "$build/obj" -o lcs_tb -f "$filelist" tb/lcs_tb.sv > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "build failed, see $build/build.log"
   echo "0 passed, 1 failed"

@@ -40,6 +40,7 @@ signoff_partial() {
 check signoff_top_bench signoff_partial signoff/lcs_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
 check signoff_part_design signoff_partial signoff/lcs_part.toml --only lock,design --out build/ci/signoff_part
 check model python3 -m pytest -q tests/model
+check idle_clocks bash tb/run.sh idle
 check part_unit bash tests/part/run.sh
 check top_unit bash tests/top/run.sh
 check bist_fault bash tests/bist_fault/run.sh
