@@ -820,6 +820,16 @@ The channels between the partitions are asked at 9.9 um, because the mirrored
 northern pair moves onto the routing tracks by up to 0.06 um when it is
 placed; they measure 9.936 um.
 
+The drop shares above are not both met. The top drops 0.66% (VDD) and 0.51%
+(VSS) against its 1.5%, but the partition drops 0.765% and 0.867% against its
+0.5%, so the rails together reach 1.78% and 1.73% at 1.25 times full load.
+That is within the 3% limit but over the 2.5% that the shares allow. The
+partition's worst cells lie around the block and chip buffers on its west
+edge, which draw 9.5 of its 21.7 mW with their SRAM counts and lie far from
+the nearest window of each net. No grid that still routes on this outline was
+found to meet the share (runs/ir-sensitivity.rst), so the share is pending
+until the buffers' place or the split between the levels is revisited.
+
 RTL freeze
 ----------
 
