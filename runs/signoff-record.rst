@@ -71,9 +71,27 @@ its drop share (``runs/ir-sensitivity.rst``).
 power as 1.25 x (0.765 + 0.660) = 1.781% for VDD and 1.25 x (0.867 + 0.514)
 = 1.726% for VSS, within the requirements' 3%.
 
-A clean clone of commit 6f715e9, built by ``make signoff`` in a folder of its
-own, gave the same partition figures to the last digit and a final database
-of the same size at both levels, so the flow repeats at 8 threads.
+Clean rebuild
+-------------
+
+``make signoff`` then ``make views`` ran in a fresh clone of commit 6f715e9,
+the commit whose layouts were recorded, in a folder of its own with an empty
+build. It took 183 minutes, with other runs on the machine. Both levels came
+out with the same figures as the recorded runs and final databases of the
+same size, so the flow repeats at 8 threads:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lcs_part (not signed off): 27 passed; open: ir, record
+   SIGNOFF OPEN lcs_top (not signed off): 28 passed; open: levels, record
+   make[1]: *** [Makefile:191: flat-timing] Error 1
+
+``record`` was open there because that commit had no ``runs/signoff.csv``
+yet. Of the project's own checks, only flat timing failed, on the unconnected
+full-adder output that commit d2496b2 then taught it to count as driving
+nothing. After a pull to commit 24449ca, which changes no input of the flow,
+``make flat-timing`` in the same clone passed all four mode and corner runs.
+``make views`` wrote the hand-off set of both levels in 20 s.
 
 Not run here: a sign-off of the flat design, which ``make flat-timing``
 stands in for (setup +24.6 ps, hold +1.8 ps on ``core_clk``).

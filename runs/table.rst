@@ -236,3 +236,12 @@ and without fillers, with the utilization of the core.
      -
      - 0 (drc passed)
      - 3,663 um2
+   * - ``signoff-record``, clean rebuild of both levels
+     - both
+     - sign-off
+     - +31.0 ps, +113.4 ps
+     - 0
+     - +7.3 ps, +5.6 ps
+     -
+     - 0 (drc passed)
+     - as recorded
