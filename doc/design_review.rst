@@ -129,7 +129,9 @@ Plan review
      - The split is 0.5% and 1.5% at workload power, 2.5% at 1.25 times. The
        partition's own run is fed only at 20 um windows on the bump pitch at
        the worst alignment.
-     - runs/ records of the IR runs of both levels
+     - runs/ records of the IR runs of both levels. The partition misses its
+       0.5% at 0.765% and 0.867%, and the rails reach 1.78% and 1.73% at 1.25
+       times (runs/ir-sensitivity.rst).
    * - P11
      - ``LANES`` of 24 or 40 broke the eight-slot bank map and the matrix
        store, whose partition share would grow from 65,536 to 81,920 bits at
