@@ -7,8 +7,8 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-# static IR of 3% per rail at 1.25 times full-load power, shared as 0.5% here and 1.5% at the top at 1.0 times
-ir_drop_pct = 0.5
+# static IR of 3% per rail at 1.25 times full-load power, shared as 1.0% here and 1.0% at the top at 1.0 times
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_block_cycles"
 max = 9000
+
+# outline frozen with the RTL: 177.39 x 118.26 um, sized for 56% routed partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20979

@@ -7,8 +7,8 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-# static IR of 3% per rail at 1.25 times full-load power, shared as 1.5% here and 0.5% in each partition at 1.0 times
-ir_drop_pct = 1.5
+# static IR of 3% per rail at 1.25 times full-load power, shared as 1.0% here and 1.0% in each partition at 1.0 times
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M7"
@@ -109,3 +109,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 9000
+
+# outline frozen with the RTL: 493.56 x 246.78 um, sized for 56% routed partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 121801
