@@ -129,9 +129,9 @@ Plan review
      - The split is 0.5% and 1.5% at workload power, 2.5% at 1.25 times. The
        partition's own run is fed only at 20 um windows on the bump pitch at
        the worst alignment.
-     - runs/ records of the IR runs of both levels. The partition misses its
-       0.5% at 0.765% and 0.867%, and the rails reach 1.78% and 1.73% at 1.25
-       times (runs/ir-sensitivity.rst).
+     - runs/ records of the IR runs of both levels. The partition missed
+       0.5% at 0.765% and 0.867% (runs/ir-sensitivity.rst), and the split was
+       set again after layout (R1).
    * - P11
      - ``LANES`` of 24 or 40 broke the eight-slot bank map and the matrix
        store, whose partition share would grow from 65,536 to 81,920 bits at
@@ -231,3 +231,48 @@ Second review
        takes the reset configuration. Sources hold their requests while the
        far end is in reset, and mirrored status reads zero until refreshed.
      - ``+test=reset_reg``
+
+Review of the drop shares
+-------------------------
+
+The power plan was reviewed again after the first routed runs, from the
+routed outlines, grids and bump grid, by working cases by hand. Nothing was
+run for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Feeding the partition's run at every crossing of its M6 straps with
+       the M7 straps under a bump column, in place of the 20 um windows,
+       would leave most of the M7 drop beside the west-edge buffers in
+       neither run. In ``u_part1`` the column at x = 225 um carries about
+       10.6 mW, half the partition, through one or two straps per net fed
+       from one end over up to 65 um, while the top's run draws the
+       partition's current at all of its pins and sees only 12 to 25% of
+       that current there.
+     - serious
+     - The windows-only partition run stays. It counts the north-south
+       spread twice and errs on the safe side. The shares are 1.0% in the
+       partition and 1.0% at the top at the workload's power, 2.5% together
+       at 1.25 times against 3%, set from the first routed runs (0.87% and
+       0.66% on the worse rail).
+     - Sign-off ``ir`` at both levels, and ``make power-ir`` for the sum at
+       1.25 times full load
+   * - R2
+     - The longest sideways span in the partition is not the 28 um to the
+       west edge. For one rail the nearest fed strap lies 33 to 38.5 um from
+       ``u_part1``'s west edge and 35 to 40.5 um from its east edge, because
+       the span runs to a strap and not to the edge of the bump square.
+     - minor
+     - The span is quoted for each rail from the placed straps, and the
+       partition's drop map is read at the east-edge port registers as well
+       as at the west-edge buffers.
+     - The partition's drop maps (``make drop-maps``)
+

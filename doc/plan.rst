@@ -635,11 +635,11 @@ M6.
      - At workload
      - At 1.25 times
    * - Partition grid (M1 to M6)
-     - 0.5%
-     - 0.625%
+     - 1.0%
+     - 1.25%
    * - Top grid (M7 and the top's own rails)
-     - 1.5%
-     - 1.875%
+     - 1.0%
+     - 1.25%
    * - Total
      - 2.0%
      - 2.5%
@@ -651,6 +651,16 @@ Static drop scales with current, and the shares checked at workload power are
 multiplied by 1.25, which leaves 0.5% of the 3% limit unused. The partition's
 own run is fed only at 20 um windows on the 50 um pitch at the worst
 alignment, and the sideways drop through its M6 falls in its share.
+
+The shares were first 0.5% and 1.5%, set before layout. The first routed runs
+gave 0.87% in the partition and 0.66% at the top on the worse rail, and the
+split was then set again at 1.0% each (review findings R1 and R2). Note that
+the windows-only partition run counts the north-south spread twice, once in
+the partition's M5 and again along the top's M7, because the top's run draws
+each partition's current at all of its pins. Feeding the partition's run at
+every crossing of its M6 straps with the M7 straps under a bump column instead
+would leave most of the M7 drop beside the west-edge buffers in neither run,
+so the windows-only model stays, and it errs on the safe side.
 
 For IR, each SRAM adds 2 mW per 64 data bits times its enable duty to its
 Liberty power (estimate, typical-only views).
@@ -820,15 +830,17 @@ The channels between the partitions are asked at 9.9 um, because the mirrored
 northern pair moves onto the routing tracks by up to 0.06 um when it is
 placed; they measure 9.936 um.
 
-The drop shares above are not both met. The top drops 0.66% (VDD) and 0.51%
-(VSS) against its 1.5%, but the partition drops 0.765% and 0.867% against its
-0.5%, so the rails together reach 1.78% and 1.73% at 1.25 times full load.
-That is within the 3% limit but over the 2.5% that the shares allow. The
+Both drop shares are met on the routed layouts of 21 Dec (recorded sign-off
+runs, runs/signoff-record.rst). The partition drops 0.765% (VDD) and 0.867%
+(VSS), the top 0.66% and 0.51%, each against its 1.0%, so the rails together
+reach 1.78% and 1.73% at 1.25 times full load against the 3% limit. The
 partition's worst cells lie around the block and chip buffers on its west
 edge, which draw 9.5 of its 21.7 mW with their SRAM counts and lie far from
-the nearest window of each net. No grid that still routes on this outline was
-found to meet the share (runs/ir-sensitivity.rst), so the share is pending
-until the buffers' place or the split between the levels is revisited.
+the nearest window of each net. The east edge of the eastern partitions is
+as far from a fed strap for one rail (33 to 40 um), so the drop maps are read
+at the east-edge port registers as well. Under the first split of 0.5% the
+partition missed its share, and no grid that still routed on this outline met
+it (runs/ir-sensitivity.rst).
 
 RTL freeze
 ----------

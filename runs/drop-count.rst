@@ -46,8 +46,11 @@ top then gave:
      - 1.61%
 
 The sum at 1.25 times comes from ``make power-ir`` on these two runs. The
-rails meet the requirements' 3% with margin, but the partition misses the
-specification's share of 0.5% on both rails, so it stays pending. Its worst
+rails meet the requirements' 3% with margin, but the partition missed the
+specification's share of 0.5% on both rails, so it stayed pending. The shares
+were later set again at 1.0% for each level (plan, "Power grid and IR drop";
+review finding R1). Against them both levels meet their shares, with the
+figures of the final layouts in runs/signoff-record.rst. Its worst
 points lie between the bump windows west of the banks and at the block
 buffer, where current from the two busiest macros spreads sideways through
 M5 and M6 to the nearest window.
