@@ -71,7 +71,11 @@ dict for {chain edge} $chain_clock {
   set_input_delay {*}$edge 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$edge 0 [get_ports "scan_out\[$chain\]"]
 }
-foreach edge [list $core_edge $dfe_edge $reg_edge] {
+# The enable's first delay is set without -add_delay. Where every one of them was added, the timer dropped their
+# reference pins and took the enable at the clock's source, about 450 ps ahead of the core registers.
+set_input_delay {*}$core_edge -max 100 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+foreach edge [list $dfe_edge $reg_edge] {
   set_input_delay {*}$edge -max 100 -add_delay [get_ports scan_en]
   set_input_delay {*}$edge -min 0 -add_delay [get_ports scan_en]
 }

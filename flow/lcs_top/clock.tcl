@@ -12,3 +12,11 @@ set clock_skew 30
 # The partitions keep their own margin for flat timing, so the top keeps only a little.
 set setup_margin 5
 set hold_margin 3
+
+# Each SRAM's clock may move up to three tree levels earlier, where that helps hold at its inputs
+set sram_clock_levels 3
+
+# Hold repair on global routes mends only the ends that miss the margin
+# By default it also pads ends that meet the margin, which cost about 650 buffers here for 15 ends that missed.
+# The repair on extracted wires after detailed routing mends any end that routing takes under the margin.
+set route_hold_options {-hold_missed_only}

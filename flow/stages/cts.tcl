@@ -55,12 +55,58 @@ foreach inst [$db_block getInsts] {
   puts "cts: [$inst getName] clocked at [format %.1f $after] ps (was [format %.1f $before], registers [format %.1f $register_mean])"
 }
 
+# Clock the SRAMs ahead of their drivers where hold needs it
+# An SRAM takes its inputs 50 ps after its clock, more than a register and a gate ahead of it take, so every input
+# of a late-clocked SRAM needs hold buffers. Where the level asks for it, each SRAM's gate moves up the tree a
+# level at a time while that raises the least of its margins: hold and setup at its inputs, setup from its outputs.
+proc sram_margin {inst} {
+  set hold 1e9
+  set setup 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[get_name [get_property $pin liberty_port]] eq "clk"} continue
+    set hold [expr {min($hold, [get_property $pin slack_min] - $::hold_margin)}]
+    set setup [expr {min($setup, [get_property $pin slack_max] - $::setup_margin)}]
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set setup [expr {min($setup, [get_property $pin slack_max] - $::setup_margin)}]
+  }
+  list [expr {min($hold, $setup)}] $hold $setup
+}
+if {[info exists sram_clock_levels]} {
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set source [driver_of [[$inst findITerm clk] getNet]]
+    if {[[[$source getInst] getMaster] getName] ni $clock_buffers} { set gate [$source getInst] } else {
+      set gate [[driver_of [[[$source getInst] findITerm A] getNet]] getInst]
+    }
+    lassign [sram_margin $inst] margin hold setup
+    set start "hold [format %.1f $hold], setup [format %.1f $setup]"
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+      set net [[$gate findITerm CLK] getNet]
+      set driver [driver_of $net]
+      if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} break
+      [$gate findITerm CLK] connect [[[$driver getInst] findITerm A] getNet]
+      estimate_parasitics -placement
+      lassign [sram_margin $inst] trial hold setup
+      if {$trial <= $margin} {
+        [$gate findITerm CLK] connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set margin $trial
+    }
+    lassign [sram_margin $inst] margin hold setup
+    puts "cts: [$inst getName] margins hold [format %.1f $hold], setup [format %.1f $setup] ps (were $start)"
+  }
+}
+
 # Shift paths beside the functional ones
 source flow/stages/shift.tcl
 
 # Repair slew, setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+source flow/stages/hold_classes.tcl
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement

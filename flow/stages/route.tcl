@@ -31,7 +31,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+source flow/stages/hold_classes.tcl
+if {![info exists route_hold_options]} { set route_hold_options {} }
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$route_hold_options
 detailed_placement
 global_route -end_incremental
 
