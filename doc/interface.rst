@@ -33,10 +33,20 @@ Clocks and resets
      - ``reg_rst_n``
      - register port
 
-The three clocks are asynchronous to each other. Each reset may be asserted
-and released at any time, independently of the other two, and is synchronized
-inside the block. A reset must be held for at least 4 cycles of its own clock
-while that clock runs.
+The three clocks are asynchronous to each other, and their ratio is free:
+``reg_clk`` may be faster than ``dfe_clk`` or ``core_clk`` as well as far
+slower. Every transfer between two domains is a request that waits for the
+acknowledge of the far end, so none relies on one clock being faster than the
+other. The crossing latency ``X`` is 8 cycles of the slower of the two clocks
+involved: a transfer reaches the logic of the far domain within ``X``, and its
+acknowledge is back within ``X`` more.
+
+Each reset may be asserted and released at any time, independently of the
+other two, and is synchronized inside the block. A reset must be held for at
+least 4 cycles of its own clock while that clock runs. After its release, a
+domain takes part in transfers only once both other domains have seen it in
+reset, and then after 16 (DFE), 32 (core) or 4 (register) more cycles of its
+own clock. Until then the other domains treat it as in reset.
 
 The chip rate of 15.36 Mchip/s is one chip every 32 ``dfe_clk`` cycles. It is
 kept by a free-running counter that starts when ``dfe_rst_n`` is released, so
@@ -325,8 +335,18 @@ Register port
 A request is ``csr_req`` held high with ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` stable until ``csr_ack`` is high for one cycle. ``csr_ack``
 comes two to five cycles after the first cycle in which ``csr_req`` is high,
-and up to six cycles later for the first request after a register reset. Read
-data is valid in the ``csr_ack`` cycle of a read; on a write's acknowledge it
+with two exceptions:
+
+* The first write after a register reset can wait up to ``X`` longer (in
+  cycles of the slowest clock) while the register logic learns the state of
+  the other two domains. Reads are not delayed.
+* Writes that the DFE logic must take (``PROBE_BLOCKS``, ``DELAY``,
+  ``ANT_MASK``, and ``CONTROL`` with ``stop``, ``arm`` or ``bist_start``) are
+  passed on one at a time, with one more waiting. A configuration write joins
+  the waiting one, but a command waits while another command is waiting. Its
+  ``csr_ack`` then comes within ``4X`` in cycles of the slowest clock.
+
+Read data is valid in the ``csr_ack`` cycle of a read; on a write's acknowledge it
 has no meaning. A new request may start in the cycle after ``csr_ack``. Reads
 and writes of unlisted addresses complete, read zero and change nothing, and a
 write to a read-only register completes and changes nothing.
@@ -389,7 +409,8 @@ write to a read-only register completes and changes nothing.
      - ``BIST_RESULT``
      - read
      - 0
-     - 3:0 a partition's macros failed, 7:4 a matrix macro failed, 8 the delay
+     - Bit ``p`` (3:0) a macro of partition ``p`` failed, bit ``4 + k``
+       (7:4) the matrix macro of antenna group ``k`` failed, 8 the delay
        line failed
 
 A written ``PROBE_BLOCKS`` below 4 is stored as 4, above 2,048 as 2,048. A
@@ -448,24 +469,37 @@ stored as the largest allowed. Unused bits read zero.
 trigger of a run.
 
 Status bits from the DFE and core logic reach ``STATUS`` through
-synchronizers, so they follow the event by up to 16 ``reg_clk`` cycles. The
-effect of a write reaches the DFE and core logic within 16 cycles of the
-slower clock involved, and writes take effect in the order they were made.
+synchronizers, so they follow the event by up to ``2X`` (in cycles of the
+slower of ``reg_clk`` and the clock of that logic). A write takes effect in
+the DFE and core logic within ``3X`` after its ``csr_ack``, or ``5X`` in
+cycles of the slowest clock when it waits behind a ``bist_start``, which
+also waits for the core logic. The refusal flags of a command are set within
+the same time. Writes take effect in the order they were made, and no
+acknowledged write is lost: every ``arm`` and ``bist_start`` is carried out
+or refused with its flag.
 
 Commands
 ~~~~~~~~
 
 * ``arm`` arms the sounder when it is neither armed, running nor testing
   memories, and both the DFE and the core logic are out of reset. Otherwise it
-  is refused and sets ``arm_refused``.
+  is refused and sets ``arm_refused``. It is also refused when the DFE logic
+  enters reset before it has answered the arm (see Resets of one domain).
 * ``stop`` disarms an armed sounder at once, and ends a run at the end of the
   current probe period. It has no effect otherwise.
 * ``bist_start`` starts the March C- test of all 45 memories. It is refused,
   setting ``bist_refused``, if the sounder is armed or running, the core logic
   is busy, a stored matrix has not been read completely, a test is already
-  running, or the DFE or core logic is in reset. While the test runs, ``arm``
-  is refused and triggers are ignored. The test leaves no matrix stored.
-* ``clear`` clears the sticky flags and the overrun count.
+  running, or the DFE or core logic is in reset or enters reset before the
+  test has started. While the test runs, ``arm`` is refused and triggers are
+  ignored. The test leaves no matrix stored. It runs March C- over every word
+  of each memory, ten accesses to each of the 256 words, on the clock of the
+  memory's own domain, with all memories at once. ``bist_done`` therefore
+  rises no sooner than 2,560 cycles of the slower of ``core_clk`` and
+  ``dfe_clk`` after the ``bist_start`` write is acknowledged.
+* ``clear`` clears the sticky flags and the overrun count. It also clears a
+  flag that an earlier command sets later, so a refusal that follows the
+  clear belongs to a command written after it.
 
 Several bits set in one write act in the order ``clear``, ``stop``,
 ``arm``, ``bist_start``.
@@ -498,8 +532,8 @@ accepted in those cycles is discarded.
        ``tlast_error`` but without the flag: the period in progress gives no
        matrix. The DFE logic then takes the reset values of the configuration.
        Matrices already complete are stored and can still be read. Mirrored
-       status bits read zero until refreshed, within 16 ``reg_clk`` cycles
-       after the reset ends.
+       status bits read zero until refreshed, within ``3X`` after the reset
+       ends.
    * - ``dfe_rst_n``
      - The run ends and the period in progress gives no matrix. The DFE logic
        forgets its configuration and reloads it from the registers when its
@@ -516,11 +550,58 @@ An access to a register whose source domain is in reset completes: a read
 returns the mirrored value (status bits show which domain is in reset), and a
 write of a configuration register is passed on when that domain's reset ends.
 
+Commands that meet a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register logic sees another domain enter reset within ``X`` of the
+assertion of its reset, and sees it up again as given in Clocks and resets.
+Whichever cycle a reset meets it in, every ``arm`` and ``bist_start`` that the
+register port acknowledges is carried out or refused with its flag. The DFE
+logic answers each command when it has carried it out or refused it, and a
+``bist_start`` only once the core logic has accepted or refused the test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Command not yet answered, or written while the domain is seen in reset
+     - Command already carried out
+   * - ``dfe_rst_n``
+     - ``arm`` and ``bist_start`` are refused (``arm_refused``,
+       ``bist_refused``). A ``stop`` is dropped, because the reset disarms
+       the sounder. A configuration write is passed on when the reset ends.
+     - The reset disarms the sounder or ends the run. A running test ends
+       with ``bist_busy`` and ``bist_done`` low, but the core logic finishes
+       its own part, and ``arm`` is refused until it has.
+   * - ``core_rst_n``
+     - ``arm`` and ``bist_start`` are refused. A ``clear`` is dropped, because
+       the reset clears the overrun count.
+     - The reset disarms the sounder or ends the run. A running test ends
+       with ``bist_busy`` and ``bist_done`` low.
+   * - ``reg_rst_n``
+     - The reset clears the sticky flags and drops the queued writes.
+     - The reset disarms the sounder or ends the run.
+
+When the DFE logic enters reset after it has armed the sounder or started a
+test but before its answer is back, the register logic counts the command as
+refused, although ``STATUS`` may have shown ``armed`` or ``bist_busy`` for a
+short time. The reset disarms the sounder and ends the test in either case.
+
 Meeting requests
 ----------------
 
 * A trigger in the same cycle as the ``arm`` that would enable it is ignored.
-* A ``stop`` and a trigger that meet in the DFE logic: the stop wins.
+  The DFE logic takes the arm in one ``dfe_clk`` cycle and is armed from the
+  next. A trigger is taken only if ``slot_trigger`` is high in a cycle after
+  the first armed one, so a trigger in the arm's cycle or in the first armed
+  cycle is ignored and ``STATUS`` shows ``armed`` 1 and ``running`` 0. The next
+  trigger starts the run.
+* A ``stop`` and a trigger that meet in the DFE logic: the stop wins. The DFE
+  logic decides on a trigger in the ``dfe_clk`` cycle after the one in which
+  ``slot_trigger`` is high. A stop that it takes in that cycle or earlier
+  disarms the sounder and no run starts (``STATUS`` shows ``armed`` and
+  ``running`` 0). A stop taken one cycle later or after ends the run at the
+  end of its first probe period.
 * A misplaced ``rx_tlast`` during a stop that is waiting for the end of the
   period ends the run at once with ``tlast_error``.
 * Storing and reading never use the matrix memory at once: a matrix that is

@@ -389,6 +389,43 @@ def parse_beats(beats):
     return exponent, mask, frame, entries
 
 
+# Run control
+
+def run_control(cycles, arm=(), stop=(), trigger=()):
+    """State of the DFE run control in each dfe_clk cycle from 0 to cycles - 1, starting disarmed.
+
+    arm and stop are the cycles in which the DFE logic takes those commands, trigger the cycles in which
+    slot_trigger is high. A command changes the state from the next cycle on. A trigger of cycle t is decided
+    in cycle t + 1: it starts a run if the sounder was armed in cycle t - 1 and still is in cycle t + 1, and
+    no stop is taken in cycle t + 1. States are 'idle', 'armed', 'running' and 'stopping' (a run that ends
+    after its current probe period). Returns the states and the cycles of refused arms.
+    """
+    states = ["idle"]
+    refused = []
+    for cycle in range(cycles - 1):
+        state = states[cycle]
+        following = state
+
+        # take a stop before an arm, as within one write
+        if cycle in stop:
+            if following == "armed":
+                following = "idle"
+            elif following == "running":
+                following = "stopping"
+        if cycle in arm:
+            if following == "idle":
+                following = "armed"
+            else:
+                refused.append(cycle)
+
+        # decide on the trigger of the cycle before
+        armed_before = cycle >= 2 and states[cycle - 2] == "armed"
+        if cycle - 1 in trigger and armed_before and state == "armed" and following == "armed":
+            following = "running"
+        states.append(following)
+    return states, refused
+
+
 # Overrun
 
 def store_matrices(exponent_cycles, read_done):

@@ -934,13 +934,13 @@ reason = "the correlator uses bits 15 to 4 of each 16-bit sample component, so t
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_answer_handshake.acknowledge", "u_answer_handshake.request", "u_clear_handshake.request", "u_command_handshake.request", "u_control_handshake.acknowledge", "u_control_handshake.request", "u_core_status_handshake.acknowledge", "u_core_status_handshake.request", "u_dfe_status_handshake.acknowledge", "u_dfe_status_handshake.request", "u_rx_ingest.g_handshake[*].u_handshake.acknowledge", "u_rx_ingest.g_handshake[*].u_handshake.request"]
-reason = "request and acknowledge toggles of the held-register transfers"
+from = ["u_answer_handshake.acknowledge", "u_answer_handshake.request", "u_clear_handshake.acknowledge", "u_clear_handshake.request", "u_command_handshake.acknowledge", "u_command_handshake.request", "u_control_handshake.acknowledge", "u_control_handshake.request", "u_core_status_handshake.acknowledge", "u_core_status_handshake.request", "u_dfe_status_handshake.acknowledge", "u_dfe_status_handshake.request", "u_rx_ingest.g_handshake[*].u_handshake.acknowledge", "u_rx_ingest.g_handshake[*].u_handshake.request"]
+reason = "request and acknowledge toggles of the held-register transfers; the register port's command and clear transfers are acknowledged too, so that no transfer relies on the ratio of the clocks"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.up", "u_dfe_reset.up", "u_reg_reset.up"]
-reason = "each domain's reset state, a level that the other two domains sample"
+from = ["u_core_reset.up", "u_dfe_reset.up", "u_reg_reset.up", "core_dfe_up_q", "core_reg_up_q", "dfe_core_up_q", "dfe_reg_up_q", "reg_core_up_q", "reg_dfe_up_q"]
+reason = "each domain's reset state, a level that the other two domains sample; each registered view of it returns to the domain it shows, which comes up only once both views are low"
 
 [[crossing]]
 scheme = "reset"
@@ -986,6 +986,12 @@ scheme = "qualified"
 from = ["u_csr.command_word"]
 to = ["u_dfe_ctrl.ant_mask", "u_dfe_ctrl.command_bits", "u_dfe_ctrl.delay", "u_dfe_ctrl.probe_blocks"]
 reason = "configuration and commands held in the register domain and loaded in the DFE domain on the toggle of u_command_handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dfe_ctrl.command_reply"]
+to = ["u_csr.arm_refused", "u_csr.bist_refused"]
+reason = "the DFE logic's answer to a command, written as it acknowledges the command and loaded in the register domain on that acknowledge of u_command_handshake"
 
 [[crossing]]
 scheme = "qualified"

@@ -4,6 +4,7 @@ module lcs_csr (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        up,
   input  logic        dfe_up,
   input  logic        core_up,
 
@@ -17,13 +18,14 @@ module lcs_csr (
   output logic        command_send,
   input  logic        command_busy,
   output logic [27:0] command_word,
+  input  logic [1:0]  command_reply,
 
   output logic        clear_send,
   input  logic        clear_busy,
 
   input  logic        dfe_status_pending,
   output logic        dfe_status_accept,
-  input  logic [17:0] dfe_status_word,
+  input  logic [15:0] dfe_status_word,
 
   input  logic        core_status_pending,
   output logic        core_status_accept,
@@ -55,8 +57,15 @@ module lcs_csr (
   logic [31:0] wdata_q;
 
   logic [1:0]  state;
-  logic [1:0]  gap;
   logic        dirty;
+
+  // Words for the DFE logic: one waiting and one in flight
+  logic        next_valid;
+  logic [27:0] next_word;
+  logic        next_mute;
+  logic        flight;
+  logic        flight_mute;
+  logic        clear_owed;
   logic        ack_q;
   logic [31:0] rdata_q;
 
@@ -88,6 +97,8 @@ module lcs_csr (
   logic        serving;
   logic        is_control;
   logic        is_config;
+  logic        dfe_link;
+  logic        core_link;
   logic        far_ok;
   logic        arm_forward;
   logic        bist_forward;
@@ -96,10 +107,19 @@ module lcs_csr (
   logic        arm_refuse_now;
   logic        bist_refuse_now;
   logic        need_command;
+  logic        new_bits;
+  logic        keep_next;
+  logic        room;
   logic        need_clear;
   logic        can_go;
   logic        go;
-  logic        reload;
+  logic        flight_done;
+  logic        flight_lost;
+  logic        next_lost;
+  logic        arm_lost;
+  logic        bist_lost;
+  logic        arm_answer;
+  logic        bist_answer;
   logic [11:0] blocks_next;
   logic [8:0]  delay_next;
   logic [3:0]  mask_next;
@@ -127,26 +147,30 @@ module lcs_csr (
   assign serving      = req_q && (state == STATE_IDLE || state == STATE_WAIT);
   assign is_control   = write_q && addr_q == ADDR_CONTROL;
   assign is_config    = write_q && (addr_q == ADDR_PROBE_BLOCKS || addr_q == ADDR_DELAY || addr_q == ADDR_ANT_MASK);
+  assign dfe_link     = up && dfe_up;
+  assign core_link    = up && core_up;
   assign far_ok       = dfe_up && core_up;
   assign arm_forward  = is_control && wdata_q[0] && far_ok;
   assign stop_forward = is_control && wdata_q[1] && dfe_up;
   assign bist_forward = is_control && wdata_q[2] && far_ok;
-  assign need_command = arm_forward || stop_forward || bist_forward || (is_config && dfe_up);
+  assign new_bits     = arm_forward || stop_forward || bist_forward;
+  assign need_command = new_bits || (is_config && dfe_up);
   assign need_clear   = is_control && wdata_q[3] && core_up;
 
-  // Wait for the spacing of transfers and the link, never past four cycles
-  assign can_go = (!need_command || (!command_busy && gap == 2'd0)) && (!need_clear || (!clear_busy && gap == 2'd0));
+  // Merge a write into the waiting word unless both hold commands. Every
+  // word carries the whole configuration, so a later configuration write
+  // only takes effect together with the command before it, never ahead of it.
+  assign keep_next = next_valid && !command_send;
+  assign room      = !(keep_next && next_word[27:25] != 3'd0 && new_bits);
+
+  // Serve reads at once. A write waits for this domain's own up flag, so
+  // that the states of the other two are known, and for room in the queue.
+  assign can_go = !write_q || (up && (!need_command || room));
   assign go     = serving && can_go;
 
   assign clear_now       = go && is_control && wdata_q[3];
   assign arm_refuse_now  = go && is_control && wdata_q[0] && !far_ok;
   assign bist_refuse_now = go && is_control && wdata_q[2] && !far_ok;
-
-  // Reload the DFE copy after its reset, between requests
-  assign reload = state == STATE_IDLE && !req_q && dirty && !command_busy && gap == 2'd0;
-
-  assign command_send = (go && need_command) || reload;
-  assign clear_send   = go && need_clear;
 
   // Sequence the request
   always_ff @(posedge clk) begin
@@ -169,28 +193,6 @@ module lcs_csr (
           state <= STATE_IDLE;
         end
       endcase
-    end
-  end
-
-  // Space transfers three cycles apart so that the faster far end sees every toggle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gap <= 2'd0;
-    end else if (command_send || clear_send) begin
-      gap <= 2'd2;
-    end else if (gap != 2'd0) begin
-      gap <= gap - 2'd1;
-    end
-  end
-
-  // Track whether the DFE copy must be reloaded
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dirty <= 1'b1;
-    end else if (!dfe_up) begin
-      dirty <= 1'b1;
-    end else if (command_send) begin
-      dirty <= 1'b0;
     end
   end
 
@@ -234,10 +236,97 @@ module lcs_csr (
     end
   end
 
-  // Hold the command word for the DFE
+  // Queue a word for the DFE logic. Each word carries the whole
+  // configuration, so a word also serves as the reload after a DFE reset.
+  assign command_send = (next_valid || dirty) && dfe_link && !command_busy && !flight;
+  assign flight_done  = flight && !command_busy;
+  assign flight_lost  = flight && !dfe_link;
+  assign next_lost    = next_valid && !dfe_link;
+
+  always_ff @(posedge clk) begin
+    if (go && need_command) begin
+      next_word <= {(keep_next ? next_word[27:25] : 3'd0) | {bist_forward, arm_forward, stop_forward},
+                    mask_next, delay_next, blocks_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (go && need_command) begin
+      next_valid <= 1'b1;
+    end else if (command_send || next_lost) begin
+      next_valid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (command_send) begin
-      command_word <= {bist_forward && go, arm_forward && go, stop_forward && go, mask_next, delay_next, blocks_next};
+      command_word <= next_valid ? next_word : {3'd0, ant_mask, delay, probe_blocks};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight <= 1'b0;
+    end else if (command_send) begin
+      flight <= 1'b1;
+    end else if (flight_done || flight_lost) begin
+      flight <= 1'b0;
+    end
+  end
+
+  // Mute the answers to commands written before a clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_mute <= 1'b0;
+    end else if (go && new_bits) begin
+      next_mute <= 1'b0;
+    end else if (clear_now) begin
+      next_mute <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_mute <= 1'b0;
+    end else if (command_send) begin
+      flight_mute <= next_valid && (next_mute || clear_now);
+    end else if (clear_now) begin
+      flight_mute <= 1'b1;
+    end
+  end
+
+  // Track whether the DFE copy must be reloaded
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dirty <= 1'b1;
+    end else if (!dfe_link) begin
+      dirty <= 1'b1;
+    end else if (command_send) begin
+      dirty <= 1'b0;
+    end
+  end
+
+  // Refuse an arm or a test that a DFE reset kept from its far end, and
+  // take the DFE logic's own answer to the others
+  assign arm_lost    = !clear_now && ((flight_lost && !flight_mute && command_word[26]) ||
+                                      (next_lost && !next_mute && next_word[26]));
+  assign bist_lost   = !clear_now && ((flight_lost && !flight_mute && command_word[27]) ||
+                                      (next_lost && !next_mute && next_word[27]));
+  assign arm_answer  = !clear_now && flight_done && !flight_mute && command_reply[0];
+  assign bist_answer = !clear_now && flight_done && !flight_mute && command_reply[1];
+
+  // Owe the core logic a clear until it has one; a core reset clears as much
+  assign clear_send = clear_owed && core_link && !clear_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_owed <= 1'b0;
+    end else if (go && need_clear) begin
+      clear_owed <= 1'b1;
+    end else if (clear_send || !core_link) begin
+      clear_owed <= 1'b0;
     end
   end
 
@@ -299,16 +388,16 @@ module lcs_csr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arm_refused <= 1'b0;
-    end else if (clear_now || arm_refuse_now || (dfe_status_pending && dfe_status_word[16])) begin
-      arm_refused <= arm_refuse_now || (dfe_status_pending && dfe_status_word[16]);
+    end else if (clear_now || arm_refuse_now || arm_lost || arm_answer) begin
+      arm_refused <= arm_refuse_now || arm_lost || arm_answer;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_refused <= 1'b0;
-    end else if (clear_now || bist_refuse_now || (dfe_status_pending && dfe_status_word[17])) begin
-      bist_refused <= bist_refuse_now || (dfe_status_pending && dfe_status_word[17]);
+    end else if (clear_now || bist_refuse_now || bist_lost || bist_answer) begin
+      bist_refused <= bist_refuse_now || bist_lost || bist_answer;
     end
   end
 

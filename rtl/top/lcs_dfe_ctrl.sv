@@ -10,6 +10,7 @@ module lcs_dfe_ctrl (
   input  logic        command_pending,
   output logic        command_accept,
   input  logic [27:0] command_word,
+  output logic [1:0]  command_reply,
 
   input  logic        trigger_q,
   output logic        run_start,
@@ -36,7 +37,7 @@ module lcs_dfe_ctrl (
 
   output logic        status_send,
   input  logic        status_busy,
-  output logic [17:0] status_word,
+  output logic [15:0] status_word,
 
   output logic        line_bist_start,
   output logic        line_bist_cancel,
@@ -56,7 +57,12 @@ module lcs_dfe_ctrl (
   logic        stop_held;
 
   // Command fields, taken into this domain before use
+  logic        command_take;
+  logic        command_open;
   logic        command_valid;
+  logic        command_done;
+  logic        bist_waiting;
+  logic        bist_answered;
   logic [2:0]  command_bits;
   logic        answer_valid;
   logic [11:0] answer_q;
@@ -95,13 +101,26 @@ module lcs_dfe_ctrl (
   // Events for the other domains
   logic        start_event;
   logic        bist_event;
-  logic [3:0]  events;
-  logic [3:0]  events_new;
+  logic [1:0]  events;
+  logic [1:0]  events_new;
   logic [13:0] levels;
   logic        status_dirty;
 
-  assign command_accept = command_pending;
-  assign answer_accept  = answer_pending;
+  assign answer_accept = answer_pending;
+
+  // Take each command once and hold it open until it has been carried out
+  // or refused. A memory test stays open until the core logic has answered.
+  assign command_take = command_pending && !command_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !reg_link) begin
+      command_open <= 1'b0;
+    end else if (command_take) begin
+      command_open <= 1'b1;
+    end else if (command_done) begin
+      command_open <= 1'b0;
+    end
+  end
 
   // Take the command and the core's answer into local registers first, so
   // that no enable here depends on a word held in another domain
@@ -110,13 +129,13 @@ module lcs_dfe_ctrl (
       command_valid <= 1'b0;
       answer_valid  <= 1'b0;
     end else begin
-      command_valid <= command_pending;
+      command_valid <= command_take;
       answer_valid  <= answer_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (command_pending) begin
+    if (command_take) begin
       command_bits <= command_word[27:25];
       probe_blocks <= command_word[11:0];
       delay        <= command_word[20:12];
@@ -180,7 +199,7 @@ module lcs_dfe_ctrl (
         bist_refuse = 1'b1;
       end
     end
-    if (trigger_q && armed_history[1] && state == STATE_ARMED && state_next == STATE_ARMED && !command_valid) begin
+    if (trigger_q && armed_history[1] && state == STATE_ARMED && state_next == STATE_ARMED) begin
       trigger_taken = 1'b1;
       state_next    = STATE_RUN;
     end
@@ -231,10 +250,11 @@ module lcs_dfe_ctrl (
   assign run_abort     = abort_now;
   assign marker_enable = core_link;
 
-  // Run the memory test with the core logic, which may still refuse it
+  // Run the memory test with the core logic, which may still refuse it. An
+  // acceptance that arrives as the core link drops is stale and is ignored.
   assign core_refused  = answer_valid && answer_q[1];
   assign core_finished = answer_valid && answer_q[2];
-  assign core_accepted = answer_valid && answer_q[3];
+  assign core_accepted = answer_valid && answer_q[3] && core_link;
   assign bist_lost     = bist_active && !core_link;
   assign bist_complete = bist_running && core_done && line_done;
 
@@ -320,6 +340,19 @@ module lcs_dfe_ctrl (
   assign line_bist_start  = bist_active && core_accepted;
   assign line_bist_cancel = bist_lost;
 
+  // Answer the register logic when the command is carried out or refused
+  assign bist_waiting  = bist_active && !bist_running;
+  assign bist_answered = bist_waiting && (core_accepted || core_refused || bist_lost);
+  assign command_done  = command_open && ((command_valid && !bist_go) || bist_answered);
+
+  assign command_accept = command_done;
+
+  always_ff @(posedge clk) begin
+    if (command_done) begin
+      command_reply <= {bist_refuse || (bist_answered && !core_accepted), arm_refuse};
+    end
+  end
+
   // Pass the trigger and the test request to the core logic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,15 +373,14 @@ module lcs_dfe_ctrl (
   end
 
   // Report the state to the register logic, events held until sent
-  assign events_new = {bist_refuse || (bist_active && core_refused), arm_refuse,
-                       error_now && fifo_error_q, error_now && tlast_error_q};
+  assign events_new = {error_now && fifo_error_q, error_now && tlast_error_q};
   assign levels     = {bist_result, bist_fail, bist_done, bist_running, state == STATE_RUN, state == STATE_ARMED};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      events <= 4'd0;
-    end else if (status_send || events_new != 4'd0) begin
-      events <= events_new | (status_send ? 4'd0 : events);
+      events <= 2'd0;
+    end else if (status_send || events_new != 2'd0) begin
+      events <= events_new | (status_send ? 2'd0 : events);
     end
   end
 
@@ -362,7 +394,7 @@ module lcs_dfe_ctrl (
     end
   end
 
-  assign status_send = !status_busy && (status_dirty || events != 4'd0 || levels != status_word[13:0]);
+  assign status_send = !status_busy && (status_dirty || events != 2'd0 || levels != status_word[13:0]);
 
   always_ff @(posedge clk) begin
     if (status_send) begin

@@ -1,8 +1,6 @@
 // Toggle handshake between clock domains
 
-module lcs_handshake #(
-  parameter bit ACKNOWLEDGE = 1'b1
-) (
+module lcs_handshake (
   input  logic src_clk,
   input  logic src_rst_n,
   input  logic src_link,
@@ -20,6 +18,8 @@ module lcs_handshake #(
   logic request_sync;
   logic request_late;
   logic acknowledge;
+  logic acknowledge_sync;
+  logic acknowledge_late;
 
   // Toggle the request, parked low while either end is down
   always_ff @(posedge src_clk) begin
@@ -59,20 +59,24 @@ module lcs_handshake #(
 
   assign dst_pending = dst_link && (request_late != acknowledge);
 
-  // Return the acknowledge, or rely on the source's own spacing
-  if (ACKNOWLEDGE) begin : g_acknowledge
-    logic acknowledge_sync;
+  lcs_sync u_acknowledge_sync (
+    .clk   (src_clk),
+    .rst_n (src_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
 
-    lcs_sync u_acknowledge_sync (
-      .clk   (src_clk),
-      .rst_n (src_rst_n),
-      .d     (acknowledge),
-      .q     (acknowledge_sync)
-    );
-
-    assign src_busy = !src_link || (request != acknowledge_sync);
-  end else begin : g_spaced
-    assign src_busy = !src_link;
+  // Delay the acknowledge the same way, so that an acknowledge parked by a
+  // reset of the far end never looks like the answer to a new request
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n) begin
+      acknowledge_late <= 1'b0;
+    end else begin
+      acknowledge_late <= acknowledge_sync;
+    end
   end
+
+  // Send the next toggle only after the far end has answered the last one
+  assign src_busy = !src_link || (request != acknowledge_late);
 
 endmodule

@@ -261,6 +261,15 @@ module lcs_seq (
     end
   end
 
+  // Allow one waiting period; a second close would overwrite pend_mask and peak_got
+  always_ff @(posedge clk) begin
+    if (rst_n && period_closes) begin
+      assert (pend_state == PEND_IDLE)
+        else $error("period %0d closed while period %0d still waits for its exponent or sweep",
+                    period_frame, pend_frame);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (period_closes) begin
       pend_mask  <= period_mask;

@@ -48,6 +48,15 @@ module lcs_top (
   logic        reg_dfe_up;
   logic        core_reg_up;
   logic        dfe_reg_up;
+  logic        dfe_core_up_q;
+  logic        reg_core_up_q;
+  logic        core_dfe_up_q;
+  logic        reg_dfe_up_q;
+  logic        core_reg_up_q;
+  logic        dfe_reg_up_q;
+  logic [1:0]  core_echo;
+  logic [1:0]  dfe_echo;
+  logic [1:0]  reg_echo;
   logic        core_dfe_link;
   logic        core_reg_link;
   logic        dfe_core_link;
@@ -59,6 +68,7 @@ module lcs_top (
   logic        command_send;
   logic        command_busy;
   logic [27:0] command_word;
+  logic [1:0]  command_reply;
   logic        command_pending;
   logic        command_accept;
   logic        clear_send;
@@ -69,7 +79,7 @@ module lcs_top (
   // Status to the register logic
   logic        dfe_status_send;
   logic        dfe_status_busy;
-  logic [17:0] dfe_status_word;
+  logic [15:0] dfe_status_word;
   logic        dfe_status_pending;
   logic        dfe_status_accept;
   logic        core_status_send;
@@ -183,6 +193,7 @@ module lcs_top (
   ) u_core_reset (
     .clk       (core_clk),
     .rst_n_pin (core_rst_n),
+    .echo      (core_echo),
     .rst_n     (core_rst_n_sync),
     .up        (core_up)
   );
@@ -192,15 +203,17 @@ module lcs_top (
   ) u_dfe_reset (
     .clk       (dfe_clk),
     .rst_n_pin (dfe_rst_n),
+    .echo      (dfe_echo),
     .rst_n     (dfe_rst_n_sync),
     .up        (dfe_up)
   );
 
   lcs_domain_reset #(
-    .SETTLE (1)
+    .SETTLE (4)
   ) u_reg_reset (
     .clk       (reg_clk),
     .rst_n_pin (reg_rst_n),
+    .echo      (reg_echo),
     .rst_n     (reg_rst_n_sync),
     .up        (reg_up)
   );
@@ -231,6 +244,69 @@ module lcs_top (
     .q     (reg_dfe_up)
   );
 
+  // Register each view in the cycle that parks the handshakes towards that
+  // domain, and return it, so that a domain comes up only after the other
+  // two have parked their requests and acknowledges towards it
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      core_dfe_up_q <= 1'b0;
+      core_reg_up_q <= 1'b0;
+    end else begin
+      core_dfe_up_q <= core_dfe_up;
+      core_reg_up_q <= core_reg_up;
+    end
+  end
+
+  always_ff @(posedge dfe_clk) begin
+    if (!dfe_rst_n_sync) begin
+      dfe_core_up_q <= 1'b0;
+      dfe_reg_up_q  <= 1'b0;
+    end else begin
+      dfe_core_up_q <= dfe_core_up;
+      dfe_reg_up_q  <= dfe_reg_up;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n_sync) begin
+      reg_core_up_q <= 1'b0;
+      reg_dfe_up_q  <= 1'b0;
+    end else begin
+      reg_core_up_q <= reg_core_up;
+      reg_dfe_up_q  <= reg_dfe_up;
+    end
+  end
+
+  lcs_sync #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b11)
+  ) u_core_echo (
+    .clk   (core_clk),
+    .rst_n (core_rst_n_sync),
+    .d     ({dfe_core_up_q, reg_core_up_q}),
+    .q     (core_echo)
+  );
+
+  lcs_sync #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b11)
+  ) u_dfe_echo (
+    .clk   (dfe_clk),
+    .rst_n (dfe_rst_n_sync),
+    .d     ({core_dfe_up_q, reg_dfe_up_q}),
+    .q     (dfe_echo)
+  );
+
+  lcs_sync #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b11)
+  ) u_reg_echo (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n_sync),
+    .d     ({core_reg_up_q, dfe_reg_up_q}),
+    .q     (reg_echo)
+  );
+
   assign core_dfe_link = core_up && core_dfe_up;
   assign core_reg_link = core_up && core_reg_up;
   assign dfe_core_link = dfe_up && dfe_core_up;
@@ -243,6 +319,7 @@ module lcs_top (
   lcs_csr u_csr (
     .clk                 (reg_clk),
     .rst_n               (reg_rst_n_sync),
+    .up                  (reg_up),
     .dfe_up              (reg_dfe_up),
     .core_up             (reg_core_up),
     .csr_req             (csr_req),
@@ -254,6 +331,7 @@ module lcs_top (
     .command_send        (command_send),
     .command_busy        (command_busy),
     .command_word        (command_word),
+    .command_reply       (command_reply),
     .clear_send          (clear_send),
     .clear_busy          (clear_busy),
     .dfe_status_pending  (dfe_status_pending),
@@ -266,11 +344,7 @@ module lcs_top (
 
   // Crossings of commands and status
 
-  // Register writes come at most one every three register cycles, and the
-  // far ends run at least twice as fast, so these two need no acknowledge
-  lcs_handshake #(
-    .ACKNOWLEDGE (1'b0)
-  ) u_command_handshake (
+  lcs_handshake u_command_handshake (
     .src_clk     (reg_clk),
     .src_rst_n   (reg_rst_n_sync),
     .src_link    (reg_dfe_link),
@@ -283,9 +357,7 @@ module lcs_top (
     .dst_pending (command_pending)
   );
 
-  lcs_handshake #(
-    .ACKNOWLEDGE (1'b0)
-  ) u_clear_handshake (
+  lcs_handshake u_clear_handshake (
     .src_clk     (reg_clk),
     .src_rst_n   (reg_rst_n_sync),
     .src_link    (reg_core_link),
@@ -360,6 +432,7 @@ module lcs_top (
     .command_pending  (command_pending),
     .command_accept   (command_accept),
     .command_word     (command_word),
+    .command_reply    (command_reply),
     .trigger_q        (trigger_q),
     .run_start        (run_start),
     .run_active       (run_active),
