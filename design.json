@@ -82,9 +82,9 @@
       "+test=overrun",
       "+test=delay_edges",
       "+test=tlast",
-      "+test=mask",
+      "+test=mask +reg_period_ps=20000",
       "+test=fullscale",
-      "+test=regs_bist"
+      "+test=regs_bist +reg_period_ps=1600"
     ]
   },
   "spec": "doc/interface.rst",

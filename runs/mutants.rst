@@ -34,12 +34,18 @@ re-arms itself from the stale command, and the run fails with ``STATUS
 00000001``.
 
 Five survivors remain. For each, port traces of all twelve runs are identical
-with and without the mutant, and a directed scratch case was tried:
+with and without the mutant, and a directed scratch case was tried. None of
+them changes a port or a register within the specification's operating
+conditions, so the sign-off bench has nothing to catch:
 
 * ``lcs_seq`` ``dump_end[3]`` stuck at 1: the sequencer may go idle a few
   cycles early when partition 3 sweeps last, but that partition's own busy
   flag holds its clock and ``core_busy`` until its last entry. A mask of 9 in
   the second period (partition 3 about 7 cycles late) gave identical traces.
+  Clock activity and memory accesses do not change either, because the
+  matrix store waits for partition 3's own last entry and the next exponent
+  request comes a probe period later (at least 37,500 ``core_clk`` cycles),
+  long after the sweep of 2,048 entries.
 * ``lcs_seq`` ``linger`` value stuck at 1: partition 0's clock gate stays on
   in idle (23,569 of 25,135 cycles against 105). This is a power regression
   that no port shows. The ``idle`` run now counts each partition's clock
@@ -52,6 +58,13 @@ with and without the mutant, and a directed scratch case was tried:
   counts down for partition 0, the run fails with ``partition 0 clock ran
   23062 edges in idle, at most 231``; the RTL as built gives 0 edges on all
   four. The sign-off mutants check still counts this mutant as a survivor.
+  No legal way exists for the sign-off bench to see a partition clock. In
+  idle every partition input is quiet (no sample sets outside a run, no
+  exponent, no test start), so every partition register keeps its value
+  whether its clock runs or not. Its outputs are registered, its SRAMs stay
+  disabled, ``STATUS`` has no bit for clock activity, and ``scan_out`` is
+  driven low before scan insertion. The count therefore stays in
+  ``tb/run.sh`` and the CI step.
 * ``lcs_pass_seq`` ``pend_age`` bit 2 inverted: the age only matters when a
   complete block waits for the previous one, which cannot happen at the
   specified clocks (blocks arrive at least 8,716 cycles apart, processing
@@ -60,9 +73,17 @@ with and without the mutant, and a directed scratch case was tried:
   within 5 edges of any reset, and the specification requires a reset of at
   least 4 cycles, which the internal synchronizer lengthens by two. A reset of
   2 cycles shows it, outside the specification.
-* ``lcs_mbist`` ``start`` stuck at 0: the matrix macros go untested, which only
-  a faulty macro shows. ``tests/bist_fault`` catches it (``BIST_RESULT`` 0x000
-  where 0x0F0 is expected); the sign-off bench cannot swap macro models.
+* ``lcs_mbist`` ``start`` stuck at 0 in ``u_core_mbist`` (control logic): the
+  four matrix macros get no test access at all, which only a faulty macro
+  shows. ``tests/bist_fault`` catches it (``BIST_RESULT`` 0x000 where 0x0F0
+  is expected). The sign-off bench cannot swap macro models, and the length
+  of the test does not give it away either. The March over the delay line
+  runs at the same time on ``dfe_clk`` and takes 2,560 of its cycles
+  (5.2 us), against 2,560 ``core_clk`` cycles (2.3 us) for the matrix and
+  partition macros, so ``bist_done`` does not move. ``regs_bist`` now bounds
+  the time from the ``bist_start`` acknowledge to ``bist_done`` from below by
+  2,560 cycles of the slower clock, which catches a March that skips the
+  delay line, but not this mutant (see the table under Partition mutants).
 
 Partition mutants
 -----------------
@@ -150,6 +171,97 @@ runs:
   block waits for the previous one, which does not happen at the specified
   clocks.
 
+The three test mutants change only the accesses to the partition macros and
+the cycle at which a partition reports its end. The first two drop the reads
+of elements 1 to 4, and the drain mutant moves the partition's
+``bist_done`` two cycles earlier. The top's done still waits for the March
+over the matrix macros, and the test as a whole for the delay line's, so
+the first ``STATUS`` read that shows ``bist_done`` comes at the same time in
+every case (the reads run back to back, four ``reg_clk`` cycles apart). Each test mutant was applied by hand to a scratch copy of the
+committed RTL, and ``regs_bist`` was run at the specified clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``regs_bist``
+     - ``bist_done`` after the acknowledge
+   * - As committed
+     - pass
+     - 5,285.0 ns
+   * - ``lcs_mbist`` ``start`` stuck at 0 in ``u_core_mbist``
+     - pass
+     - 5,285.0 ns
+   * - ``lcs_part_bist`` ``element <= 3'd4`` stuck at 0
+     - pass
+     - 5,285.0 ns
+   * - ``lcs_part_bist`` ``next_second`` stuck at 1
+     - pass
+     - 5,285.0 ns
+   * - ``lcs_part_bist`` ``drain[1]`` inverted
+     - pass
+     - 5,285.0 ns
+
+The bound itself (5,208 ns at the specified clocks) needs the depth and the
+algorithm of the test in the specification, which does not give them yet.
+
 The fifth probe period adds about 33 us of simulated time to ``fullscale``,
 which now takes about 5 s where it took about 4 s. The twelve runs took
 between 28 and 33 s together on a loaded machine.
+
+Commands around resets and clock ratios
+---------------------------------------
+
+The bench now takes its clock periods from ``+reg_period_ps``,
+``+dfe_period_ps`` and ``+core_period_ps`` (5000, 2034.5 and 888.9 ps by
+default). Its waits and latency checks follow the crossing latency ``X`` of
+the specification (8 cycles of the slowest clock): ``settle`` waits ``7X``,
+a write that the DFE logic takes may be acknowledged within ``4X`` while two
+such writes went before it within ``4X``, and the first write after a
+register reset may wait ``X`` more. Reads after a register reset are held
+to 2 to 5 cycles, as the register port section now states. ``mask`` runs
+with ``reg_clk`` at 20,000 ps and ``regs_bist`` at 1,600 ps, faster than
+``dfe_clk``.
+
+``reset_dfe`` ends with an ``arm`` at every ``reg_clk`` cycle from 5 before
+to 5 after the assertion and the release of ``dfe_rst_n``, and with
+``stop`` and ``bist_start`` at three or four offsets each. A command passes
+when ``STATUS`` shows it carried out (armed at some read, or a memory test
+busy or done) or its refusal flag, and the sounder is quiet afterwards.
+``idle`` ends with the two meetings with the trigger. The trigger is swept
+over the ``dfe_clk`` cycles in which the command arrives, each point
+starting at the same phase of the two clocks, and the outcome must change
+exactly once. The stop that just misses the trigger is then followed until
+it ends the run after one period. In the table below each character of an
+``idle`` sweep is one trigger offset, ``R`` for a run and ``-`` for a
+trigger that was ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Committed RTL
+     - Reworked command crossing (working copy)
+   * - ``reset_dfe``
+     - FAIL: ``arm`` 0 to 5 cycles before the assertion and ``bist_start``
+       2 and 4 cycles before it and in its cycle are neither carried out nor
+       refused (``STATUS`` 00000000, only ``dfe_in_reset`` seen)
+     - pass, every ``arm`` and ``bist_start`` in the window refused
+   * - ``regs_bist`` at 1,600 ps
+     - FAIL: an ``arm`` during the memory test sets no ``arm_refused``.
+       Later the armed sounder ignores the trigger that follows a refused
+       ``bist_start`` (``no chip 0 after the trigger``), and the run ends on
+       its watchdog
+     - pass
+   * - ``idle``
+     - pass (arm: ``-----RRRRRRRRRR``, stop: ``RRRR-----------``)
+     - pass (arm: ``------RRRRRRRRR``, stop: ``RRRRR----------``)
+
+The other nine runs pass on both. Under the sign-off command the twelve runs
+took 27.0 s together on a loaded machine, against 22.6 s for the bench
+before these cases on a quiet one. The mutants check was not repeated,
+because the committed RTL fails two runs without a mutant.
+
+The sweep cannot see a ``stop`` fail near a DFE reset, because the reset
+disarms the sounder anyway. It checks only that the sounder is quiet
+afterwards and that the next ``arm`` holds.

@@ -53,8 +53,6 @@ module lcs_tb;
   localparam int PACE_STEADY = 1;
   localparam int PACE_JITTER = 2;
 
-  localparam real DFE_PERIOD_NS = 2.0345;
-  localparam real REG_PERIOD_NS = 5.0;
   localparam int SLOTS = 16;
 
   // Clocks and resets
@@ -65,7 +63,14 @@ module lcs_tb;
   logic dfe_rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
   real core_period_ns = 0.8889;
+  real dfe_period_ns = 2.0345;
+  real reg_period_ns = 5.0;
   bit bench_done = 1'b0;
+
+  // First rising edges of the clocks
+  localparam real CORE_ORIGIN_NS = 0.213;
+  localparam real DFE_ORIGIN_NS = 0.571;
+  localparam real REG_ORIGIN_NS = 1.937;
 
   // Receive stream
   logic [127:0] rx_tdata = '0;
@@ -128,13 +133,30 @@ module lcs_tb;
     .scan_out (scan_out)
   );
 
+  // Read the clock periods; +core_period_ps overrides +period_ns
+  function automatic void read_periods();
+    real picoseconds;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.8889;
+    if ($value$plusargs("core_period_ps=%f", picoseconds)) core_period_ns = picoseconds / 1000.0;
+    if ($value$plusargs("dfe_period_ps=%f", picoseconds)) dfe_period_ns = picoseconds / 1000.0;
+    if ($value$plusargs("reg_period_ps=%f", picoseconds)) reg_period_ns = picoseconds / 1000.0;
+  endfunction
+
+  function automatic real slowest_period_ns();
+    real slowest;
+    slowest = reg_period_ns;
+    if (dfe_period_ns > slowest) slowest = dfe_period_ns;
+    if (core_period_ns > slowest) slowest = core_period_ns;
+    return slowest;
+  endfunction
+
   // Generate the clocks from absolute edge times, so rounding to the
   // time precision never accumulates into a frequency error.
   initial begin : core_clock
     real edge_ns;
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.8889;
+    read_periods();
     core_clk = 1'b0;
-    edge_ns = 0.213;
+    edge_ns = CORE_ORIGIN_NS;
     while (!bench_done) begin
       #(edge_ns - $realtime);
       core_clk = ~core_clk;
@@ -144,23 +166,25 @@ module lcs_tb;
 
   initial begin : dfe_clock
     real edge_ns;
+    read_periods();
     dfe_clk = 1'b0;
-    edge_ns = 0.571;
+    edge_ns = DFE_ORIGIN_NS;
     while (!bench_done) begin
       #(edge_ns - $realtime);
       dfe_clk = ~dfe_clk;
-      edge_ns = edge_ns + DFE_PERIOD_NS / 2.0;
+      edge_ns = edge_ns + dfe_period_ns / 2.0;
     end
   end
 
   initial begin : reg_clock
     real edge_ns;
+    read_periods();
     reg_clk = 1'b0;
-    edge_ns = 1.937;
+    edge_ns = REG_ORIGIN_NS;
     while (!bench_done) begin
       #(edge_ns - $realtime);
       reg_clk = ~reg_clk;
-      edge_ns = edge_ns + REG_PERIOD_NS / 2.0;
+      edge_ns = edge_ns + reg_period_ns / 2.0;
     end
   end
 
@@ -749,7 +773,7 @@ module lcs_tb;
           fail("probe_valid outside a run without probe_start");
         end else begin
           if (!expect_run_start) fail("a run started without a trigger while armed");
-          else if ($realtime - trigger_ns > 46.0 * DFE_PERIOD_NS)
+          else if ($realtime - trigger_ns > 46.0 * dfe_period_ns)
             fail($sformatf("chip 0 came %0.1f ns after the trigger", $realtime - trigger_ns));
           expect_run_start = 1'b0;
           chip_active = 1'b1;
@@ -805,7 +829,7 @@ module lcs_tb;
       end
       if (beat_is_bad(source_beat, source_bad) && model_active) begin
         model_abort("misplaced rx_tlast");
-        chip_stop_ns = $realtime + 40.0 * DFE_PERIOD_NS;
+        chip_stop_ns = $realtime + 40.0 * dfe_period_ns;
         set_label = -1;
       end
       if (beat_ends_set(source_beat, source_bad)) begin
@@ -1068,9 +1092,27 @@ module lcs_tb;
   logic [31:0] csr_result = '0;
   bit csr_active = 1'b0;
   int csr_edges = 0;
-  int csr_slack = 0;
   int csr_active_slack = 0;
   logic [5:0] csr_active_addr = '0;
+  bit csr_active_dfe = 1'b0;
+  bit first_write_waiting = 1'b1;
+  real dfe_write_ack_ns [$];
+
+  // Crossing latency X of the specification, in the slowest clock's cycles
+  function automatic real crossing_ns();
+    return 8.0 * slowest_period_ns();
+  endfunction
+
+  function automatic int reg_cycles_in(input real duration_ns);
+    return int'($ceil(duration_ns / reg_period_ns));
+  endfunction
+
+  // Writes that the DFE logic takes, which it passes on one at a time
+  function automatic bit dfe_takes(input logic write, input logic [5:0] addr, input logic [31:0] data);
+    if (!write) return 1'b0;
+    if (addr == ADDR_PROBE_BLOCKS || addr == ADDR_DELAY || addr == ADDR_ANT_MASK) return 1'b1;
+    return addr == ADDR_CONTROL && data[2:0] != 3'b000;
+  endfunction
 
   always @(posedge reg_clk) begin : reg_side
     reg_cycle++;
@@ -1084,14 +1126,19 @@ module lcs_tb;
     end
     ack_before = (csr_ack === 1'b1);
 
-    // Complete the request in flight. The acknowledge must come 2 to 4
+    // Complete the request in flight. The acknowledge must come 2 to 5
     // cycles after the request is first seen, counted from its first
     // cycle or from the first edge that samples it.
     if (csr_active) begin
       csr_edges++;
       if (csr_ack === 1'b1) begin
         if (csr_edges < 3 || csr_edges > 6 + csr_active_slack)
-          fail($sformatf("csr_ack for address %h came at edge %0d after the request", csr_active_addr, csr_edges));
+          fail($sformatf("csr_ack for address %h came at edge %0d after the request, at most %0d allowed",
+                         csr_active_addr, csr_edges, 6 + csr_active_slack));
+        if (csr_active_dfe) begin
+          dfe_write_ack_ns.push_back($realtime);
+          if (dfe_write_ack_ns.size() > 2) void'(dfe_write_ack_ns.pop_front());
+        end
         csr_result = csr_rdata;
         csr_active = 1'b0;
         csr_completed++;
@@ -1110,19 +1157,31 @@ module lcs_tb;
       csr_addr <= csr_queue_addr[0];
       csr_wdata <= csr_queue_write[0] ? csr_queue_data[0] : $urandom();
       csr_active_addr = csr_queue_addr[0];
+      csr_active_slack = 0;
+
+      // A write that the DFE logic takes may wait for room in its queue of
+      // two while two others went before it within 4X, and the first write
+      // after a register reset may wait X more
+      csr_active_dfe = dfe_takes(csr_queue_write[0], csr_queue_addr[0], csr_queue_data[0]);
+      if (csr_active_dfe && dfe_write_ack_ns.size() == 2 && $realtime - dfe_write_ack_ns[0] < 4.0 * crossing_ns())
+        if (csr_active_slack < reg_cycles_in(4.0 * crossing_ns()))
+          csr_active_slack = reg_cycles_in(4.0 * crossing_ns());
+      if (csr_queue_write[0] && first_write_waiting) begin
+        csr_active_slack += reg_cycles_in(crossing_ns());
+        first_write_waiting = 1'b0;
+      end
       void'(csr_queue_write.pop_front());
       void'(csr_queue_addr.pop_front());
       void'(csr_queue_data.pop_front());
       csr_active = 1'b1;
       csr_edges = 0;
-      csr_active_slack = csr_slack;
-      csr_slack = 0;
     end else if (!csr_active) begin
       csr_req <= 1'b0;
       csr_write <= 1'($urandom());
       csr_addr <= 6'($urandom());
       csr_wdata <= $urandom();
     end
+    if (reg_reset_hold) first_write_waiting = 1'b1;
     reg_rst_n <= !reg_reset_hold;
   end
 
@@ -1185,9 +1244,13 @@ module lcs_tb;
     repeat (n) @(posedge dfe_clk);
   endtask
 
-  // Wait until commands and status have crossed both ways
+  // Wait until commands and status have crossed both ways: a write takes
+  // effect within 5X behind a memory test start, and status follows in 2X
   task automatic settle();
+    real start_ns;
+    start_ns = $realtime;
     reg_cycles(40);
+    while ($realtime - start_ns < 7.0 * crossing_ns()) @(posedge reg_clk);
   endtask
 
   // Test steps
@@ -1306,6 +1369,151 @@ module lcs_tb;
     #(duration);
   endtask
 
+  // Meeting sweeps
+
+  // Wait for a reg_clk falling edge that the next dfe_clk rising edge follows
+  // by about half a dfe_clk cycle, so that every point of a sweep starts at
+  // the same phase of the two clocks and its outcome is repeatable
+  task automatic align_clocks();
+    real phase;
+    for (int tries = 0; tries < 1000; tries++) begin
+      @(negedge reg_clk);
+      phase = DFE_ORIGIN_NS + $ceil(($realtime - DFE_ORIGIN_NS) / dfe_period_ns + 1.0e-6) * dfe_period_ns - $realtime;
+      if (phase > 0.45 * dfe_period_ns && phase < 0.55 * dfe_period_ns) return;
+    end
+    fail("bench: no reg_clk edge at the wanted phase of dfe_clk");
+  endtask
+
+  // Trigger pulse whose first high cycle starts at the given dfe_clk rising
+  // edge after now
+  task automatic trigger_at(input int dfe_edge);
+    repeat (dfe_edge) @(posedge dfe_clk);
+    @(negedge dfe_clk);
+    trigger_length = shadow_blocks * 128;
+    trigger_delay = shadow_delay;
+    trigger_expected = 1'b1;
+    trigger_request = 1'b1;
+  endtask
+
+  // End a run at once with a short DFE reset
+  task automatic end_run_by_dfe_reset();
+    dfe_reset_hold = 1'b1;
+    dfe_cycles(2);
+    model_abort("DFE reset");
+    chip_stop_ns = $realtime + 8.0 * dfe_period_ns;
+    dfe_cycles(8);
+    dfe_reset_hold = 1'b0;
+    while (chip_active) dfe_cycles(1);
+    settle();
+    chip_stop_ns = -1.0;
+  endtask
+
+  // Outcomes of one point: 0 the trigger was ignored, 1 a run started
+  localparam int MEET_IGNORED = 0;
+  localparam int MEET_RUN = 1;
+
+  // Write arm or stop at an aligned edge, pulse the trigger a number of
+  // dfe_clk cycles later, and classify what followed. A run is ended at once
+  // unless it must be followed to its end.
+  task automatic meeting_point(input logic [31:0] bits, input int offset, input bit follow_run, output int outcome);
+    int ticket;
+    int runs_before;
+    logic [31:0] data;
+    string what;
+    what = $sformatf("%s with a trigger %0d dfe_clk cycles after the request", command_name(bits), offset);
+    if (bits == CMD_STOP) arm_sounder();
+    runs_before = run_count;
+    align_clocks();
+    csr_post(1'b1, ADDR_CONTROL, bits);
+    ticket = csr_issued;
+    trigger_at(offset);
+    while (csr_completed < ticket || trigger_request) @(posedge dfe_clk);
+    wait_ns(24.0 * slowest_period_ns());
+    dfe_cycles(48);
+    expect_run_start = 1'b0;
+    if (run_count != runs_before) begin
+      outcome = MEET_RUN;
+      if (!follow_run) end_run_by_dfe_reset();
+      return;
+    end
+
+    // No run: the arm must have armed the sounder, the stop disarmed it
+    outcome = MEET_IGNORED;
+    settle();
+    reg_read(ADDR_STATUS, data);
+    if (bits == CMD_ARM && (data & (ARMED | ARM_REFUSED)) != ARMED)
+      fail($sformatf("%s: no run, and STATUS %h is not armed (the arm is lost)", what, data));
+    if (bits == CMD_STOP && (data & ARMED) != 0)
+      fail($sformatf("%s: no run, and STATUS %h is still armed (the stop is lost)", what, data));
+    if ((data & (RUNNING | STICKY)) != 0) fail($sformatf("%s: STATUS %h", what, data));
+    if (bits == CMD_ARM) command(CMD_STOP);
+    settle();
+  endtask
+
+  // Sweep the trigger over the window in which the command arrives: first
+  // coarsely, then cycle by cycle between the two coarse points that differ.
+  // The outcome must change exactly once, from the one that comes first when
+  // the trigger leads.
+  task automatic meeting_sweep(input logic [31:0] bits, input int first_outcome);
+    int window;
+    int step;
+    int outcomes [int];
+    int outcome;
+    int previous;
+    int switches;
+    int last_run;
+    int low;
+    int high;
+    string line;
+
+    window = int'(8.0 * reg_period_ns / dfe_period_ns) + 16;
+    step = (window + 15) / 16;
+    for (int offset = 0; offset <= window; offset += step) begin
+      meeting_point(bits, offset, 1'b0, outcome);
+      outcomes[offset] = outcome;
+    end
+    low = -1;
+    high = -1;
+    foreach (outcomes[offset]) begin
+      if (high < 0 && outcomes[offset] != first_outcome) high = offset;
+      if (high < 0) low = offset;
+    end
+    if (low >= 0 && high >= 0) begin
+      for (int offset = low + 1; offset < high; offset++) begin
+        meeting_point(bits, offset, 1'b0, outcome);
+        outcomes[offset] = outcome;
+      end
+    end
+
+    line = "";
+    switches = 0;
+    previous = first_outcome;
+    last_run = -1;
+    foreach (outcomes[offset]) begin
+      line = {line, outcomes[offset] == MEET_RUN ? "R" : "-"};
+      if (outcomes[offset] != previous) switches++;
+      previous = outcomes[offset];
+      if (outcomes[offset] == MEET_RUN) last_run = offset;
+    end
+    note($sformatf("%s against the trigger, offsets 0 to %0d (R a run): %s", command_name(bits), window, line));
+    if (switches != 1)
+      fail($sformatf("%s against the trigger: the outcome changed %0d times over the sweep, expected once",
+                     command_name(bits), switches));
+
+    // Follow the stop that just missed the trigger: it must end the run after one period
+    if (bits == CMD_STOP && last_run >= 0) begin
+      expect_no_matrix = 1'b0;
+      meeting_point(bits, last_run, 1'b1, outcome);
+      if (outcome != MEET_RUN) fail($sformatf("stop against the trigger at %0d: no run on the repeat", last_run));
+      else begin
+        wait_run_end(trigger_length);
+        wait_drained(40000.0);
+      end
+      expect_no_matrix = 1'b1;
+    end
+    expect_quiet(0, $sformatf("after the sweep of %s against the trigger", command_name(bits)));
+  endtask
+
   // Tests
 
   // Full load: all probes and antennas, back-to-back matrices
@@ -1370,7 +1578,7 @@ module lcs_tb;
 
   // Idle: armed and waiting for the trigger
   task automatic test_idle();
-    watchdog_ns = 60000.0;
+    watchdog_ns = 200000.0;
     configure(4, 40, 4'hF);
     source_pattern = PATTERN_NOISE;
     source_noise = 2000;
@@ -1402,6 +1610,12 @@ module lcs_tb;
     command(CMD_STOP);
     expect_quiet(0, "after the stop in idle");
     expect_ready_high = 1'b0;
+
+    // Arm and stop against the trigger, with every antenna group disabled so
+    // that the runs cost little simulation time
+    reg_write(ADDR_ANT_MASK, 32'h0);
+    meeting_sweep(CMD_ARM, MEET_IGNORED);
+    meeting_sweep(CMD_STOP, MEET_RUN);
     expect_no_matrix = 1'b0;
   endtask
 
@@ -1425,13 +1639,12 @@ module lcs_tb;
     @(posedge reg_clk);
     model_abort("register reset");
     shadow_reset();
-    chip_stop_ns = $realtime + 100.0 * DFE_PERIOD_NS;
+    chip_stop_ns = $realtime + 100.0 * dfe_period_ns;
     reg_cycles(30);
 
     // Release with a read in the first cycle
     note("register reset released");
     reg_reset_hold = 1'b0;
-    csr_slack = 6;
     reg_expect(ADDR_PROBE_BLOCKS, 32'd4, "first read after the register reset");
     reg_expect(ADDR_ID, ID_VALUE, "after the register reset");
     reg_expect(ADDR_CONTROL, 0, "after the register reset");
@@ -1551,6 +1764,168 @@ module lcs_tb;
     frames_expect(" 0 0");
     reg_expect(ADDR_FRAME_COUNT, 1, "after the run that followed the DFE reset");
     expect_quiet(0, "after the DFE reset test");
+
+    // Commands that meet the reset
+    ready_mode = 1;
+    commands_around_dfe_reset();
+    expect_quiet(0, "after the commands around the DFE reset");
+  endtask
+
+  function automatic string reset_edge_name(input bit at_release);
+    if (at_release) return "release";
+    return "assertion";
+  endfunction
+
+  function automatic string command_name(input logic [31:0] bits);
+    case (bits)
+      CMD_ARM: return "arm";
+      CMD_STOP: return "stop";
+      CMD_BIST: return "bist_start";
+      CMD_CLEAR: return "clear";
+      default: return $sformatf("CONTROL %h", bits);
+    endcase
+  endfunction
+
+  // Read STATUS back to back for a number of reg_clk cycles and collect every bit seen
+  task automatic status_watch(input int cycles, inout logic [31:0] seen);
+    logic [31:0] data;
+    int last_cycle;
+    last_cycle = reg_cycle + cycles;
+    while (reg_cycle < last_cycle) begin
+      reg_read(ADDR_STATUS, data);
+      seen = seen | data;
+    end
+  endtask
+
+  // Write CONTROL at a reg_clk offset from the assertion or the release of
+  // dfe_rst_n, and check that the command was carried out or refused. The
+  // request rises at the reg_clk edge after the falling edge at which the
+  // command is posted; the reset pin follows its own falling edge at the
+  // next dfe_clk edge.
+  task automatic command_near_dfe_reset(input logic [31:0] bits, input bit at_release, input int offset,
+                                        output string outcome);
+    int command_edge;
+    int reset_edge;
+    int ticket;
+    logic [31:0] seen;
+    logic [31:0] final_status;
+    logic [31:0] data;
+    real start_ns;
+    string what;
+    bit carried;
+    bit refused;
+
+    what = $sformatf("%s at %0d reg_clk cycles from the DFE reset %s", command_name(bits), offset,
+                     reset_edge_name(at_release));
+    if (bits == CMD_STOP) arm_sounder();
+    if (at_release) begin
+      dfe_reset_hold = 1'b1;
+      reg_cycles(12);
+      dfe_cycles(8);
+    end
+    if (csr_active || csr_queue_addr.size() != 0) fail("bench: register port busy before a command sweep point");
+
+    // Post the command and move the reset at their edges
+    reset_edge = 6;
+    command_edge = reset_edge + offset;
+    ticket = 0;
+    for (int edge_index = 0; edge_index <= 12; edge_index++) begin
+      @(negedge reg_clk);
+      if (edge_index == command_edge) begin
+        csr_post(1'b1, ADDR_CONTROL, bits);
+        ticket = csr_issued;
+      end
+      if (edge_index == reset_edge) dfe_reset_hold = !at_release;
+    end
+    while (csr_completed < ticket) @(posedge reg_clk);
+
+    // Watch the status through the reset and after it
+    seen = '0;
+    status_watch(at_release ? 24 : 16, seen);
+    if (!at_release) begin
+      dfe_cycles(4);
+      dfe_reset_hold = 1'b0;
+      status_watch(24, seen);
+    end
+    settle();
+    reg_read(ADDR_STATUS, final_status);
+    seen = seen | final_status;
+
+    // A memory test that started runs to its end
+    start_ns = $realtime;
+    data = final_status;
+    while ((data & BIST_BUSY) != 0 && $realtime - start_ns < 40000.0) begin
+      wait_ns(500.0);
+      reg_read(ADDR_STATUS, data);
+      seen = seen | data;
+    end
+    if ((data & BIST_BUSY) != 0) fail($sformatf("%s: memory test still running", what));
+    final_status = data;
+
+    case (bits)
+      CMD_ARM: begin
+        carried = (seen & ARMED) != 0;
+        refused = (final_status & ARM_REFUSED) != 0;
+      end
+      CMD_BIST: begin
+        carried = (seen & BIST_BUSY) != 0 || (final_status & BIST_DONE) != 0;
+        refused = (final_status & BIST_REFUSED) != 0;
+      end
+      default: begin
+        carried = (final_status & ARMED) == 0;
+        refused = 1'b0;
+      end
+    endcase
+    if (carried && refused) outcome = "carried out and refused";
+    else if (carried) outcome = "carried out";
+    else if (refused) outcome = "refused";
+    else outcome = "lost";
+    if (carried == refused)
+      fail($sformatf("%s: %s (STATUS %h, bits seen %h)", what, outcome, final_status, seen));
+    if ((final_status & (RUNNING | DFE_IN_RESET | CORE_IN_RESET)) != 0)
+      fail($sformatf("%s: STATUS %h after the reset", what, final_status));
+
+    // Return to a quiet, disarmed state; a stale command would show here
+    command(CMD_STOP | CMD_CLEAR);
+    settle();
+    status_expect(0, ARMED | RUNNING | BIST_BUSY | STICKY | DFE_IN_RESET | CORE_IN_RESET,
+                  $sformatf("after %s", what));
+    if (bits == CMD_STOP) begin
+      arm_sounder();
+      command(CMD_STOP);
+      settle();
+    end
+  endtask
+
+  // Commands at every reg_clk cycle around both edges of a DFE reset
+  task automatic commands_around_dfe_reset();
+    string outcome;
+    string line;
+    int offsets [$];
+    for (int release_edge = 0; release_edge < 2; release_edge++) begin
+      line = "";
+      for (int offset = -5; offset <= 5; offset++) begin
+        command_near_dfe_reset(CMD_ARM, release_edge == 1, offset, outcome);
+        line = {line, $sformatf(" %0d:%s", offset, outcome)};
+      end
+      note($sformatf("arm around the DFE reset %s:%s", reset_edge_name(release_edge == 1), line));
+
+      line = "";
+      offsets = '{-2, 0, 2};
+      foreach (offsets[k]) begin
+        command_near_dfe_reset(CMD_STOP, release_edge == 1, offsets[k], outcome);
+        line = {line, $sformatf(" %0d:%s", offsets[k], outcome)};
+      end
+      note($sformatf("stop around the DFE reset %s:%s", reset_edge_name(release_edge == 1), line));
+
+      line = "";
+      offsets = release_edge ? '{-2, 0, 2} : '{-4, -2, 0, 2};
+      foreach (offsets[k]) begin
+        command_near_dfe_reset(CMD_BIST, release_edge == 1, offsets[k], outcome);
+        line = {line, $sformatf(" %0d:%s", offsets[k], outcome)};
+      end
+      note($sformatf("bist_start around the DFE reset %s:%s", reset_edge_name(release_edge == 1), line));
+    end
   endtask
 
   // Reset the core logic alone and check the ports around it
@@ -1561,7 +1936,7 @@ module lcs_tb;
     @(posedge core_clk);
     model_abort("core reset");
     flush_matrices();
-    chip_stop_ns = $realtime + 100.0 * DFE_PERIOD_NS;
+    chip_stop_ns = $realtime + 100.0 * dfe_period_ns;
     ready_mode = 1;
     settle();
     status_expect(CORE_IN_RESET, DFE_IN_RESET | CORE_IN_RESET, "during the core reset");
@@ -1846,9 +2221,11 @@ module lcs_tb;
   // Run the memory test and wait for its end
   task automatic run_bist(input logic expect_fail, input logic [31:0] expect_result);
     logic [31:0] data;
-    real start_ns;
+    real bist_start_ns;
+    real shortest_ns;
     expect_no_matrix = 1'b1;
     command(CMD_BIST);
+    bist_start_ns = $realtime;
     settle();
     status_expect(BIST_BUSY, ACTIVITY, "memory test started");
 
@@ -1861,17 +2238,22 @@ module lcs_tb;
                   ARMED | BIST_BUSY | ARM_REFUSED | BIST_REFUSED, "requests during the memory test");
     command(CMD_CLEAR);
 
-    start_ns = $realtime;
+    // Poll until the test ends. March C- makes ten accesses to every word, and
+    // every memory is 256 words deep, so the delay line on dfe_clk and the
+    // others on core_clk cannot finish in fewer than 2,560 cycles of their clock.
     data = 32'h0;
     while ((data & BIST_DONE) == 0) begin
-      wait_ns(2000.0);
       reg_read(ADDR_STATUS, data);
-      if ($realtime - start_ns > 2.0e6) begin
+      if ($realtime - bist_start_ns > 2.0e6) begin
         fail("memory test did not finish");
         break;
       end
     end
-    note($sformatf("memory test finished after %0.1f us", ($realtime - start_ns) / 1000.0));
+    shortest_ns = 2560.0 * ((dfe_period_ns > core_period_ns) ? dfe_period_ns : core_period_ns);
+    note($sformatf("memory test done %0.1f ns after its start", $realtime - bist_start_ns));
+    if ($realtime - bist_start_ns < shortest_ns)
+      fail($sformatf("memory test done %0.1f ns after bist_start, at least %0.1f ns expected",
+                     $realtime - bist_start_ns, shortest_ns));
     settle();
     status_expect(BIST_DONE | (expect_fail ? BIST_FAIL : 0),
                   ACTIVITY | STICKY | BIST_DONE | BIST_FAIL, "after the memory test");
@@ -1884,7 +2266,7 @@ module lcs_tb;
   task automatic test_regs_bist();
     int length;
     int values [$];
-    watchdog_ns = 900000.0;
+    watchdog_ns = 200000.0;
     source_pattern = PATTERN_NOISE;
     source_noise = 500;
     source_mode = PACE_STEADY;
@@ -2047,7 +2429,9 @@ module lcs_tb;
     for (int k = 0; k < test_name.len(); k++) seed = seed * 31 + int'(test_name.getc(k));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("test %s, seed %0d, core_clk period %0.4f ns", test_name, seed, core_period_ns);
+    read_periods();
+    $display("test %s, seed %0d, clock periods: core %0.4f ns, dfe %0.4f ns, reg %0.4f ns", test_name, seed,
+             core_period_ns, dfe_period_ns, reg_period_ns);
 
     build_gold();
     shadow_reset();

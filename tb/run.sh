@@ -4,17 +4,24 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
-filelist=${LCS_FILELIST:-build/filelist.f}
+build=${LCS_TB_BUILD:-build/tb}
+filelist=${LCS_FILELIST:-$build/filelist.f}
 period_ns=0.8889
-tests="workload half idle reset_reg reset_dfe reset_core overrun delay_edges tlast mask fullscale regs_bist"
+
+# Take the runs and their arguments from the bench entry of design.json
+runs=$(python3 -c '
+import json
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(entry)
+')
+tests=$(echo "$runs" | sed -n 's/^+test=\([^ ]*\).*/\1/p')
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
 
 # Write the default file list from the design description
 if [ -z "${LCS_FILELIST:-}" ]; then
-  mkdir -p build
+  mkdir -p "$build"
   python3 tb/filelist.py "$filelist" || exit 1
 fi
 if [ ! -f "$filelist" ]; then
@@ -42,13 +49,15 @@ failed=0
 for name in $tests; do
   log="$build/$name.log"
   start=$(date +%s%N)
-  "$build/obj/lcs_tb" "+test=$name" "+period_ns=$period_ns" > "$log" 2>&1
+  arguments=$(echo "$runs" | grep -m 1 "^+test=$name\( \|\$\)" || echo "+test=$name")
+  # shellcheck disable=SC2086
+  "$build/obj/lcs_tb" $arguments "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
     passed=$((passed + 1))
-    printf '%-12s pass  %3d.%03d s\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000))
+    printf '%-12s pass  %3d.%03d s  %s\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000)) "$arguments"
   else
     failed=$((failed + 1))
     printf '%-12s FAIL  %3d.%03d s  (exit %d, %s)\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000)) "$status" "$log"
