@@ -199,6 +199,54 @@ be read completely before the next period's exponent is known, and the reader
 has about 35,400 cycles for 4,097 beats. It must accept a beat in at least 12%
 of the cycles on average, or matrices are discarded as overruns.
 
+One waiting period
+~~~~~~~~~~~~~~~~~~
+
+The sequencer holds one period at a time between the close of its last set and
+the end of its sweep. It takes the period's mask and frame when the last set has
+gone to the partitions, collects their peaks, returns the shared exponent, and
+waits for every enabled partition to end its sweep. A second period that closed
+in that time would overwrite the mask and the collected peaks, so the first
+period would never get its exponent. This cannot happen, because the wait is
+far shorter than the shortest period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, from the close of period ``N``
+     - Cycles
+   * - Last set through the partition's input registers (3), then its hand-over
+       and 64 passes (``BLOCK_CYCLES``, budget 8,528)
+     - at most 8,531
+   * - Peak report in the partition (2) and combine in the sequencer (3)
+     - 5
+   * - Exponent into the partition, first bank read, 2,048 entries and the
+       rounding pipeline
+     - 2,056
+   * - Waits for the next period's first-block writes, 4 port cycles in each pass
+     - at most 64
+   * - Last entry to ``dump_end`` and the sequencer back to idle
+     - 3
+   * - Wait, at most
+     - about 10,660
+   * - Close of period ``N + 1``, 4 blocks x 9,375 less 8 chips of set lateness
+     - at least 36,914
+
+A period has at least 4 blocks, and a set is never sent before its delayed chip
+word exists, which the delay line produces at the chip rate. A set can lag its
+word by at most 8 chips (586 cycles), because a ninth waiting word ends the run.
+Two closes are therefore at least 37,500 - 586 = 36,914 cycles apart, and the
+crossing from the DFE domain adds only a few cycles of jitter to that. A stop or
+a new run does not shorten this, since the first period of a run also has at
+least 512 sets, and a reset of any domain ends the run without closing the
+period in progress.
+
+The wait leaves about 26,000 cycles of margin. It would have to grow by a
+factor of 3.4 before a second period could close during it. In the workload run
+the wait measured 10,585 cycles (8,522 to the exponent), with closes 37,499 to
+37,500 cycles apart. An assertion in ``lcs_seq`` fails if a period closes while
+another still waits.
+
 Memories
 --------
 
