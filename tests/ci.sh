@@ -43,6 +43,7 @@ check model python3 -m pytest -q tests/model
 check idle_clocks bash tb/run.sh idle
 check part_unit bash tests/part/run.sh
 check top_unit bash tests/top/run.sh
+check exponent bash tests/exponent/run.sh
 check bist_fault bash tests/bist_fault/run.sh
 check own_checks bash tests/checks/run.sh
 
