@@ -223,7 +223,7 @@ POWER_NETLIST_SIM = env SIM="$(SIM)" THREADS=$(POWER_THREADS) tools/netlist_sim.
 POWER_OPENROAD = $(OPENROAD) -threads $(POWER_THREADS) -no_splash -exit
 POWER_SIGNOFF ?= build/signoff
 MBIST_STAGE ?= final
-.PHONY: power power-sram power-cells power-ir power-mbist power-bad
+.PHONY: power power-sram power-cells power-ir power-mbist power-bad power-figures
 
 power-sram:
 	python3 scripts/power_sram.py --run --sim '$(POWER_RTL_SIM)' --out $(POWER_DIR)/sram
@@ -238,6 +238,14 @@ power-ir:
 power-mbist:
 	python3 scripts/power_mbist.py --stage $(MBIST_STAGE) --out $(POWER_DIR)/mbist --netlist-sim '$(POWER_NETLIST_SIM)'
 
+# Memory test on the routed netlists, good and with one faulty macro of each type
+MBIST_DIR ?= build/mbist_final
+MBIST_CASES ?= tests/bist_fault/netlist/cases.txt
+.PHONY: mbist-final
+mbist-final:
+	python3 scripts/power_mbist.py --stage final --out $(MBIST_DIR) --netlist-sim '$(POWER_NETLIST_SIM)' \
+	  --faults $(MBIST_CASES)
+
 # Every check runs and prints its figures before the target fails
 power:
 	@status=0; \
@@ -246,6 +254,11 @@ power:
 	$(MAKE) --no-print-directory power-ir || status=1; \
 	$(MAKE) --no-print-directory power-mbist || status=1; \
 	exit $$status
+
+# Power and drop tables of the integration notes, from the last power and sign-off runs
+power-figures:
+	python3 scripts/power_figures.py --part $(POWER_SIGNOFF)/lcs_part --top $(POWER_SIGNOFF)/lcs_top \
+	  --sram $(POWER_DIR)/sram --cells $(POWER_DIR)/cells/power.json --out doc/power_figures.rst
 
 # The scripts on good and bad inputs
 power-bad:
@@ -278,11 +291,15 @@ ir-sensitivity:
 # and fails if any of them fails, after all have run.
 .PHONY: signoff signoff-part signoff-top check-final views picture ci
 
+# SIGNOFF_FLAGS takes --record for the runs whose figures go into runs/signoff.csv, or --release.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
+
 signoff-part: finish-part views-part
-	signoff run signoff/lcs_part.toml -j 8
+	signoff run signoff/lcs_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: finish-top
-	signoff run signoff/lcs_top.toml -j 4
+	signoff run signoff/lcs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 check-final:
 	@mkdir -p build/checks
@@ -297,23 +314,103 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k check-final equiv-final scan-sim xcheck flat-timing power || status=1; \
+	$(MAKE) -k check-final equiv-final scan-sim xcheck flat-timing power mbist-final views || status=1; \
+	$(MAKE) power-figures || status=1; \
 	exit $$status
 
 # Hand-off views of both levels, collected from the routed builds
-HANDOFF = build/handoff
+# Each level gets its GDS, netlist, abstract, and Liberty, SPEF and SDC for each mode at three corners. The SDC is
+# written back by the timer from the project's constraints on the routed netlist, so it sources nothing.
+HANDOFF ?= build/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_OPENROAD = $(OPENROAD) -threads 2 -no_splash -exit
+SDC_COMMANDS = current_design create_clock create_generated_clock set_clock_uncertainty set_clock_latency \
+  set_clock_transition set_propagated_clock set_clock_groups set_clock_gating_check set_input_delay set_output_delay \
+  set_input_transition set_driving_cell set_load set_case_analysis set_timing_derate set_false_path \
+  set_multicycle_path set_max_delay set_min_delay set_disable_timing set_max_transition set_max_capacitance \
+  set_max_fanout set_operating_conditions
+SDC_OBJECTS = list get_ports get_pins get_clocks get_cells get_nets get_lib_cells get_lib_pins all_inputs all_outputs \
+  all_clocks all_registers
+empty :=
+space := $(empty) $(empty)
+either = $(subst $(space),|,$(strip $(1)))
+.PHONY: views-check
 
 views: finish views-part
-	@mkdir -p $(HANDOFF)/lcs_part $(HANDOFF)/lcs_top
-	cp $(PART)/final.gds $(PART)/final.v $(PART)/final.spef $(PART)/views/lcs_part.lef $(PART)/views/lcs_part_*.lib $(HANDOFF)/lcs_part/
-	cp constraints/lcs_part.func.sdc constraints/lcs_part.shift.sdc $(HANDOFF)/lcs_part/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/lcs_top/
-	cp constraints/lcs_top.func.sdc constraints/lcs_top.shift.sdc $(HANDOFF)/lcs_top/
 	for corner in slow typical fast; do \
 	  BLOCK=lcs_top CORNER=$$corner $(PNR) flow/stages/views.tcl > $(TOP)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(TOP)/views/lcs_top.lef $(TOP)/views/lcs_top_*.lib $(HANDOFF)/lcs_top/
+	@mkdir -p $(HANDOFF)/logs
+	@for level in lcs_part lcs_top; do \
+	  out=$(HANDOFF)/$$level; \
+	  mkdir -p $$out; \
+	  rm -f $$out/*.gds $$out/*.v $$out/*.lef $$out/*.lib $$out/*.spef $$out/*.sdc; \
+	  cp build/$$level/final.gds $$out/$$level.gds; \
+	  cp build/$$level/final.v $$out/$$level.v; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $$out/; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    { echo "// $$level at the $$corner corner. The kit has one extraction rule set, so every corner's file holds the same parasitics."; \
+	      cat build/$$level/final.spef; } > $$out/$${level}_$$corner.spef; \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      log=$(HANDOFF)/logs/$$level.$$mode.$$corner.sdc.log; \
+	      BLOCK=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) $(HANDOFF_OPENROAD) flow/stages/handoff.tcl > $$log 2>&1 \
+	        || { tail -n 5 $$log; exit 1; }; \
+	      tail -n 1 $$log; \
+	    done; \
+	  done; \
+	done
+	@# Hold every hand-off SDC to plain commands on design objects, with nothing sourced
+	@status=0; \
+	for file in $(HANDOFF)/lcs_*/*.sdc; do \
+	  sed -e :a -e '/\\$$/N; s/\\\n//; ta' $$file | grep -v -E '^[[:space:]]*(#|$$)' > $(HANDOFF)/logs/sdc_commands.txt; \
+	  if grep -E '^[[:space:]]*(source|read_sdc|include)([[:space:]]|$$)' $(HANDOFF)/logs/sdc_commands.txt; then \
+	    echo "views: $$file sources another file"; status=1; \
+	  fi; \
+	  if grep -v -E '^($(call either,$(SDC_COMMANDS))) ' $(HANDOFF)/logs/sdc_commands.txt | head -n 3 | grep .; then \
+	    echo "views: $$file holds commands that are not plain SDC"; status=1; \
+	  fi; \
+	  if sed -e 's/{[^}]*}//g' $(HANDOFF)/logs/sdc_commands.txt | grep -o -E '\[[^] ]*|\$$' \
+	    | grep -v -x -E '\[($(call either,$(SDC_OBJECTS)))' | sort -u | grep .; then \
+	    echo "views: $$file holds expressions other than object queries"; status=1; \
+	  fi; \
+	done; \
+	echo "views: $$(ls $(HANDOFF)/lcs_*/*.sdc | wc -l) SDC files, $$([ $$status -eq 0 ] && echo plain || echo FAIL)"; \
+	exit $$status
 	@ls -l $(HANDOFF)/lcs_part $(HANDOFF)/lcs_top
+	$(MAKE) --no-print-directory views-check
+
+# Read-back check of the hand-off views
+# Each level, mode and corner is timed in a fresh session from the hand-off folder alone, and its worst setup and
+# hold slack are held to the sign-off run's within 1 ps. Every session runs and prints its figures before the target
+# fails.
+VIEWS_LEVELS ?= lcs_part lcs_top
+VIEWS_MODES ?= $(HANDOFF_MODES)
+VIEWS_CORNERS ?= $(HANDOFF_CORNERS)
+VIEWS_SIGNOFF ?= build/signoff
+
+views-check:
+	@mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
+	@status=0; start=$$SECONDS; summary=$(HANDOFF)/check/summary.txt; : > $$summary; \
+	for level in $(VIEWS_LEVELS); do \
+	  for mode in $(VIEWS_MODES); do \
+	    for corner in $(VIEWS_CORNERS); do \
+	      log=$(HANDOFF)/logs/$$level.$$mode.$$corner.check.log; \
+	      LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) SIGNOFF=$(VIEWS_SIGNOFF) CHECK_OUT=$(HANDOFF)/check \
+	        $(HANDOFF_OPENROAD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	      if grep -q '^check_views: .*: \(PASS\|FAIL\)$$' $$log; then \
+	        grep '^check_views: ' $$log | tee -a $$summary; \
+	      else \
+	        echo "check_views: $$level $$mode $$corner: FAIL, the session ended early, see $$log" | tee -a $$summary; \
+	        status=1; \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
+	echo "views-check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), $$((SECONDS - start)) s" | tee -a $$summary; \
+	exit $$status
 
 # README picture, drawn from the routed GDS
 picture: doc/images/lcs_top.png
