@@ -276,3 +276,66 @@ run for the review itself.
        as at the west-edge buffers.
      - The partition's drop maps (``make drop-maps``)
 
+Review of the RTL after layout
+------------------------------
+
+The frozen RTL was read again after both levels were routed, and five
+weaknesses were found by reasoning over it. None was shown by a test at the
+time. Each reopened the freeze for the change below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - An ``arm`` or ``bist_start`` written within about three ``reg_clk``
+       cycles of ``dfe_rst_n`` falling toggled into synchronizers held in
+       reset and was lost without a flag. A refusal waiting to be sent was
+       also wiped by the reset.
+     - serious
+     - The command transfer is acknowledged. A command queued or unanswered
+       when the DFE logic goes down is refused with ``arm_refused`` or
+       ``bist_refused``, and the DFE logic holds each command until it is
+       carried out or refused.
+     - ``+test=reset_dfe`` (every ``reg_clk`` cycle from 5 before to 5 after
+       each edge of ``dfe_rst_n``)
+   * - W2
+     - The command transfer had no acknowledge and relied on ``dfe_clk``
+       being at least 2.4 times ``reg_clk``. With ``reg_clk`` at 1.6 ns an
+       ``arm`` during the memory test set no ``arm_refused``, and a later
+       trigger was ignored. The up flags relied on fixed settling counts.
+     - serious
+     - Every crossing is acknowledged, and a domain comes up only after the
+       other two show that they saw it down. The crossing latency is stated
+       in cycles of the slower clock.
+     - ``+test=regs_bist`` with ``reg_clk`` at 1.6 ns, ``+test=mask`` at
+       20 ns
+   * - W3
+     - A trigger in the cycle of its ``arm``, and a ``stop`` that meets a
+       trigger, had no port test. A trigger was also dropped in any DFE cycle
+       that took a configuration write.
+     - minor
+     - The specification and the model give both outcomes, and the trigger
+       no longer depends on writes.
+     - ``+test=idle`` (trigger swept across an arm and a stop),
+       tests/model/test_run_control.py
+   * - W4
+     - Only exponents up to 6 were exercised, since 16 needs a period of 2^18
+       chips.
+     - minor
+     - A unit bench drives the slices, the sweep and the sequencer with
+       accumulators up to the 32-bit limit.
+     - tests/exponent (every exponent from 0 to 16 against the model)
+   * - W5
+     - Only one period at a time can wait for its exponent, and a second
+       close would overwrite the first one's mask and peaks.
+     - minor
+     - The plan derives that the wait (at most about 10,660 cycles) is far
+       shorter than two closes apart (at least 36,914).
+     - An assertion in ``lcs_seq``, active in every bench run
+
