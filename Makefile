@@ -342,6 +342,7 @@ views: finish views-part
 	  BLOCK=lcs_top CORNER=$$corner $(PNR) flow/stages/views.tcl > $(TOP)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	@mkdir -p $(HANDOFF)/logs
+	python3 scripts/kit_liberty.py --out $(HANDOFF)/liberty
 	@for level in lcs_part lcs_top; do \
 	  out=$(HANDOFF)/$$level; \
 	  mkdir -p $$out; \
@@ -349,14 +350,18 @@ views: finish views-part
 	  cp build/$$level/final.gds $$out/$$level.gds; \
 	  cp build/$$level/final.v $$out/$$level.v; \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $$out/; \
+	  log=$(HANDOFF)/logs/$$level.spef.log; \
+	  BLOCK=$$level HANDOFF=$(HANDOFF) $(HANDOFF_OPENROAD) flow/stages/handoff_spef.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  tail -n 1 $$log; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    { echo "// $$level at the $$corner corner. The kit has one extraction rule set, so every corner's file holds the same parasitics."; \
-	      cat build/$$level/final.spef; } > $$out/$${level}_$$corner.spef; \
+	      cat $$out/$$level.spef; } > $$out/$${level}_$$corner.spef; \
 	  done; \
+	  rm $$out/$$level.spef; \
 	  for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
 	      log=$(HANDOFF)/logs/$$level.$$mode.$$corner.sdc.log; \
-	      BLOCK=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) $(HANDOFF_OPENROAD) flow/stages/handoff.tcl > $$log 2>&1 \
+	      BLOCK=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) LIBERTY=$(HANDOFF)/liberty $(HANDOFF_OPENROAD) flow/stages/handoff.tcl > $$log 2>&1 \
 	        || { tail -n 5 $$log; exit 1; }; \
 	      tail -n 1 $$log; \
 	    done; \
@@ -398,7 +403,7 @@ views-check:
 	  for mode in $(VIEWS_MODES); do \
 	    for corner in $(VIEWS_CORNERS); do \
 	      log=$(HANDOFF)/logs/$$level.$$mode.$$corner.check.log; \
-	      LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) SIGNOFF=$(VIEWS_SIGNOFF) CHECK_OUT=$(HANDOFF)/check \
+	      LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) LIBERTY=$(HANDOFF)/liberty SIGNOFF=$(VIEWS_SIGNOFF) CHECK_OUT=$(HANDOFF)/check \
 	        $(HANDOFF_OPENROAD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
 	      if grep -q '^check_views: .*: \(PASS\|FAIL\)$$' $$log; then \
 	        grep '^check_views: ' $$log | tee -a $$summary; \

@@ -63,23 +63,15 @@ foreach master $block_masters {
 }
 
 # Timing views of this corner
-# The SRAM views are typical-only, so every corner reads the same file. Where the sign-off run kept a copy of a
-# kit library of its own, that copy is read, so that both sessions time the same cells and only the hand-off SDC
-# and SPEF can differ. Its copies of the sequential libraries leave out the conditions on the clock gates' arcs.
-proc kit_library {file} {
-  set copy $::env(SIGNOFF)/$::level/liberty$file
-  if {[file readable $copy]} {
-    puts "check_views: reading the sign-off run's copy of [file tail $file]"
-    return $copy
-  }
-  return $file
-}
+# The SRAM views are typical-only, so every corner reads the same file. The sequential libraries are the copies of
+# make views, which leave out the condition on the clock gates' falling arc as sign-off does.
+set seq_dir $::env(LIBERTY)
 foreach vt {RVT LVT SLVT} {
-  read_view read_liberty [kit_library $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz]
-  read_view read_liberty [kit_library $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz]
-  read_view read_liberty [kit_library $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz]
-  read_view read_liberty [kit_library $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz]
-  read_view read_liberty [kit_library $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib]
+  read_view read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+  read_view read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+  read_view read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+  read_view read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+  read_view read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
 }
 foreach master $sram_masters {
   read_view read_liberty $lib_dir/$master.lib

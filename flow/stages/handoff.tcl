@@ -22,15 +22,18 @@ foreach master $block_masters {
 }
 
 # Timing views of this corner
-# The SRAM views are typical-only, so every corner reads the same file.
+# The SRAM views are typical-only, so every corner reads the same file. The sequential libraries are copies that
+# leave out the condition on the clock gates' falling arc, so that the registers behind the gates, and with them
+# the mean arrival that the port delays refer to, come out as sign-off times them (scripts/kit_liberty.py).
 set corner $::env(CORNER)
 set code [dict get {slow SS typical TT fast FF} $corner]
+set seq_dir $::env(LIBERTY)
 foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
 }
 foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
