@@ -1,0 +1,142 @@
+Hold buffers at the top
+=======================
+
+The routed top of the recorded runs of 21 December had 23,904 cells against
+the plan's 15,000, and 4,082 of them were hold buffers (2,862 inserted at the
+clock tree, 1,398 on global routes, some removed again by later repair). The
+stages now report their hold misses by path group just ahead of each hold
+repair (``flow/stages/hold_classes.tcl``, written to
+``build/lcs_top/reports/hold_classes_cts.txt`` and ``..._route.txt``), and
+``scripts/cell_classes.py`` counts a routed netlist's cells by the step that
+added them.
+
+Misses before repair
+--------------------
+
+On the old flow, ahead of the hold repair at the clock tree, 3,021 ends
+missed the 3 ps margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ends
+     - Deficit in all
+     - Worst
+   * - Scan enable port into scan enables
+     - 2,023
+     - 205,364 ps
+     - 267.1 ps
+   * - Registers into SRAM pins
+     - 941
+     - 8,117 ps
+     - 21.8 ps
+   * - Input ports into registers
+     - 39
+     - 489 ps
+     - 13.8 ps
+   * - Registers into scan inputs
+     - 17
+     - 33 ps
+     - 4.8 ps
+   * - Scan input into a partition
+     - 1
+     - 62 ps
+     - 61.6 ps
+
+No end ran from a partition's port into the top or from the top into a
+partition's port: those registers sit on the balanced tree and their hold is
+met. The worst path of the largest group shows its cause:
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by core_clk)
+   Endpoint: u_matrix_store.word_buffer[91]$_DFFE_PP_
+      0.0    0.0   clock network delay (propagated)
+      0.0    0.0 v input external delay
+    ...
+   197.3   data arrival time
+   452.6 ^ u_matrix_store.word_buffer[91]$_DFFE_PP_/CLK
+   -264.1   slack (VIOLATED)
+
+Causes and fixes
+----------------
+
+* **Scan enable.** The functional constraints gave ``scan_en`` one delay for
+  each clock, every one with ``-add_delay``. The timer then dropped their
+  reference pins and took the enable at the clock's source, about 450 ps
+  ahead of the core registers, so every scan enable needed up to 267 ps of
+  buffers. With the first delay set without ``-add_delay`` the ends count from
+  the mean arrival like every other port, and the group fell from 2,023 ends
+  to 2. Sign-off never times this path, since ``scan_en`` is a constant in
+  both of its modes, so only the flow's own repair was affected.
+* **SRAM inputs.** An SRAM takes its inputs 50 ps after its clock, more than a
+  register and a gate ahead of it take, and each SRAM is clocked through its
+  wrapper's gate below the registers that drive it. On the top each SRAM's
+  gate may now move up the tree, one level at a time up to three, while that
+  raises the least of its margins: hold and setup at its inputs, setup from
+  its outputs (``sram_clock_levels`` in ``flow/lcs_top/clock.tcl``). In the
+  trial build the matrix macros went from hold -17.4 to -23.7 ps and setup
+  107 to 166 ps to hold +27 to +47 ps and setup 183 to 255 ps, and the group
+  vanished.
+* **Padding on global routes.** With 15 ends missing on global routes, the
+  repair there still inserted 651 buffers in the trial build, because it also
+  pads ends that meet the margin (173 ends lay under 10 ps). The top now repairs only the
+  misses there (``route_hold_options``), and the repair on extracted wires
+  after detailed routing mends what routing moves: 297 buffers.
+
+The partition's own flow is unchanged. Its clock tree showed the same SRAM
+group (328 ends) and the same padding on global routes (752 buffers for 6
+misses). Its 26,909 cells are near the planned 26,000 and its setup margin
+is the tighter one, so it was left as it is.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (recorded run, 21 Dec)
+     - After (flow of this record)
+   * - Cells of the top
+     - 23,904
+     - 20,483
+   * - Synthesis
+     - 13,360
+     - 13,484
+   * - Clock tree
+     - 881
+     - 1,017
+   * - Hold buffers
+     - 4,082
+     - 417
+   * - Noise cures over and into the partitions
+     - 3,219
+     - 3,191
+   * - Other repair
+     - 2,063
+     - 2,072
+   * - Port and scan buffers
+     - 299
+     - 302
+   * - ``core_clk`` registers of the top at SS
+     - 384.0 to 405.6 ps, spread 21.6 ps
+     - 391.3 to 413.9 ps, spread 22.6 ps
+   * - Setup and hold, ``core_clk``, flow's extraction
+     - +99.6 ps, +5.7 ps
+     - +105.7 ps, +10.9 ps
+
+The "after" column includes the RTL changes of the same commit series, which
+added 62 registers and 131 synthesized cells. Flat timing on the new layouts
+(``make flat-timing``) passes in both modes at both corners, with ``core_clk``
+setup +24.6 ps and hold +8.1 ps across the levels. The sign-off figures, the
+idle power and the skew at the port registers are those of the recorded runs
+in ``runs/signoff-record.rst``.
+
+What was not changed
+--------------------
+
+The noise cures, about 3,200 buffers that the router's repair puts on nets
+that run over or into the hardened partitions, stay. No sign-off check
+measures crosstalk, so nothing would show whether they can go.
