@@ -8,85 +8,115 @@ macros and the top logic in the strip east of the cluster. It uses the metal
 layers M1 to M7 and takes its supply on M7 straps. You place it as a block,
 connect three clock domains, the receive and probe streams, the matrix port
 and the register port, and feed its M7 straps from the bumps. What is seen at
-the ports and in the registers is given in the interface specification, which
-these notes do not repeat.
+the ports and in the registers is given in the interface specification, and
+these notes repeat only what you need to bring the block up.
 
-The design is not signed off yet. The figures below come from the recorded
-sign-off runs of 21 Dec 2026 (``runs/signoff-record.rst``, ``runs/signoff.csv``)
-and from the project's own checks made on the same layouts, and each table
-names the run it comes from. The kit's SRAM views are typical-only, so every
-figure that rests on them, or on a partition's abstract, is marked as an
-estimate.
+The design is not signed off yet. Both levels were run whole on the layouts of
+21 Dec 2026 (recorded sign-off runs, ``runs/signoff-record.rst``,
+``runs/signoff.csv``), and the power, scan and flat-timing checks below were
+made on the same layouts. Since then the top has been rebuilt with the RTL
+fixes of the design review's findings W1 to W5 and with fewer hold buffers
+(``runs/top-hold-buffers.rst``). The partition's RTL and flow are unchanged.
+Each figure below names its run, and where a figure of the rebuilt top
+belongs to the final sign-off run, it reads "(figures of the final run)". The
+kit's SRAM views are typical-only, so every figure that rests on them, or on
+a partition's abstract, is an estimate.
 
 Hand-off views
 --------------
 
-``make views`` collects the views of both levels from the routed builds into
+``make views`` writes the views of both levels from the routed builds into
 ``build/handoff/lcs_top/`` and ``build/handoff/lcs_part/``. You need both
 folders, because the top's netlist and parasitics stop at the four partition
-instances.
+instances. In the table ``LEVEL`` is ``lcs_top`` or ``lcs_part``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 16 34 50
 
    * - View
      - File
      - Contents
    * - Layout
-     - ``final.gds``
+     - ``LEVEL.gds``
      - Merged layout of the level. The top's holds the partitions' layout.
        The kit's SRAMs have no layout, so their cells are empty.
+   * - Netlist
+     - ``LEVEL.v``
+     - Routed netlist of the level
    * - Abstract
-     - ``lcs_top.lef``, ``lcs_part.lef``
+     - ``LEVEL.lef``
      - Outline, signal pins, supply pins, and obstructions over the whole
        outline on every layer the level uses (M1 to M7 for the top)
    * - Timing
-     - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
-     - Timing models at the three corners, on the extracted parasitics, with
-       the clock insertion delay inside. They hold no power data.
-   * - Netlist
-     - ``final.v``
-     - Routed netlist of the level
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing models at the three corners, on the flow's own extracted
+       wires, with the clock insertion delay inside. They hold no power data.
    * - Parasitics
-     - ``final.spef``
-     - Parasitics of the level, one file for all corners
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the routed level, the same values in all three files
    * - Constraints
-     - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - The level's constraints of the functional and the scan shift mode, as
-       signed off
+     - ``LEVEL.MODE.CORNER.sdc`` for the modes ``func`` and ``shift`` at the
+       corners ``slow``, ``typical`` and ``fast``, six files
+     - The level's constraints as the timer holds them on the routed
+       netlist
 
-The kit's extraction rules hold one model, so one SPEF serves the slow, the
-typical and the fast corner alike. The sign-off runs note the same for their
-corners.
+The SPEF is extracted by OpenROAD from the routed DEF with the kit's
+extraction rules and the kit's via resistance, which its technology LEF
+leaves out. For the partition it is the same, line for line, as the SPEF
+that sign-off extracts for itself. The kit has one rule set, so the slow,
+typical and fast files hold the same parasitics, and each begins with one
+comment line that names its corner.
+
+Each SDC file is self-contained. The timer reads the project's constraints
+of the mode on the routed netlist and its parasitics and writes them back.
+Every port delay then keeps its reference register (``-reference_pin``), the
+register nearest the mean clock arrival at that corner. That register can
+differ from one corner to the next, which is why there is one file for each
+mode and corner. ``make views`` fails if a file sources
+another one or holds anything but SDC commands on design objects. Times are
+in picoseconds and loads in femtofarads, the units of the kit's Liberty.
+
+``make views`` also writes copies of the kit's sequential libraries into
+``build/handoff/liberty/`` (``scripts/kit_liberty.py``), which leave out only
+the condition on the clock gates' falling clock arc. If you time the block
+with the kit's own libraries, note that in the ``shift`` mode a timer that
+cannot resolve that condition drops the arc and times the registers behind
+the gates differently from sign-off, so use these copies or a timer that
+resolves the condition.
 
 The views were checked as follows.
 
-* The recorded top run read the partition's LEF, GDS and three Liberty views,
-  which are byte for byte the files in ``build/handoff/lcs_part/``. Its
-  ``macros``, ``sdc`` and ``slack`` checks passed in both modes at the slow,
-  typical and fast corners, timing the partitions through those Liberty views.
-  Flat timing of both levels (``make flat-timing``) confirmed the sum, with
-  setup +24.6 ps and hold +1.8 ps on ``core_clk``.
+* ``make views-check``, which ``make views`` runs last, reads each level in
+  each mode at each corner back in a fresh session from the hand-off folder,
+  the kit's libraries and the copies above. It fails if any driver with a
+  load lacks parasitics, and it holds the worst setup and hold slack to
+  those of the level's sign-off run within 1 ps. On the partition all 12
+  comparisons read back within 0.01 ps of the recorded sign-off run. On the
+  top: (figures of the final run).
+* The top's sign-off run times the partitions through the partition's GDS,
+  LEF and three Liberty views in ``build/lcs_part/``, of which the hand-off
+  files are copies. In the recorded top run its ``macros``, ``sdc`` and
+  ``slack`` checks passed in both modes at the slow, typical and fast
+  corners. Flat timing of both levels (``make flat-timing``) confirmed the
+  sum on ``core_clk``, with setup +24.6 ps and hold +1.8 ps on the recorded
+  layouts, and +24.6 ps and +8.1 ps with the rebuilt top
+  (``runs/top-hold-buffers.rst``).
 * The sign-off command's ``rebuilt`` check was not applicable in the recorded
   runs, because the project commits no views for it to compare. Instead, a
   clean rebuild from a fresh clone (``make signoff`` then ``make views``,
   ``runs/signoff-record.rst``) gave the same sign-off figures and final
   databases of the same size.
-* ``make views-check`` reads each hand-off SDC back against the level's
-  routed database and compares the slacks with those of the recorded sign-off
-  runs. It is being added now, and its result is to be confirmed by its first
-  run.
 
 Pins
 ----
 
 Signal pins sit on three edges of the top region, in the 50 um channel between
-the two columns of matrix macros (x = 411.3 to 459.3 um) on the north and
-south edges, and between the matrix macros (y = 88.0 to 158.8 um) on the east
-edge. The west edge belongs to the partitions and carries no pins. The table
-counts the pins of the routed layout (``build/lcs_top/final.def``) and agrees
-with the placement script ``flow/lcs_top/floorplan.tcl``.
+the two columns of matrix macros on the north and south edges, and between the
+matrix macros on the east edge. The west edge belongs to the partitions and
+carries no pins. The floorplan (``flow/lcs_top/floorplan.tcl``) confines each
+group to the range in the table. The position of each pin within its range
+follows the netlist, so take the exact positions from the hand-off LEF.
 
 .. list-table::
    :header-rows: 1
@@ -96,52 +126,52 @@ with the placement script ``flow/lcs_top/floorplan.tcl``.
      - Edge
      - Layer
      - Pins
-     - Span (um)
+     - Range (um)
    * - Receive stream (``rx_``)
      - south
      - M5
      - 131
-     - x 411.4 to 459.3
+     - x 411.3 to 459.3
    * - Probe chips (``probe_``)
      - south
      - M5
      - 34
-     - x 421.4 to 427.8
+     - x 411.3 to 459.3
    * - ``dfe_clk``, ``dfe_rst_n``
      - south
      - M5
      - 2
-     - x 421.2 to 421.3
+     - x 411.3 to 459.3
    * - Register port (``csr_``)
      - north
      - M5
      - 73
-     - x 414.5 to 422.0
+     - x 411.3 to 459.3
    * - Slot trigger
      - north
      - M5
      - 1
-     - x 424.2
+     - x 411.3 to 459.3
    * - ``reg_clk``, ``reg_rst_n``
      - north
      - M5
      - 2
-     - x 422.1 to 422.2
+     - x 411.3 to 459.3
    * - Scan (``scan_en``, ``scan_in``, ``scan_out``)
      - north
      - M5
      - 61
-     - x 411.4 to 459.3
+     - x 411.3 to 459.3
    * - Matrix port (``mat_``)
      - east
      - M4
      - 67
-     - y 140.1 to 158.7
+     - y 88.0 to 158.8
    * - ``core_clk``, ``core_rst_n``
      - east
      - M4
      - 2
-     - y 128.2 to 135.3
+     - y 88.0 to 158.8
    * - Total
      -
      -
@@ -165,10 +195,10 @@ meets the block on M7 only, through vias from M8.
 The drop figures assume the package's bumps on a 50 um grid, offset 25 um
 from the block's south-west corner, with VDD and VSS in a checkerboard. Each
 bump feeds the M7 straps under a 20 um square centred on it, which gives
-10 x 5 = 50 bumps over the block. The top's sign-off run takes those squares
-as ideal supplies (423 VDD and 450 VSS points). If your bumps or your grid
-above M7 feed the straps at other places, the block's drop figures no longer
-hold and must be run again on your feed points.
+10 x 5 = 50 bumps over the block. The top's recorded sign-off run takes those
+squares as ideal supplies (423 VDD and 450 VSS points). If your bumps or your
+grid above M7 feed the straps at other places, the block's drop figures no
+longer hold and must be run again on your feed points.
 
 The static drop limit of 3% of the supply per rail at 1.25 times full-load
 power is shared between the levels, because their drops add.
@@ -196,9 +226,10 @@ power is shared between the levels, because their drops add.
      -
      - 3%
 
-The shares are the specification's, and the last line is what they leave of
-the 3%. At the 0.7 V typical supply, 0.5% is 3.5 mV. The measured drops of
-each level and their sum at 1.25 times are in `Static drop`_ below.
+The shares are the plan's, and the last line is what they leave of the 3%.
+At the 0.7 V typical supply, 0.5% is 3.5 mV. Both levels meet their shares on
+the recorded layouts, and the measured drops and their sum at 1.25 times are
+in `Static drop`_ below.
 
 Clocks and resets
 -----------------
@@ -228,43 +259,99 @@ Clocks and resets
      - ``reg_rst_n``
      - Register port
 
-The three clocks are asynchronous to each other. Every crossing inside the
-block is a held register behind a toggle synchronizer, and each domain's reset
-state is synchronized into the other two.
-
-.. The specification's "Clocks and resets" is being extended to allow any
-   ratio of the three clocks. Bring the paragraph above in line with it once it
-   says so, and drop the clock-ratio item under Known limits.
+The three clocks are asynchronous to each other, and any ratio between them
+is legal. Every transfer between two domains is held until the far end
+acknowledges it, so none relies on one clock being faster than another. The
+crossing latency ``X`` is 8 cycles of the slower of the two clocks involved.
+A transfer reaches the far domain within ``X``, and its acknowledge is back
+within ``X`` more. The block is timed at the frequencies in the table, and
+the correlator's block schedule is derived for them (Frigate-LCS plan, "Block
+schedule").
 
 The resets are active low and asynchronous at the pins, and each passes
 through a reset synchronizer of its own domain. Each may be asserted and
 released at any time and in any order, independently of the other two. A
 reset must be held for at least 4 cycles of its own clock while that clock
-runs. Keep ``core_clk`` running through ``core_rst_n`` and for at least 16
-cycles after it, because the partitions reset synchronously and their clock
-gates open only in that time.
+runs. After its release, a domain takes part in transfers only once both
+other domains have seen it in reset, and then after 16 (DFE), 32 (core) or 4
+(register) more cycles of its own clock. Until then the other domains treat
+it as in reset.
 
 No start order is required. A sequence that works from power-up is:
 
 #. Start all three clocks.
 #. Assert all three resets, and hold each for at least 4 cycles of its clock.
 #. Release the resets in any order. A register access may start in the first
-   ``reg_clk`` cycle after ``reg_rst_n`` is released.
+   ``reg_clk`` cycle after ``reg_rst_n`` is released. The first write after a
+   register reset can take up to ``X`` longer to be acknowledged, counted in
+   cycles of the slowest clock.
 #. Read ``STATUS`` until ``dfe_in_reset`` (bit 10) and ``core_in_reset`` (bit
-   11) are both clear. An ``arm`` before that is refused and sets
-   ``arm_refused``.
-#. Write the configuration, then ``CONTROL.arm``, and raise ``slot_trigger``.
+   11) are both clear. Mirrored status bits read zero until they are
+   refreshed, within ``3X`` after ``reg_rst_n`` is released (24 ``reg_clk``
+   cycles at the frequencies above), so do not trust an earlier read.
+#. Write the configuration, then ``CONTROL.arm``, and read ``STATUS`` until it
+   shows ``armed`` (bit 0) or ``arm_refused`` (bit 12). An ``arm`` is refused
+   while either of those domains is in reset.
+#. Raise ``slot_trigger``. A trigger is taken only in a ``dfe_clk`` cycle
+   after the first armed one, so a trigger in the cycle of the ``arm`` or in
+   the first armed cycle is ignored. Once ``STATUS`` shows ``armed``, the next
+   trigger starts the run.
 
-A reset of any one domain later ends a run, and the block holds the ports of
-that domain quiet, as the specification's "Resets of one domain" gives in
-full. The timing views carry the clock insertion delay of each pin. For
-``core_clk`` it is 403.4 ps at the slow corner, with 24.0 ps of skew (recorded
-sign-off run of 21 Dec, ``runs/signoff-record.rst``).
+A ``stop`` that meets a trigger wins if the DFE logic takes it no later than
+the cycle after the one in which ``slot_trigger`` is high. No run starts
+then. A later ``stop`` ends the run at the end of its first probe period.
+
+A reset of any one domain later ends a run. Each domain holds its outputs
+quiet while it is in reset: ``rx_tready`` is low while the DFE or the core
+logic is in reset, ``probe_valid`` while the DFE logic is, ``mat_valid`` while
+the core logic is, and ``csr_ack`` while the register logic is. Each falls
+within 4 cycles of its own clock after the reset is asserted, and a beat
+accepted in those cycles is discarded. A request in the first cycle after a
+reset ends is served normally. After a register reset the DFE logic runs with
+the reset configuration, so write yours again before you arm. A core reset
+loses any stored matrix and a running memory test.
+
+Whichever cycle a reset meets it in, every ``arm`` and ``bist_start`` that the
+register port acknowledges is carried out or refused with its flag. The table
+gives the outcome (interface specification, "Commands that meet a reset").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Reset
+     - Command not yet answered, or written while the domain is seen in reset
+     - Command already carried out
+   * - ``dfe_rst_n``
+     - ``arm`` and ``bist_start`` are refused (``arm_refused``,
+       ``bist_refused``). A ``stop`` is dropped, because the reset disarms the
+       sounder. A configuration write is passed on when the reset ends.
+     - The reset disarms the sounder or ends the run. A running test ends
+       with ``bist_busy`` and ``bist_done`` low, but the core logic finishes
+       its own part, and ``arm`` is refused until it has.
+   * - ``core_rst_n``
+     - ``arm`` and ``bist_start`` are refused. A ``clear`` is dropped, because
+       the reset clears the overrun count.
+     - The reset disarms the sounder or ends the run. A running test ends
+       with ``bist_busy`` and ``bist_done`` low.
+   * - ``reg_rst_n``
+     - The reset clears the sticky flags and drops the queued writes.
+     - The reset disarms the sounder or ends the run.
+
+When the DFE logic enters reset after it has armed the sounder or started a
+test but before its answer is back, the command counts as refused, although
+``STATUS`` may show ``armed`` or ``bist_busy`` for a short time. After a reset
+you should therefore judge a command by its refusal flag.
+
+The timing views carry the clock insertion delay of each pin. For
+``core_clk`` it was 403.4 ps at the slow corner, with 24.0 ps of skew, in the
+recorded sign-off run of 21 Dec (``runs/signoff-record.rst``). For the
+rebuilt top: (figures of the final run).
 
 Port budgets
 ------------
 
-The budgets are the external delays that the signed-off constraints allow at
+The budgets are the external delays that the sign-off constraints allow at
 each port (``constraints/lcs_top.func.sdc``). An input budget is the time after
 the clock edge by which your logic must present the input. An output budget
 is the time that the block leaves to your logic before the next edge. Both
@@ -320,10 +407,10 @@ minimum is 0 ps, so the block itself closes hold at its ports.
 
 In the recorded sign-off run the top met every budget in ``func`` at the slow,
 typical and fast corners. The worst output path was ``mat_last``, with
-+329.7 ps of setup slack at the slow corner (recorded sign-off run of 21 Dec,
-``runs/signoff-record.rst``). ``scan_en`` is held low in ``func``. The three
-resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the other two) from
-the pin to their synchronizers and have no hold check.
++329.7 ps of setup slack at the slow corner (``runs/signoff-record.rst``). For
+the rebuilt top: (figures of the final run). ``scan_en`` is held low in
+``func``. The three resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the
+other two) from the pin to their synchronizers and have no hold check.
 
 The matrix port needs no backpressure inside the block, but a matrix is stored
 only after the previous one has been read to its ``mat_last`` beat. At full
@@ -358,7 +445,9 @@ The block has three power states that you choose through the register port.
 The specification limits standard-cell power to 15% of full load in idle and
 60% with half the antennas, with no SRAM enabled in idle and the accumulator
 banks enabled in at most 8% of full-load cycles. The figures below are
-generated from the recorded runs by ``scripts/power_figures.py``.
+generated by ``scripts/power_figures.py`` from the recorded runs on the
+layouts of 21 Dec, and ``make signoff`` generates them again from its own
+runs.
 
 .. include:: power_figures.rst
 
@@ -369,8 +458,10 @@ A March C- test covers all 45 SRAMs. You start and read it over the register
 port.
 
 #. Make sure that the sounder is neither armed nor running, the core logic is
-   idle, every stored matrix has been read, and no domain is in reset.
-   Otherwise the start is refused and sets ``STATUS.bist_refused`` (bit 7).
+   not busy, every stored matrix has been read, no test is running, and no
+   domain is in reset. Otherwise the start is refused and sets
+   ``STATUS.bist_refused`` (bit 7). It is also refused if the DFE or core
+   logic enters reset before the test has started.
 #. Write 0x4 (``bist_start``) to ``CONTROL`` (0x01).
 #. Poll ``STATUS`` (0x02). ``bist_busy`` (bit 4) is set while the test runs,
    and ``bist_done`` (bit 5) when it has finished.
@@ -383,25 +474,70 @@ port.
    * - Bit
      - Set when
    * - 3:0
-     - Bit ``p`` set: a macro of partition ``p`` failed
+     - Bit ``p``: a macro of partition ``p`` failed
    * - 7:4
-     - Bit ``4 + k`` set: matrix macro ``k`` failed
+     - Bit ``4 + k``: the matrix macro of antenna group ``k`` failed
    * - 8
      - The delay line failed
 
-While the test runs, ``arm`` is refused and triggers are ignored. The test
-leaves no matrix stored, and a run can be armed as usual after it. On the
-routed netlists the test finished 6.1 us after the testbench began to poll
-``STATUS``, which it does every 2 us, so this is a coarse figure (``make
-power-mbist``, ``build/power/mbist/final/sim.log``).
+The test makes ten accesses to each of the 256 words of every memory, on the
+clock of the memory's own domain, with all memories at once. ``bist_done``
+therefore rises no sooner than 2,560 cycles of the slower of ``core_clk`` and
+``dfe_clk`` after the ``bist_start`` write is acknowledged, 5.21 us at the
+frequencies above. While the test runs, ``arm`` is refused and triggers are
+ignored. The test leaves no matrix stored, and a run can be armed as usual
+after it.
+
+``make mbist-final`` runs the test on the routed netlists of both levels,
+once with good macros and then in five cases with one faulty macro each,
+which cover every macro type (``runs/mbist-final.rst``). Every case read the
+expected ``BIST_RESULT``, and the test took 5.3 us from the ``bist_start``
+write to the ``STATUS`` read that showed it done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - Case
+     - Faulty instance
+     - Expected
+     - Read
+   * - Good
+     - none
+     - 0x000
+     - 0x000
+   * - Block buffer
+     - ``u_part1.u_block_buffer``
+     - 0x002
+     - 0x002
+   * - Accumulator bank
+     - ``u_part2.g_bank[5]``
+     - 0x004
+     - 0x004
+   * - Chip buffer
+     - ``u_part3.u_chip_buffer``
+     - 0x008
+     - 0x008
+   * - Matrix macro
+     - ``u_matrix_store.g_ram[2]``
+     - 0x040
+     - 0x040
+   * - Delay line
+     - ``u_delay_line``
+     - 0x100
+     - 0x100
+
+The netlists ran without timing and the faults lie in the testbench's macro
+models, so the test is shown at the right function but not at speed.
 
 Scan
 ----
 
 The block has 30 mux-D scan chains. Each chain is clocked by one clock only,
 is stitched by location, and never ends on a synchronizer's first stage. The
-lengths below are those traced in the routed netlists by ``make scan-sim``
-(``build/scan_sim/top/trace.log``).
+partition's lengths below are those that ``make scan-sim`` traced in the
+routed netlists of the recorded layouts. The rebuilt top has its chains
+stitched again.
 
 .. list-table::
    :header-rows: 1
@@ -417,35 +553,32 @@ lengths below are those traced in the routed netlists by ``make scan-sim``
      - ``core_clk``
      - 826, and 822 for 5, 11, 17, 23
      - not inverting
-   * - 24, 25
+   * - 24 to 26
      - Top
      - ``core_clk``
-     - 753
-     - inverting
-   * - 26
-     - Top
-     - ``core_clk``
-     - 752
-     - not inverting
+     - (figures of the final run)
+     - (figures of the final run)
    * - 27, 28
      - Top
      - ``dfe_clk``
-     - 1,122
-     - not inverting
+     - (figures of the final run)
+     - (figures of the final run)
    * - 29
      - Top
      - ``reg_clk``
-     - 204
-     - not inverting
+     - (figures of the final run)
+     - (figures of the final run)
 
-The chains hold 24,514 flops. An inverting chain delivers the complement of
-the bits shifted in. In the ``shift`` mode ``scan_en`` is high, every clock
-runs at 100 MHz and the resets are released. The longest chain then loads in
-1,122 cycles, 11.2 us. Clock gates take ``scan_en`` as their test enable, so
-every flop shifts. ``make scan-sim`` shifts a 128-bit pattern through all 30
-chains of the routed netlists at once, with all three clock pins on one 100 MHz
-clock, and all 30 chains passed. It also cuts one link of partition chain 2
-and checks that exactly that chain fails.
+The partition chains hold 19,808 flops. An inverting chain delivers the
+complement of the bits shifted in. In the ``shift`` mode ``scan_en`` is high,
+every clock runs at 100 MHz and the resets are released. A chain loads in one
+10 ns cycle per flop, so a chain of the most allowed 2,000 flops loads in
+20 us. Clock gates take ``scan_en`` as their test enable, so every flop
+shifts.
+``make scan-sim`` shifts a 128-bit pattern through all 30 chains of the routed
+netlists at once, with all three clock pins on one 100 MHz clock. On the
+recorded layouts all 30 chains passed, and a cut link in partition chain 2
+failed exactly that chain.
 
 Known limits
 ------------
@@ -453,22 +586,25 @@ Known limits
 This section lists what you must allow for. The open items of the README give
 the current state.
 
-* Neither level is signed off yet. The partition's recorded run judged its
-  drop against the share that held then (0.5%). The top's ``levels`` check
-  waits for a passing run of the partition.
+* Neither level is signed off yet. The recorded runs judged the drops
+  against the shares that held then (0.5% in the partition and 1.5% at the
+  top). The partition's ``ir`` check therefore reads open, and with it the
+  top's ``levels`` check, which needs a passing run of the partition. Both
+  drops meet the present 1.0% shares. The final run's verdicts:
+  (figures of the final run).
 * SRAM timing, power and drop rest on the kit's typical-only views and are
   estimates. Constraints derate SRAM delays by 10% instead of 5% for this. The
   SRAM cells of the GDS are empty.
 * The Liberty views hold no power data. Use the figures above.
-* The hand-off SDC files source ``/opt/signoff/sdc.tcl`` for the procedure
-  ``at_mean_arrival``, which places each budget at the mean clock arrival at
-  the registers. Outside the sign-off installation you must replace those
-  lines with your own reference clocks.
-* A command that meets a DFE reset within about three register cycles can be
-  lost without a refusal flag.
-* The command crossing relies on a clock ratio of at least 2.4.
-* Only one probe period at a time can wait for its exponent.
-* A trigger in the same cycle as its ``arm``, and a stop that meets a trigger,
-  are not tested from the ports.
-* Only exponents up to 6 have been exercised, since 16 needs a period of 2^18
-  chips.
+* The router adds about 3,200 buffers against noise on nets that run over or
+  into the partitions (``runs/top-hold-buffers.rst``). No crosstalk analysis
+  has been run, so nothing shows whether they are needed or enough.
+* The exponent field covers 0 to 16, as the specification does. A larger
+  exponent lies outside it, and the sweep then caps its shift at 16. The
+  whole-block testbench reaches exponents up to 6, and a unit bench covers 0
+  to 16 (``tests/exponent``).
+* The memory test writes solid words, so coupling between bits of one word is
+  not covered.
+* Five mutants of the top and four of the partition survive the sign-off
+  bench without a change at any port, and four of them are caught by the
+  project's own tests (``runs/mutants.rst``).
