@@ -12,15 +12,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set extraction_rules $platform/rcx_patterns.rules
 set_extraction_rules_file $extraction_rules
 
-# Give the cut layers the kit's via resistance, which its technology LEF leaves out
-# Extraction takes a cut's resistance from the technology alone, so without this the routed wires count no vias.
-set handle [open $platform/setRC.tcl]
-foreach {line cut kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $handle]] {
-  [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
-  puts "finish: $cut at [expr {$kilohms * 1000.0}] ohm a cut"
-}
-close $handle
-
 # Shift paths beside the functional ones
 source flow/stages/shift.tcl
 
