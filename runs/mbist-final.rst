@@ -27,9 +27,10 @@ Expected results
 
 ``BIST_RESULT`` sets bit ``p`` for a fault in any of partition ``p``'s ten
 macros, bits 7:4 for the matrix macros and bit 8 for the delay line
-(Frigate-LCS interface, "Register port"). The specification does not number
-the four matrix macros. The cases take bit ``4 + k`` for the macro that stores
-antenna group ``k`` (``u_matrix_store.g_ram[k]``).
+(Frigate-LCS interface, "Register port"), bit ``4 + k`` for the matrix macro
+that stores antenna group ``k`` (``u_matrix_store.g_ram[k]``). That numbering
+was added to the specification after this run, from the RTL and these
+cases.
 
 .. list-table::
    :header-rows: 1
