@@ -19,3 +19,7 @@ set scan_chain_limit 2000
 
 # Placement
 set place_density 0.60
+
+# Keep a buffer on every port
+# Repair once took the buffer off reg_rst_n, which then met the reset synchronizers' pins directly.
+set keep_port_buffers 1

@@ -9,6 +9,8 @@ file mkdir $build/reports
 source flow/stages/shift.tcl
 
 # Port buffers, which keep the inside loads off the ports and drive the wires outside
+# A level that sets keep_port_buffers has later repairs keep them too.
+if {[info exists keep_port_buffers]} { set_opt_config -keep_port_buffers $keep_port_buffers }
 buffer_ports
 
 # First global placement, timed against the clock tree still to come
