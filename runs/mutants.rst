@@ -22,6 +22,17 @@ was then worked through on a copy of the RTL with the mutant applied by hand.
    * - After the DFE-reset test
      - 28 of 30
      - 17 of 20
+   * - RTL of this commit, bench before the shortest DFE resets
+     - 26 of 30
+     - 17 of 20
+
+The last row is the ``--only bench,mutants`` check on the RTL of this
+commit, run in the working tree and not kept as a recorded run. It followed
+the RTL change that made every crossing acknowledged and independent of the
+clock ratio. Its seven survivors are the five described below and two new
+ones in the reset handshake between the domains. The ``mask`` run now
+catches one of the two new ones (see Survivors of the reset handshake), but
+the mutants check was not repeated after that change of the bench.
 
 Two survivors got tests that now catch them. A fullscale period places the
 entry that sets the exponent in the first bank of a group, which catches a
@@ -33,10 +44,11 @@ left unparked (``reg_dfe_link`` stuck at 1 in ``lcs_top``) the sounder then
 re-arms itself from the stale command, and the run fails with ``STATUS
 00000001``.
 
-Five survivors remain. For each, port traces of all twelve runs are identical
-with and without the mutant, and a directed scratch case was tried. None of
-them changes a port or a register within the specification's operating
-conditions, so the sign-off bench has nothing to catch:
+Five earlier survivors remain in the current draw. For each, port traces of
+all twelve runs are identical with and without the mutant, and a directed
+scratch case was tried. None of them changes a port or a register within
+the specification's operating conditions, so the sign-off bench has nothing
+to catch:
 
 * ``lcs_seq`` ``dump_end[3]`` stuck at 1: the sequencer may go idle a few
   cycles early when partition 3 sweeps last, but that partition's own busy
@@ -84,6 +96,60 @@ conditions, so the sign-off bench has nothing to catch:
   the time from the ``bist_start`` acknowledge to ``bist_done`` from below by
   2,560 cycles of the slower clock, which catches a March that skips the
   delay line, but not this mutant (see the table under Partition mutants).
+
+Survivors of the reset handshake
+--------------------------------
+
+A domain raises its up flag only after both other domains echo that they
+have seen it in reset, and then after a few cycles of its own clock. Each
+mutant was applied by hand to a scratch copy of the RTL and the twelve runs
+were repeated.
+
+* ``lcs_sync`` bit 0 of ``u_dfe_echo.q`` stuck at 0 (``lcs_top``): the DFE
+  logic no longer waits for the register logic to see it in reset. After
+  the shortest DFE reset (4 ``dfe_clk`` cycles) it is up again 46.8 ns after
+  it went down. At the ``mask`` run's ``reg_clk`` of 20 ns the register logic
+  still samples the reset, but it parks its command toggle 10 ns after the
+  DFE logic is up, so the DFE logic takes the last command again. When that
+  command was an arm, the sounder is armed after the reset, although a DFE
+  reset disarms it, and the next trigger starts a run. At a ``reg_clk``
+  period above about 47 ns the register logic can miss the reset altogether,
+  with the same result. The ``mask`` run now ends with three shortest DFE
+  resets while armed, the third after a configuration write so that the
+  toggle meets either parity, and checks ``STATUS`` and a trigger after
+  each. The mutant fails the second one::
+
+     ERROR at 125561.937 ns: after a second shortest DFE reset while armed: STATUS 00000001, expected 00000000 in bits fffffc03
+     ERROR at 125594.325 ns: a run started without a trigger while armed
+     ERROR at 125687.912 ns: after a second shortest DFE reset while armed: a trigger started a run
+
+  The ``reset_dfe`` run does not catch it, because at 5 ns the register logic
+  parks its toggle within about 15 ns, long before the 16 settling cycles of
+  the DFE logic end.
+
+* ``lcs_domain_reset`` ``u_reg_reset.count[1]`` stuck at 1 in ``count ==
+  COUNT_LAST``: the register logic raises its up flag two ``reg_clk`` cycles
+  after the echoes show it down, instead of four. A domain parks its
+  handshakes towards the register logic in the cycle in which it registers
+  the view that it echoes, and the parked request or acknowledge crosses a
+  synchronizer of the same depth as the echo. In simulation every parked
+  value has therefore arrived a cycle before the up flag rises, with or
+  without the mutant. At the ports only the first write after a register
+  reset moves, together with the reload that it triggers. It is acknowledged
+  two cycles sooner, which the specification allows, because it bounds that
+  acknowledge only from above (5 cycles plus ``X``). With a write in the
+  first cycle after the register reset, ``reset_reg`` passes with and without
+  the mutant at a ``reg_clk`` of 1.6, 5 and 20 ns. The write is acknowledged
+  10 ns sooner at 5 ns (45 ns after the release, against 35 ns) and 40 ns
+  sooner at 20 ns, and the register port carries the same sequence of
+  transfers. The two cycles lost are margin for a synchronizer that settles
+  late in silicon, which a zero-delay simulation cannot show. The twelve
+  runs as committed pass with the mutant.
+
+The three resets add about 12 us of simulated time to ``mask``, which takes
+about 2.1 s. Under the sign-off command (``--only design,bench``) the twelve
+runs took 31.9 s together on a loaded machine, against 26.8 s in the bench
+step of the mutants check before the change.
 
 Partition mutants
 -----------------
@@ -202,8 +268,9 @@ committed RTL, and ``regs_bist`` was run at the specified clocks:
      - pass
      - 5,285.0 ns
 
-The bound itself (5,208 ns at the specified clocks) needs the depth and the
-algorithm of the test in the specification, which does not give them yet.
+The bound itself (5,208 ns at the specified clocks) follows from the test's
+length as the specification now gives it under "Commands": 2,560 cycles of the
+slower of ``core_clk`` and ``dfe_clk``.
 
 The fifth probe period adds about 33 us of simulated time to ``fullscale``,
 which now takes about 5 s where it took about 4 s. The twelve runs took

@@ -2158,6 +2158,31 @@ module lcs_tb;
     expect_quiet(0, "after the tlast test");
   endtask
 
+  // Reset the DFE logic for the shortest time allowed, just after a reg_clk
+  // edge, while the sounder is armed. The reset must disarm it even when the
+  // DFE logic could be up again before a slow reg_clk has sampled it down.
+  task automatic short_dfe_reset_armed(input string what);
+    int runs_before;
+    arm_sounder();
+    runs_before = run_count;
+    @(posedge reg_clk);
+    @(negedge dfe_clk);
+    note("shortest DFE reset while armed");
+    dfe_reset_hold = 1'b1;
+    dfe_cycles(4);
+    @(negedge dfe_clk);
+    dfe_reset_hold = 1'b0;
+    settle();
+    status_expect(0, ARMED | RUNNING | DFE_IN_RESET | CORE_IN_RESET | ARM_REFUSED, what);
+
+    // A trigger must find the sounder disarmed
+    pulse_trigger();
+    dfe_cycles(60);
+    if (run_count != runs_before) fail($sformatf("%s: a trigger started a run", what));
+    command(CMD_STOP | CMD_CLEAR);
+    settle();
+  endtask
+
   // Antenna mask changed in mid-period
   task automatic test_mask();
     int length;
@@ -2193,6 +2218,17 @@ module lcs_tb;
     wait_drained(80000.0);
     frames_expect(" 0 1 2");
     expect_quiet(0, "after the mask test");
+
+    // Shortest DFE resets at this run's slow reg_clk, the last after a
+    // configuration write, so that a command left in the crossing meets
+    // either parity of its toggle
+    expect_no_matrix = 1'b1;
+    short_dfe_reset_armed("after the shortest DFE reset while armed");
+    short_dfe_reset_armed("after a second shortest DFE reset while armed");
+    reg_write(ADDR_ANT_MASK, 32'hD);
+    short_dfe_reset_armed("after a third shortest DFE reset while armed");
+    expect_no_matrix = 1'b0;
+    expect_quiet(0, "after the shortest DFE resets");
   endtask
 
   // Full-scale samples, saturation and the exponent range
