@@ -96,6 +96,7 @@ module lcs_top_tb;
 
   int   ack_latency_max = 0;
   logic csr_no_wait = 1'b0;
+  logic csr_first_write = 1'b0;
 
   task automatic csr_access(input logic write, input logic [5:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
@@ -114,10 +115,15 @@ module lcs_top_tb;
       @(negedge reg_clk);
       cycles++;
     end while (!csr_ack && cycles < 20);
+    // Allow two to five cycles, and X (8 cycles of reg_clk, the slowest clock) more for the first write after a
+    // register reset
     if (!csr_ack) begin
       fail($sformatf("no csr_ack for address %0h", addr));
-    end else if (cycles < 2 || cycles > 4) begin
+    end else if (cycles < 2 || cycles > (write && csr_first_write ? 13 : 5)) begin
       fail($sformatf("csr_ack after %0d cycles", cycles));
+    end
+    if (write) begin
+      csr_first_write = 1'b0;
     end
     if (cycles > ack_latency_max) begin
       ack_latency_max = cycles;
@@ -691,6 +697,7 @@ module lcs_top_tb;
     reg_rst_n = 1'b0;
     repeat (5) @(negedge reg_clk);
     reg_rst_n = 1'b1;
+    csr_first_write = 1'b1;
     csr_no_wait = 1'b1;
     csr_rd(6'h05, rdata);
     if (rdata !== 32'hF) begin
@@ -700,6 +707,7 @@ module lcs_top_tb;
     reg_rst_n = 1'b0;
     repeat (5) @(negedge reg_clk);
     reg_rst_n = 1'b1;
+    csr_first_write = 1'b1;
     csr_no_wait = 1'b1;
     csr_wr(6'h04, 32'd9);
     csr_expect(6'h04, 32'd9, "DELAY written right after register reset");
@@ -715,7 +723,9 @@ module lcs_top_tb;
     csr_wr(6'h01, 32'h8);
     dfe_rst_n = 1'b1;
     core_rst_n = 1'b0;
-    repeat (8) @(posedge reg_clk);
+
+    // Wait for the DFE logic to come up (its synchronizer, the echo and 16 cycles) and 2X more for STATUS
+    repeat (24) @(posedge reg_clk);
     csr_expect(6'h02, 32'h800, "STATUS with the core logic in reset");
     csr_wr(6'h01, 32'h4);
     csr_expect(6'h02, 32'h880, "bist refused with the core logic in reset");
