@@ -245,3 +245,39 @@ and without fillers, with the utilization of the core.
      -
      - 0 (drc passed)
      - as recorded
+   * - ``top-hold-buffers``, trial of the three hold fixes on the earlier RTL
+     - ``lcs_top``
+     - finish
+     - +119.1 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - 0
+     - 3,467 um2, 20,256 cells
+   * - ``top-hold-buffers``, the same on the RTL with acknowledged crossings
+     - ``lcs_top``
+     - finish
+     - +105.7 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 3,520 um2, 20,483 cells
+   * - Checks of that top, ``--only`` timing, crossings, equivalence and structure
+     - ``lcs_top``
+     - sign-off, partial
+     - slack passed
+     - 0
+     - slack passed
+     -
+     -
+     - electrical failed on ``reg_rst_n`` without a port buffer
+   * - ``top-hold-buffers``, with the port buffers kept
+     - ``lcs_top``
+     - finish
+     - +114.8 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 3,585 um2, 20,966 cells
