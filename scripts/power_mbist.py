@@ -111,8 +111,9 @@ def simulate(case, options, work, label):
 
 def judge(case, text, code, report):
     # The test must finish, and BIST_RESULT must read exactly what the case expects
-    finished = re.search(r"memory test finished (?:after )?(\S+) us", text)
-    report("memory test finished", f"after {finished[1]} us" if finished else "never", bool(finished))
+    finished = re.search(r"memory test done (\S+) ns after its start", text)
+    length = f"{float(finished[1]) / 1000:.1f} us" if finished else "none"
+    report("memory test finished", f"after {length}" if finished else "never", bool(finished))
     measured = None
     if finished:
         read = re.search(r"BIST_RESULT read (\w+)", text[finished.end():])
@@ -149,7 +150,7 @@ def judge(case, text, code, report):
         figure = f"failed, {errors} errors"
     report(f"{case.test} case", figure, passed)
 
-    return shown, f"{finished[1]} us" if finished else "none"
+    return shown, length
 
 
 def main():
