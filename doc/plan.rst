@@ -875,31 +875,31 @@ again from the routed area, in whole sites and rows:
      - partitions and macros 78.4%, own cells 15.5%
 
 The top was planned at about 15,000 cells of its own, the requirements'
-estimate, which counted the synthesized logic alone. Routed, it has 20,483,
+estimate, which counted the synthesized logic alone. Routed, it has 20,966,
 counted by the step that added them (``scripts/cell_classes.py`` on the routed
-netlist of the flow in runs/top-hold-buffers.rst):
+netlist of the recorded runs, runs/top-hold-buffers.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cells
-   * - Synthesis (13,539 cells, some resized or merged later)
-     - 13,484
+   * - Synthesis (13,530 cells, some resized or merged later)
+     - 13,499
    * - Scan chain ends
-     - 8
+     - 12
    * - Clock trees
      - 1,017
    * - Hold buffers
-     - 417
+     - 671
    * - Repair of slew, load and setup
-     - 2,072
+     - 2,224
    * - The router's noise cures on nets over and into the partitions
-     - 3,191
-   * - Port buffers
-     - 294
+     - 3,250
+   * - Port buffers, kept on every port
+     - 293
    * - Total, the top's planned size from here on
-     - 20,483
+     - 20,966
 
 Scan adds few cells, because the flops are swapped for their scan twins in
 place. Hold buffers were 4,082 before their causes were found

@@ -93,46 +93,64 @@ is the tighter one, so it was left as it is.
 Result
 ------
 
+The "after" column is the routed top of the clean ``make signoff`` of commit
+5635132, whose whole sign-off runs were recorded (runs/signoff-record.rst).
+Between the trials above and that commit the RTL gained the acknowledged
+crossings (62 more registers, 131 more synthesized cells), and the top keeps
+a buffer on every port, since sign-off's electrical check had found
+``reg_rst_n`` unbuffered (483 more cells in the trial).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before (recorded run, 21 Dec)
-     - After (flow of this record)
+     - Before (recorded run of 21 Dec, 6f715e9)
+     - After (recorded run of 5635132)
    * - Cells of the top
      - 23,904
-     - 20,483
+     - 20,966
    * - Synthesis
      - 13,360
-     - 13,484
+     - 13,499
    * - Clock tree
      - 881
      - 1,017
    * - Hold buffers
      - 4,082
-     - 417
+     - 671
    * - Noise cures over and into the partitions
      - 3,219
-     - 3,191
+     - 3,250
    * - Other repair
      - 2,063
-     - 2,072
+     - 2,224
    * - Port and scan buffers
      - 299
-     - 302
-   * - ``core_clk`` registers of the top at SS
+     - 305
+   * - Hold misses ahead of the repair at the clock tree
+     - 3,021 ends
+     - 101 ends
+   * - Sign-off setup and hold, worst of all modes and corners
+     - +113.4 ps, +5.6 ps
+     - +122.5 ps, +9.0 ps
+   * - ``core_clk`` registers of the top at SS (flat timing)
      - 384.0 to 405.6 ps, spread 21.6 ps
-     - 391.3 to 413.9 ps, spread 22.6 ps
-   * - Setup and hold, ``core_clk``, flow's extraction
-     - +99.6 ps, +5.7 ps
-     - +105.7 ps, +10.9 ps
+     - 437.3 to 461.9 ps, spread 24.6 ps
+   * - ``core_clk`` registers of both levels at SS (flat timing)
+     - spread 36.5 ps
+     - 421.3 to 461.9 ps, spread 40.6 ps
+   * - Idle standard-cell power of the whole design (``make power``)
+     - 2.89 mW, 6.3% of full load
+     - 2.83 mW, 6.1% of full load
 
-The "after" column includes the RTL changes of the same commit series, which
-added 62 registers and 131 synthesized cells. Flat timing on the new layouts
-(``make flat-timing``) passes in both modes at both corners, with ``core_clk``
-setup +24.6 ps and hold +8.1 ps across the levels. The sign-off figures, the
-idle power and the skew at the port registers are those of the recorded runs
-in ``runs/signoff-record.rst``.
+In the recorded build the ends that missed hold on global routes were 71 (35
+of them from a partition's port into a top register and 34 into scan inputs),
+and the repair there added 154 buffers; the repair on extracted wires added
+295. Flat timing passes in both modes at both corners, with ``core_clk`` setup
++24.6 ps and hold +8.1 ps across the levels. The top's registers now sit about
+50 ps later than before, and the partitions' registers 12 to 24 ps earlier than
+the top's on average, which the sign-off ``clocks`` check and flat timing
+accept.
 
 What was not changed
 --------------------
