@@ -1,34 +1,38 @@
 Recorded sign-off runs
 ======================
 
-Both levels were run whole with ``--record`` on the layouts of the SRAM pin
-vias (``runs/sram-pin-vias.rst``), unchanged since, so that
-``runs/signoff.csv`` holds their figures:
+Clean make signoff with the record
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8`` ran in a
+fresh clone of commit 5635132 with an empty build. It rebuilt both levels from
+the RTL to GDS, ran the sign-off command on each with ``--record``, in the
+default folders, and then every project check. It took 95 minutes in all,
+with a CI trial on the machine for the first 23 of them. Both levels passed:
 
 .. code-block:: text
 
-   signoff run signoff/lcs_part.toml -j 6 --record
-   signoff run signoff/lcs_top.toml -j 4 --record
+   SIGNOFF PASS lcs_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lcs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The two ran side by side in the default folders, ``build/signoff/lcs_part``
-and ``build/signoff/lcs_top``, where the top's ``levels`` check looks for the
-partition's run. The partition took 49 minutes and the top 111, most of it in
-the top's DRC deck (250 of its 1,250 windows).
+   PASS  ir      drop/VDD 0.764 % (at most 1), 5.35 mV at clkbuf_leaf_3_core_clk (26.19, 74.25)       lcs_part
+                 drop/VSS 0.86557 % (at most 1), 6.06 mV at clkbuf_leaf_11_core_clk (30.726, 44.28)
+   PASS  ir      drop/VDD 0.713 % (at most 1), 4.99 mV at clkbuf_leaf_12_core_clk (413.532, 177.93)    lcs_top
+                 drop/VSS 0.59386 % (at most 1), 4.16 mV at clkbuf_leaf_5_core_clk (213.894, 122.58)
+   PASS  levels  lcs_part: build/signoff/lcs_part/report.json says PASS                              lcs_top
+   PASS  goals   die_area_um2 20978 (at most 20979); bench_block_cycles 8514 (at most 9000)          lcs_part
 
-.. code-block:: text
+``lock`` was not applicable in the clone, which stands outside the folder that
+holds the locked limits ("there is no ../shared/lock, so nothing was
+compared"). The release runs below ran in the project's own checkout, where it
+compares the limits. ``record`` wrote the figures to ``runs/signoff.csv`` and
+compares nothing in a recording run. ``levels`` of the partition has no
+hardened block below it.
 
-   SIGNOFF OPEN lcs_part (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF OPEN lcs_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
-
-   OPEN  ir      fail drop/VDD: 0.76486 % (at most 0.5), 5.35 mV at clkbuf_leaf_3_core_clk (26.19, 74.25)
-                 fail drop/VSS: 0.86671 % (at most 0.5), 6.07 mV at clkbuf_leaf_11_core_clk (30.726, 44.28)
-   OPEN  levels  fail lcs_part: no run of its own has judged this GDS
-
-Every other check passed at both levels, DRC and LVS included. The record
-check writes the figures and compares nothing in a recording run, so it
-shows as not applicable, and the two pending rows for it were removed. The
-top's ``levels`` check stays open until the partition passes, which waits on
-its drop share (``runs/ir-sensitivity.rst``).
+A first attempt gave ``--record`` and ``--release`` together, which the
+command refuses ("CI and releases compare figures with the record; write it in
+a run of your own"), so the clean run above was started again from an empty
+build without ``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -36,30 +40,33 @@ its drop share (``runs/ir-sensitivity.rst``).
    * - Figure
      - ``lcs_part``
      - ``lcs_top``
-   * - Setup slack, slowest corner
+   * - Setup slack, worst mode and corner
      - +31.0 ps
-     - +113.4 ps
-   * - Hold slack, fastest corner
+     - +122.5 ps
+   * - Hold slack, worst mode and corner
      - +7.3 ps
-     - +5.6 ps
+     - +9.0 ps
    * - Clock latency, skew, slew at the slow corner
      - 222.9 ps, 24.6 ps, 30.4 ps
-     - 403.4 ps, 24.0 ps, 31.4 ps
+     - 469.5 ps, 17.4 ps, 24.8 ps
    * - Port skew
      - 11.6 ps
-     - 8.5 ps
+     - 6.8 ps
    * - Cells placed, utilization
      - 26,909, 55.6%
-     - 23,904, 81.4% with the partitions and SRAMs
+     - 20,966, 81.3% with the partitions and SRAMs
    * - Power at the workload, SRAM counts included
-     - 21.73 mW
-     - 91.49 mW with the four partitions
-   * - Static drop, VDD and VSS
-     - 0.765% and 0.867% (share 0.5%)
-     - 0.660% and 0.514% (share 1.5%)
-   * - Lines, branches, mutants caught (control)
-     - 98.8%, 98.3%, 93.3% (90.0%)
-     - 99.3%, 99.2%, 93.3% (85.0%)
+     - 21.71 mW
+     - 91.54 mW with the four partitions
+   * - Static drop, VDD and VSS (share 1.0% each)
+     - 0.764% and 0.866%
+     - 0.713% and 0.594%
+   * - Lines, branches covered
+     - 98.8%, 98.3%
+     - 99.3%, 99.2%
+   * - Mutants caught, all and control logic
+     - 28 of 30, 18 of 20
+     - 27 of 30, 17 of 20
    * - Router markers, DRC markers judged
      - 0, 0
      - 0, 0
@@ -67,31 +74,59 @@ its drop share (``runs/ir-sensitivity.rst``).
      - 8,514
      - 8,514
 
-``make power-ir`` on the two runs gives the rails at 1.25 times full-load
-power as 1.25 x (0.765 + 0.660) = 1.781% for VDD and 1.25 x (0.867 + 0.514)
-= 1.726% for VSS, within the requirements' 3%.
+The partition's layout is the same as in the runs of 21 December (the same
+final DEF), so its figures repeat; only its bench, which now holds the new
+port tests, moved its bench times. The top's layout is new: acknowledged
+crossings in the RTL, the hold fixes of runs/top-hold-buffers.rst and a buffer
+on every port.
 
-Clean rebuild
--------------
+The project's checks in the same run, in ``make signoff`` order:
 
-``make signoff`` then ``make views`` ran in a fresh clone of commit 6f715e9,
-the commit whose layouts were recorded, in a folder of its own with an empty
-build. It took 183 minutes, with other runs on the machine. Both levels came
-out with the same figures as the recorded runs and final databases of the
-same size, so the flow repeats at 8 threads:
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - Check
+     - Result
+   * - ``check-final``
+     - pass: utilization 55.6%, channels 9.936 um, SLVT 9.5% and 8.8%, flops
+       behind gates 97.8% and 94.3%
+   * - ``equiv-final``
+     - both routed netlists equivalent to the RTL
+   * - ``scan-sim``, ``xcheck``
+     - pass, each with its faulty cases failing as they should
+   * - ``flat-timing``
+     - pass in both modes at both corners; ``core_clk`` setup +24.6 ps, hold
+       +8.1 ps; registers of both levels 421.3 to 461.9 ps at SS
+   * - ``power``
+     - power-sram, power-cells and power-ir passed (idle 6.1%, half 53.3%,
+       rails at 1.25 times 1.846% VDD and 1.824% VSS); power-mbist failed
+   * - ``mbist-final``
+     - failed
+   * - ``views``
+     - pass: every hand-off SDC plain, and all 24 read-backs within 0.01 ps of
+       the sign-off runs
+   * - ``power-figures``
+     - wrote ``doc/power_figures.rst``
 
-   SIGNOFF OPEN lcs_part (not signed off): 27 passed; open: ir, record
-   SIGNOFF OPEN lcs_top (not signed off): 28 passed; open: levels, record
-   make[1]: *** [Makefile:191: flat-timing] Error 1
+The two memory-test targets failed on their own script, not on the design.
+The bench had come to print "memory test done N ns after its start", which the
+script did not read, so it found no end to any test although every simulation
+passed with ``BENCH PASS``. Commit a5d3a6e reads the present message. On the
+same routed netlists, in the same clone, ``make mbist-final`` then passed all
+six cases (each macro type's fault read exactly its ``BIST_RESULT`` bit, and
+the good case 000), ``make power-mbist`` passed, and a case list with a wrong
+expectation failed.
 
-``record`` was open there because that commit had no ``runs/signoff.csv``
-yet. Of the project's own checks, only flat timing failed, on the unconnected
-full-adder output that commit d2496b2 then taught it to count as driving
-nothing. After a pull to commit 24449ca, which changes no input of the flow,
-``make flat-timing`` in the same clone passed all four mode and corner runs.
-``make views`` wrote the hand-off set of both levels in 20 s.
+Release runs
+------------
 
-Not run here: a sign-off of the flat design, which ``make flat-timing``
-stands in for (setup +24.6 ps, hold +1.8 ps on ``core_clk``).
+(release runs)
+
+Earlier recorded runs
+---------------------
+
+The layouts of commit 6f715e9 were recorded on 21 December with the drop
+shares then in force, 0.5% in the partition and 1.5% at the top. The
+partition was open on its drop (0.765% and 0.867%) and the top on ``levels``,
+with setup +31.0 ps and +113.4 ps and hold +7.3 ps and +5.6 ps. A clean
+``make signoff`` of that commit took 183 minutes and repeated those figures.
