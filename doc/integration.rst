@@ -11,16 +11,16 @@ and the register port, and feed its M7 straps from the bumps. What is seen at
 the ports and in the registers is given in the interface specification, and
 these notes repeat only what you need to bring the block up.
 
-The design is not signed off yet. Both levels were run whole on the layouts of
-21 Dec 2026 (recorded sign-off runs, ``runs/signoff-record.rst``,
-``runs/signoff.csv``), and the power, scan and flat-timing checks below were
-made on the same layouts. Since then the top has been rebuilt with the RTL
-fixes of the design review's findings W1 to W5 and with fewer hold buffers
-(``runs/top-hold-buffers.rst``). The partition's RTL and flow are unchanged.
-Each figure below names its run, and where a figure of the rebuilt top
-belongs to the final sign-off run, it reads "(figures of the final run)". The
-kit's SRAM views are typical-only, so every figure that rests on them, or on
-a partition's abstract, is an estimate.
+Both levels are signed off. The figures below come from the clean ``make
+signoff`` of commit 5635132, whose whole sign-off runs gave SIGNOFF PASS at
+both levels and were recorded (``runs/signoff-record.rst``,
+``runs/signoff.csv``), and from the project's power, scan, memory-test and
+flat-timing checks of the same run. The top in them carries the RTL fixes of
+the design review's findings W1 to W5 and far fewer hold buffers
+(``runs/top-hold-buffers.rst``); the partition's layout is the one recorded on
+21 Dec. Each figure names its run. The kit's SRAM views are typical-only, so
+every figure that rests on them, or on a partition's abstract, is an
+estimate.
 
 Hand-off views
 --------------
@@ -92,8 +92,8 @@ The views were checked as follows.
   the kit's libraries and the copies above. It fails if any driver with a
   load lacks parasitics, and it holds the worst setup and hold slack to
   those of the level's sign-off run within 1 ps. On the partition all 12
-  comparisons read back within 0.01 ps of the recorded sign-off run. On the
-  top: (figures of the final run).
+  comparisons read back within 0.01 ps of the recorded sign-off run, and so did
+  the top's 12 in the clean ``make signoff`` of 5635132.
 * The top's sign-off run times the partitions through the partition's GDS,
   LEF and three Liberty views in ``build/lcs_part/``, of which the hand-off
   files are copies. In the recorded top run its ``macros``, ``sdc`` and
@@ -346,7 +346,9 @@ you should therefore judge a command by its refusal flag.
 The timing views carry the clock insertion delay of each pin. For
 ``core_clk`` it was 403.4 ps at the slow corner, with 24.0 ps of skew, in the
 recorded sign-off run of 21 Dec (``runs/signoff-record.rst``). For the
-rebuilt top: (figures of the final run).
+rebuilt top of 5635132 the sign-off run gives 469.5 ps at the slow corner
+with 17.4 ps of skew, and flat timing puts the top's registers at 437.3 to
+461.9 ps and the partitions' 12.0 to 23.8 ps earlier on average.
 
 Port budgets
 ------------
@@ -408,7 +410,9 @@ minimum is 0 ps, so the block itself closes hold at its ports.
 In the recorded sign-off run the top met every budget in ``func`` at the slow,
 typical and fast corners. The worst output path was ``mat_last``, with
 +329.7 ps of setup slack at the slow corner (``runs/signoff-record.rst``). For
-the rebuilt top: (figures of the final run). ``scan_en`` is held low in
+the rebuilt top of 5635132 the sign-off run gives 469.5 ps at the slow corner
+with 17.4 ps of skew, and flat timing puts the top's registers at 437.3 to
+461.9 ps and the partitions' 12.0 to 23.8 ps earlier on average. ``scan_en`` is held low in
 ``func``. The three resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the
 other two) from the pin to their synchronizers and have no hold check.
 
@@ -556,18 +560,18 @@ stitched again.
    * - 24 to 26
      - Top
      - ``core_clk``
-     - (figures of the final run)
-     - (figures of the final run)
+     - 754
+     - not inverting
    * - 27, 28
      - Top
      - ``dfe_clk``
-     - (figures of the final run)
-     - (figures of the final run)
+     - 1,125
+     - inverting
    * - 29
      - Top
      - ``reg_clk``
-     - (figures of the final run)
-     - (figures of the final run)
+     - 240
+     - not inverting
 
 The partition chains hold 19,808 flops. An inverting chain delivers the
 complement of the bits shifted in. In the ``shift`` mode ``scan_en`` is high,
@@ -576,9 +580,9 @@ every clock runs at 100 MHz and the resets are released. A chain loads in one
 20 us. Clock gates take ``scan_en`` as their test enable, so every flop
 shifts.
 ``make scan-sim`` shifts a 128-bit pattern through all 30 chains of the routed
-netlists at once, with all three clock pins on one 100 MHz clock. On the
-recorded layouts all 30 chains passed, and a cut link in partition chain 2
-failed exactly that chain.
+netlists at once, with all three clock pins on one 100 MHz clock. In that run
+all 30 chains passed, and a cut link in partition chain 2 failed exactly that
+chain.
 
 Known limits
 ------------
@@ -586,17 +590,11 @@ Known limits
 This section lists what you must allow for. The open items of the README give
 the current state.
 
-* Neither level is signed off yet. The recorded runs judged the drops
-  against the shares that held then (0.5% in the partition and 1.5% at the
-  top). The partition's ``ir`` check therefore reads open, and with it the
-  top's ``levels`` check, which needs a passing run of the partition. Both
-  drops meet the present 1.0% shares. The final run's verdicts:
-  (figures of the final run).
 * SRAM timing, power and drop rest on the kit's typical-only views and are
   estimates. Constraints derate SRAM delays by 10% instead of 5% for this. The
   SRAM cells of the GDS are empty.
 * The Liberty views hold no power data. Use the figures above.
-* The router adds about 3,200 buffers against noise on nets that run over or
+* The router adds about 3,250 buffers against noise on nets that run over or
   into the partitions (``runs/top-hold-buffers.rst``). No crosstalk analysis
   has been run, so nothing shows whether they are needed or enough.
 * The exponent field covers 0 to 16, as the specification does. A larger
@@ -605,6 +603,7 @@ the current state.
   to 16 (``tests/exponent``).
 * The memory test writes solid words, so coupling between bits of one word is
   not covered.
-* Five mutants of the top and four of the partition survive the sign-off
-  bench without a change at any port, and four of them are caught by the
-  project's own tests (``runs/mutants.rst``).
+* Three mutants of the top's draw of 30, and three of its 20 in control
+  logic, survive the sign-off bench, as do two and two of the partition's.
+  None changes anything at a port within the specification, and three of
+  them are caught by the project's own tests (``runs/mutants.rst``).
