@@ -281,3 +281,21 @@ and without fillers, with the utilization of the core.
      - 0
      - 0
      - 3,585 um2, 20,966 cells
+   * - ``signoff-record``, clean ``make signoff`` of 5635132 with ``--record``, partition
+     - ``lcs_part``
+     - sign-off, recorded, SIGNOFF PASS
+     - +31.0 ps
+     - 0
+     - +7.3 ps
+     -
+     - 0 (drc passed)
+     - 4,178 um2, 55.6%
+   * - ``signoff-record``, the same run, top
+     - ``lcs_top``
+     - sign-off, recorded, SIGNOFF PASS
+     - +122.5 ps
+     - 0
+     - +9.0 ps
+     -
+     - 0 (drc passed)
+     - 3,490 um2, 20,966 cells
