@@ -120,7 +120,45 @@ expectation failed.
 Release runs
 ------------
 
-(release runs)
+With the figures of the clean run committed in ``runs/signoff.csv`` (9f8a58e)
+and the memory-test script mended, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12 THREADS=8`` ran in the project's own checkout at commit
+6039cbe, with no uncommitted change and ``build/`` pointing to an empty
+folder. It rebuilt both levels from the RTL, ran the sign-off command on each
+with ``--release``, in the default folders, and then every project check. It
+took 95 minutes, with nothing else on the machine, and ended with exit 0:
+
+.. code-block:: text
+
+   signoff run signoff/lcs_part.toml -j 12 --release
+   SIGNOFF PASS lcs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/lcs_top.toml -j 12 --release
+   SIGNOFF PASS lcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   PASS  lock    files: 0 of 2 locked files are missing or changed
+   PASS  record  bench_block_cycles: 8514, recorded as 8514 (within 170); 0 recorded figures were not measured
+   PASS  levels  lcs_part: build/signoff/lcs_part/report.json says PASS
+
+Here ``lock`` compared the limits with the locked ones, and ``record`` held
+every figure to the recorded run within its 2%. Every figure equals that of
+the recorded run: the flow rebuilt the same layouts at 8 threads. The project
+checks all passed:
+
+.. code-block:: text
+
+   floorplan: PASS, 0 checks failed                 (check-final, both levels)
+   netlist: PASS, 0 checks failed                   (check-final, both levels)
+   equivalence: PASS in 9 s / in 7 s                (equiv-final)
+   37 passed, 0 failed                              (scan-sim, with its faulty cases)
+   3 passed, 0 failed                               (xcheck, with its faulty case)
+   flat timing: PASS, 28 s
+   VDD at 1.25 times  1.25 x (0.764 + 0.713) = 1.846% (at most 3%)  ok
+   VSS at 1.25 times  1.25 x (0.866 + 0.594) = 1.824% (at most 3%)  ok
+   mbist: routed netlists: PASS, 0 checks failed    (power-mbist, and mbist-final with five faulty macros)
+   views-check: PASS, 395 s
+
+This is the run that signs off both levels: one ``make signoff`` from a clean
+checkout with SIGNOFF PASS at both levels and every project script passing.
 
 Earlier recorded runs
 ---------------------

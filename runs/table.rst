@@ -299,3 +299,21 @@ and without fillers, with the utilization of the core.
      -
      - 0 (drc passed)
      - 3,490 um2, 20,966 cells
+   * - ``signoff-record``, release: clean ``make signoff`` of 6039cbe with ``--release``, partition
+     - ``lcs_part``
+     - sign-off, release, SIGNOFF PASS
+     - +31.0 ps
+     - 0
+     - +7.3 ps
+     -
+     - 0 (drc passed)
+     - 4,178 um2, 55.6%
+   * - ``signoff-record``, the same release run, top
+     - ``lcs_top``
+     - sign-off, release, SIGNOFF PASS
+     - +122.5 ps
+     - 0
+     - +9.0 ps
+     -
+     - 0 (drc passed)
+     - 3,490 um2, 20,966 cells
