@@ -909,10 +909,11 @@ The channels between the partitions are asked at 9.9 um, because the mirrored
 northern pair moves onto the routing tracks by up to 0.06 um when it is
 placed; they measure 9.936 um.
 
-Both drop shares are met on the routed layouts of 21 Dec (recorded sign-off
-runs, runs/signoff-record.rst). The partition drops 0.765% (VDD) and 0.867%
-(VSS), the top 0.66% and 0.51%, each against its 1.0%, so the rails together
-reach 1.78% and 1.73% at 1.25 times full load against the 3% limit. The
+Both drop shares are met on the released layouts (recorded sign-off runs of
+5635132, runs/signoff-record.rst). The partition drops 0.764% (VDD) and
+0.866% (VSS), the top 0.713% and 0.594%, each against its 1.0%, so the rails
+together reach 1.846% and 1.824% at 1.25 times full load against the 3%
+limit. The
 partition's worst cells lie around the block and chip buffers on its west
 edge, which draw 9.5 of its 21.7 mW with their SRAM counts and lie far from
 the nearest window of each net. The east edge of the eastern partitions is
