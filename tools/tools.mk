@@ -10,7 +10,9 @@ THREADS ?= 8
 SYNTH = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
 
 # Layout: one stage script, with BLOCK (and CORNER for views) in the environment
-PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+# The hooks give the layout scripts the router's own options where OpenROAD has none.
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+PNR = env LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 # Simulation: file list, top and seed follow
 SIM = $(POPPY) sim
