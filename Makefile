@@ -13,7 +13,7 @@ TOP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(
 PART = build/lcs_part
 TOP = build/lcs_top
 SYNTH_DIR = build/synth
-STAGES = flow/stages/load.tcl flow/stages/report.tcl flow/stages/shift.tcl $(wildcard flow/scan/*.tcl)
+STAGES = flow/stages/load.tcl flow/stages/report.tcl flow/stages/shift.tcl $(wildcard flow/scan/*.tcl) $(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
 .PHONY: synth-part floorplan-part place-part cts-part route-part finish-part views-part synth-top floorplan-top place-top \

@@ -8,7 +8,25 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_skew 30
 
+# Each SRAM's clock may move up to three tree levels earlier, where that helps hold at its inputs
+# The inputs miss hold against the macros' 50 ps hold time with 200 ps of setup in hand, and the read data
+# gains setup when the clock comes earlier.
+set sram_clock_levels 3
+
+# Scan links ordered by clock arrival, in bins of 5 ps
+# A link within a bin keeps at least the flop's clock-to-output less its hold time, 5 ps and the margin in hand.
+set scan_order_bin 5.0
+
 # Repair margins behind the tree
 # Hold in the flat top reads 4 to 6 ps worse than in the partition alone, so the partition keeps 6 ps in hand.
 set setup_margin 5
 set hold_margin 6
+
+# Hold repair on extracted wires aims further
+# Sign-off reads this level's hold about 1 ps under the flow's extraction, and the level must keep +7 ps.
+set eco_hold_margin 9
+
+# Hold repair on global routes mends only the ends that miss the margin
+# Padding the ends that met it cost 752 buffers here for 6 ends that missed by 3 ps in all. The repair on
+# extracted wires after detailed routing mends any end that routing takes under the margin.
+set route_hold_missed_only 1

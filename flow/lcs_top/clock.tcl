@@ -9,9 +9,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_skew 30
 
 # Repair margins behind the tree
-# The partitions keep their own margin for flat timing, so the top keeps only a little.
-set setup_margin 5
+# Setup repair aims 5 ps past the level's sign-off floor of +110 ps. The partitions keep their own hold margin for
+# flat timing, so the top keeps only a little until the repair on extracted wires, which aims past the level's
+# floor of +7 ps, since sign-off reads hold here within 1 ps of the flow.
+set setup_margin 115
 set hold_margin 3
+set eco_hold_margin 9
 
 # Each SRAM's clock may move up to three tree levels earlier, where that helps hold at its inputs
 set sram_clock_levels 3
@@ -19,4 +22,4 @@ set sram_clock_levels 3
 # Hold repair on global routes mends only the ends that miss the margin
 # By default it also pads ends that meet the margin, which cost about 650 buffers here for 15 ends that missed.
 # The repair on extracted wires after detailed routing mends any end that routing takes under the margin.
-set route_hold_options {-hold_missed_only}
+set route_hold_missed_only 1

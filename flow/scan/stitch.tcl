@@ -3,30 +3,6 @@
 source flow/scan/trace.tcl
 set db_block [ord::get_db_block]
 
-proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} { error "scan: no port $name" }
-  return [$bterm getNet]
-}
-
-# Remove a net that nothing reads any more, with the buffers and ties that only fed it
-proc remove_unloaded {net} {
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
-    set driver [driver_of $net]
-    if {$driver ne "" && [string match *dbITerm* $driver]} {
-      set inst [$driver getInst]
-      if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
-      set input [$inst findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
-      odb::dbInst_destroy $inst
-    }
-    odb::dbNet_destroy $net
-  }
-}
-
 # Drive an output port from the end of a chain, through a buffer of its own at the pin
 # The port's old driver, a tie-off, goes. The buffer keeps the flop's functional loads off the wire outside.
 proc attach_chain_end {block chain net} {
@@ -41,15 +17,6 @@ proc attach_chain_end {block chain net} {
   $buffer setLocation [expr {min([$pin xMin], [[$block getCoreArea] xMax] - [[$buffer getMaster] getWidth])}] [$pin yMin]
   $buffer setPlacementStatus PLACED
   remove_unloaded $old_net
-}
-
-proc output_net {block inst} {
-  set output [$inst findITerm QN]
-  if {[$output getNet] eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_scan"]
-    $output connect $net
-  }
-  return [$output getNet]
 }
 
 # Scan flops of each clock, in a serpentine over columns of the die

@@ -67,3 +67,38 @@ proc synchronizer_flops {block} {
   }
   return $flops
 }
+
+# Chain editing
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan: no port $name" }
+  return [$bterm getNet]
+}
+
+# Remove a net that nothing reads any more, with the buffers, inverters and ties that only fed it
+proc remove_unloaded {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match *dbITerm* $driver]} {
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc output_net {block inst} {
+  set output [$inst findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $output connect $net
+  }
+  return [$output getNet]
+}

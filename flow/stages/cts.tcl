@@ -58,7 +58,7 @@ foreach inst [$db_block getInsts] {
 # Clock the SRAMs ahead of their drivers where hold needs it
 # An SRAM takes its inputs 50 ps after its clock, more than a register and a gate ahead of it take, so every input
 # of a late-clocked SRAM needs hold buffers. Where the level asks for it, each SRAM's gate moves up the tree a
-# level at a time while that raises the least of its margins: hold and setup at its inputs, setup from its outputs.
+# level at a time while that raises the least of its margins: hold and setup at its inputs and from its outputs.
 proc sram_margin {inst} {
   set hold 1e9
   set setup 1e9
@@ -68,6 +68,7 @@ proc sram_margin {inst} {
     set setup [expr {min($setup, [get_property $pin slack_max] - $::setup_margin)}]
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set hold [expr {min($hold, [get_property $pin slack_min] - $::hold_margin)}]
     set setup [expr {min($setup, [get_property $pin slack_max] - $::setup_margin)}]
   }
   list [expr {min($hold, $setup)}] $hold $setup
@@ -99,6 +100,9 @@ if {[info exists sram_clock_levels]} {
     puts "cts: [$inst getName] margins hold [format %.1f $hold], setup [format %.1f $setup] ps (were $start)"
   }
 }
+
+# Scan chains in order of clock arrival, where the level asks for it
+if {[info exists scan_order_bin]} { source flow/scan/reorder.tcl }
 
 # Shift paths beside the functional ones
 source flow/stages/shift.tcl

@@ -9,6 +9,12 @@ if {![info exists corners]} { set corners [list [expr {[info exists corner] ? $c
 set corner [lindex $corners 0]
 puts "load: $block, stage $stage, corners $corners"
 
+# Options of the installed router beyond OpenROAD's
+# They come from the file that LAYOUT_HOOKS names. Without it OpenROAD's plain commands run.
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+if {[info commands hold_repair_options] eq ""} { proc hold_repair_options {missed_only} { return {} } }
+if {[info commands keep_port_buffers] eq ""} { proc keep_port_buffers {keep} {} }
+
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -9,12 +9,13 @@ file mkdir $build/reports
 source flow/stages/shift.tcl
 
 # Port buffers, which keep the inside loads off the ports and drive the wires outside
-# A level that sets keep_port_buffers has later repairs keep them too.
-if {[info exists keep_port_buffers]} { set_opt_config -keep_port_buffers $keep_port_buffers }
+# A level that sets port_buffers_kept has later repairs keep them too.
+if {[info exists port_buffers_kept]} { keep_port_buffers $port_buffers_kept }
 buffer_ports
 
 # First global placement, timed against the clock tree still to come
-global_placement -timing_driven -virtual_cts -density $place_density
+set place_options [expr {[info exists place_routability] && $place_routability ? {-routability_driven} : {}}]
+global_placement -timing_driven -virtual_cts -density $place_density {*}$place_options
 
 # Scan chains by location
 source flow/scan/stitch.tcl

@@ -32,8 +32,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 source flow/stages/hold_classes.tcl
-if {![info exists route_hold_options]} { set route_hold_options {} }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$route_hold_options
+if {![info exists route_hold_missed_only]} { set route_hold_missed_only 0 }
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}[hold_repair_options $route_hold_missed_only]
 detailed_placement
 global_route -end_incremental
 
