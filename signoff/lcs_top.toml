@@ -165,15 +165,15 @@ sources.VDD = [
   ["M7", 121.440, 230.000],
   ["M7", 121.440, 232.500],
   ["M7", 121.440, 235.000],
-  ["M7", 182.032, 65.000],
-  ["M7", 182.032, 67.500],
-  ["M7", 182.032, 70.000],
-  ["M7", 182.032, 72.500],
-  ["M7", 182.032, 75.000],
-  ["M7", 182.032, 77.500],
-  ["M7", 182.032, 80.000],
-  ["M7", 182.032, 82.500],
-  ["M7", 182.032, 85.000],
+  ["M7", 178.256, 65.000],
+  ["M7", 178.256, 67.500],
+  ["M7", 178.256, 70.000],
+  ["M7", 178.256, 72.500],
+  ["M7", 178.256, 75.000],
+  ["M7", 178.256, 77.500],
+  ["M7", 178.256, 80.000],
+  ["M7", 178.256, 82.500],
+  ["M7", 178.256, 85.000],
   ["M7", 175.440, 65.000],
   ["M7", 175.440, 67.500],
   ["M7", 175.440, 70.000],
@@ -183,15 +183,15 @@ sources.VDD = [
   ["M7", 175.440, 80.000],
   ["M7", 175.440, 82.500],
   ["M7", 175.440, 85.000],
-  ["M7", 182.032, 165.000],
-  ["M7", 182.032, 167.500],
-  ["M7", 182.032, 170.000],
-  ["M7", 182.032, 172.500],
-  ["M7", 182.032, 175.000],
-  ["M7", 182.032, 177.500],
-  ["M7", 182.032, 180.000],
-  ["M7", 182.032, 182.500],
-  ["M7", 182.032, 185.000],
+  ["M7", 179.600, 165.000],
+  ["M7", 179.600, 167.500],
+  ["M7", 179.600, 170.000],
+  ["M7", 179.600, 172.500],
+  ["M7", 179.600, 175.000],
+  ["M7", 179.600, 177.500],
+  ["M7", 179.600, 180.000],
+  ["M7", 179.600, 182.500],
+  ["M7", 179.600, 185.000],
   ["M7", 175.440, 165.000],
   ["M7", 175.440, 167.500],
   ["M7", 175.440, 170.000],
@@ -599,15 +599,15 @@ sources.VSS = [
   ["M7", 120.800, 180.000],
   ["M7", 120.800, 182.500],
   ["M7", 120.800, 185.000],
-  ["M7", 182.672, 15.000],
-  ["M7", 182.672, 17.500],
-  ["M7", 182.672, 20.000],
-  ["M7", 182.672, 22.500],
-  ["M7", 182.672, 25.000],
-  ["M7", 182.672, 27.500],
-  ["M7", 182.672, 30.000],
-  ["M7", 182.672, 32.500],
-  ["M7", 182.672, 35.000],
+  ["M7", 178.896, 15.000],
+  ["M7", 178.896, 17.500],
+  ["M7", 178.896, 20.000],
+  ["M7", 178.896, 22.500],
+  ["M7", 178.896, 25.000],
+  ["M7", 178.896, 27.500],
+  ["M7", 178.896, 30.000],
+  ["M7", 178.896, 32.500],
+  ["M7", 178.896, 35.000],
   ["M7", 174.800, 15.000],
   ["M7", 174.800, 17.500],
   ["M7", 174.800, 20.000],
@@ -617,15 +617,15 @@ sources.VSS = [
   ["M7", 174.800, 30.000],
   ["M7", 174.800, 32.500],
   ["M7", 174.800, 35.000],
-  ["M7", 182.672, 115.000],
-  ["M7", 182.672, 117.500],
-  ["M7", 182.672, 120.000],
-  ["M7", 182.672, 122.500],
-  ["M7", 182.672, 125.000],
-  ["M7", 182.672, 127.500],
-  ["M7", 182.672, 130.000],
-  ["M7", 182.672, 132.500],
-  ["M7", 182.672, 135.000],
+  ["M7", 178.896, 115.000],
+  ["M7", 178.896, 117.500],
+  ["M7", 180.240, 119.169],
+  ["M7", 180.240, 121.669],
+  ["M7", 180.240, 124.169],
+  ["M7", 180.240, 126.669],
+  ["M7", 180.240, 129.169],
+  ["M7", 180.240, 131.669],
+  ["M7", 180.240, 134.169],
   ["M7", 174.800, 115.000],
   ["M7", 174.800, 117.500],
   ["M7", 174.800, 120.000],
@@ -635,15 +635,15 @@ sources.VSS = [
   ["M7", 174.800, 130.000],
   ["M7", 174.800, 132.500],
   ["M7", 174.800, 135.000],
-  ["M7", 182.672, 215.000],
-  ["M7", 182.672, 217.500],
-  ["M7", 182.672, 220.000],
-  ["M7", 182.672, 222.500],
-  ["M7", 182.672, 225.000],
-  ["M7", 182.672, 227.500],
-  ["M7", 182.672, 230.000],
-  ["M7", 182.672, 232.500],
-  ["M7", 182.672, 235.000],
+  ["M7", 180.240, 215.000],
+  ["M7", 180.240, 217.500],
+  ["M7", 180.240, 220.000],
+  ["M7", 180.240, 222.500],
+  ["M7", 180.240, 225.000],
+  ["M7", 180.240, 227.500],
+  ["M7", 180.240, 230.000],
+  ["M7", 180.240, 232.500],
+  ["M7", 180.240, 235.000],
   ["M7", 174.800, 215.000],
   ["M7", 174.800, 217.500],
   ["M7", 174.800, 220.000],

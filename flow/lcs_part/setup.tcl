@@ -2,8 +2,8 @@
 
 # Outline of 1.5:1, in whole sites and an even number of rows, sized for 56% after routing
 # With an odd row count the edge rails' via stacks pushed M5 past the die's edge.
-set die_width 177.39
-set die_height 118.26
+set die_width 174.96
+set die_height 116.64
 
 # Layers
 set signal_layers M2-M6
@@ -19,4 +19,7 @@ set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_c
 set scan_chain_limit 2000
 
 # Placement
-set place_density 0.60
+# The lane array between the bank rows is the densest part of the block, and global routing left single M4 edges
+# over their adjusted capacity there, so placement also spreads cells for routability.
+set place_density 0.55
+set place_routability 1

@@ -1,8 +1,8 @@
 # lcs_top settings
 
 # Outline of 2:1, in whole sites and rows
-set die_width 493.56
-set die_height 246.78
+set die_width 487.08
+set die_height 243.54
 
 # Layers
 set signal_layers M2-M7
@@ -22,4 +22,4 @@ set place_density 0.60
 
 # Keep a buffer on every port
 # Repair once took the buffer off reg_rst_n, which then met the reset synchronizers' pins directly.
-set keep_port_buffers 1
+set port_buffers_kept 1
