@@ -264,6 +264,15 @@ power-figures:
 power-bad:
 	SIM='$(POWER_RTL_SIM)' NETLIST_SIM='$(POWER_NETLIST_SIM)' tests/power/run_bad.sh
 
+# Worst setup and hold paths of both levels, from the last whole sign-off runs
+.PHONY: worst-paths records-test
+worst-paths:
+	python3 scripts/worst_paths.py --signoff $(POWER_SIGNOFF) --output runs/worst-paths.rst
+
+# The record scripts on good and bad inputs, which need a whole build
+records-test:
+	OUT=build/records BUILD=build tests/cases/records/run.sh
+
 # Drop maps of both levels, from the pin voltages of the last whole sign-off runs
 .PHONY: drop-maps
 drop-maps:
@@ -315,7 +324,7 @@ signoff:
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k check-final equiv-final scan-sim xcheck flat-timing power mbist-final views || status=1; \
-	$(MAKE) power-figures || status=1; \
+	$(MAKE) power-figures worst-paths || status=1; \
 	exit $$status
 
 # Hand-off views of both levels, collected from the routed builds

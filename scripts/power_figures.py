@@ -2,7 +2,6 @@
 # Power figures for the integration notes
 
 import argparse
-import datetime
 import hashlib
 import json
 import math
@@ -20,6 +19,12 @@ WINDOWS = [("workload", "Full load"), ("half", "Half the antennas"), ("idle", "I
 IDLE_LIMIT_PCT = 15.0
 HALF_LIMIT_PCT = 60.0
 DUTY_TOLERANCE_PCT = 1e-6
+NAMING_FIGURES = [
+    ("setup_slack_ns", "setup slack", 1000.0, "{:+.1f} ps"),
+    ("hold_slack_ns", "hold slack", 1000.0, "{:+.1f} ps"),
+    ("power_mw", "power", 1.0, "{:.2f} mW"),
+    ("cell_area_um2", "cell area", 1.0, "{:,.1f} um2"),
+]
 
 
 class FigureError(Exception):
@@ -30,9 +35,9 @@ def number(value):
     return isinstance(value, (int, float)) and not isinstance(value, bool) and math.isfinite(value)
 
 
-def stamp(path):
-    moment = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
-    return moment.strftime("%d %b %Y %H:%M UTC").lstrip("0")
+# Six significant digits, as runs/signoff.csv keeps them
+def recorded_form(value):
+    return float(f"{value:.6g}")
 
 
 def digest(path):
@@ -84,24 +89,48 @@ def read_signoff(folder, level, recorded):
             applied.add(float(limit[1]))
     if len(applied) != 1:
         raise FigureError(f"{path} states no single drop limit in its ir check")
-    notes = " ".join(report["checks"].get("record", {}).get("notes", []))
-    in_csv = recorded.get((level, "power_mw"))
     run = {
         "path": path,
-        "time": stamp(path),
         "verdict": report.get("verdict"),
         "power": power,
         "drops": drops,
         "ir_status": ir_status,
         "applied_limit": applied.pop(),
-        "recording": "runs/signoff.csv" in notes,
-        "matches_csv": in_csv is not None and abs(in_csv - power["total"]) < 1e-3,
         "gds": (report.get("inputs") or {}).get(f"build/{level}/final.gds"),
         "partition_gds": (report.get("inputs") or {}).get("build/lcs_part/final.gds"),
     }
+    run["naming"], run["differences"], run["compared"] = compare_recorded(report, path, level, recorded)
     print(f"figures: read {path}: verdict {run['verdict']}, {power['total']:.2f} mW, "
           f"VDD {drops['VDD']:.3f}% VSS {drops['VSS']:.3f}% (run's limit {run['applied_limit']:g}%)")
+    if run["differences"]:
+        print(f"figures: {level} differs from the recorded figures in {'; '.join(run['differences'])}")
+    else:
+        print(f"figures: {level} equals the recorded figures in all {run['compared']}")
     return run
+
+
+# Name a run by its main figures and compare it with every figure recorded for its level
+def compare_recorded(report, path, level, recorded):
+    figures = report.get("figures")
+    if not isinstance(figures, dict):
+        raise FigureError(f"{path} holds no figures")
+    rows = {figure: value for (name, figure), value in recorded.items() if name == level}
+    if not rows:
+        raise FigureError(f"the recorded figures hold no row of {level}")
+    differences = []
+    for figure in sorted(rows):
+        value = figures.get(figure)
+        if not number(value):
+            differences.append(f"{figure} (not in the run's report, {rows[figure]:g} recorded)")
+        elif recorded_form(value) != rows[figure]:
+            differences.append(f"{figure} ({recorded_form(value):g} in the run, {rows[figure]:g} recorded)")
+    naming = []
+    for figure, label, scale, form in NAMING_FIGURES:
+        value = figures.get(figure)
+        if not number(value):
+            raise FigureError(f"{path} has no {figure} figure")
+        naming.append(f"{label} {form.format(scale * value)}")
+    return naming, differences, len(rows)
 
 
 def read_recorded(path):
@@ -201,7 +230,8 @@ def read_srams(folder):
             seen += 1
         if seen != sum(entry[4] for entry in CLASSES):
             raise FigureError(f"the {window} enable log in {folder} reports {seen} macros, not 45")
-        counts[window] = {"levels": levels, "classes": {name: sum(v) / len(v) for name, v in classes.items()}}
+        counts[window] = {"levels": levels, "classes": {name: sum(v) / len(v) for name, v in classes.items()},
+                          "window": count["window"], "cycles": (count["core"], count["dfe"])}
         print(f"figures: read {folder}/{window}.log: SRAM counts {sum(levels.values()):.3f} mW")
 
     # The enable logs must be the runs that duties.json summarizes
@@ -213,6 +243,12 @@ def read_srams(folder):
     if set(duties.get("classes") or {}) != {entry[0] for entry in CLASSES}:
         raise FigureError(f"{folder}/duties.json does not list every memory class")
     return counts
+
+
+def window_figures(count):
+    start, end = count["window"]
+    return (f"{start:g} to {end:g} ns, {count['cycles'][0]:,} core_clk and {count['cycles'][1]:,} dfe_clk cycles, "
+            f"{sum(count['levels'].values()):.2f} mW counted")
 
 
 def table(header, rows, widths=None):
@@ -230,7 +266,7 @@ def level_label(name):
     return "Top (own logic)" if name == "dut" else f"Partition ``{name}``"
 
 
-def write_document(path, runs, cells, srams, shares, draw, sources):
+def write_document(path, runs, cells, srams, shares, draw, sources, layouts, recorded):
     out = [
         ".. Generated by scripts/power_figures.py from the runs listed under Sources. Do not edit by hand,",
         "   run the generator again after new power or sign-off runs.",
@@ -319,16 +355,28 @@ def write_document(path, runs, cells, srams, shares, draw, sources):
                     f"time of the run, so its ir check reads {run['ir_status']}. The share is now {shares[level]:.1f}%.", ""]
 
     # Sources
-    out += ["Sources", "~~~~~~~", ""]
+    out += ["Sources", "~~~~~~~", "",
+            "No commit is recorded with a sign-off run, so each run is named by its own",
+            "figures and the digest of the layout that it read. Every figure that",
+            f"``{recorded}`` records for a level is compared with the run's report,",
+            "at the six significant digits that the file keeps.", ""]
     rows = []
     for level, run in (("lcs_part", part), ("lcs_top", top)):
-        kind = "recorded run" if run["recording"] and run["matches_csv"] else "run not in runs/signoff.csv"
-        rows.append([f"``{run['path']}``", f"sign-off of ``{level}``, {kind}, verdict {run['verdict']}",
-                     run["time"]])
-    for source, what in sources:
-        rows.append([f"``{source}``", what, stamp(source)])
-    out += table(["File", "Run", "Written"], rows, [40, 44, 16])
-    for note in layout_notes(runs):
+        layout = f"layout ``{run['gds'][:12]}``" if run["gds"] else "no layout digest"
+        if run["differences"]:
+            against = f"differs from ``{recorded}`` in {'; '.join(run['differences'])}"
+        else:
+            against = f"equal to ``{recorded}`` in all {run['compared']} figures"
+        rows.append([f"``{run['path']}``", f"sign-off of ``{level}``, verdict {run['verdict']}",
+                     f"{', '.join(run['naming'])}, {layout}, {against}"])
+    for source, what, figures in sources:
+        rows.append([f"``{source}``", what, figures])
+    out += table(["File", "Run", "Figures"], rows, [34, 26, 40])
+    for level, run in (("lcs_part", part), ("lcs_top", top)):
+        if run["differences"]:
+            out += [f"The ``{level}`` run is not the run that ``{recorded}`` records. Its figures",
+                    f"differ in {'; '.join(run['differences'])}.", ""]
+    for note in layout_notes(runs, layouts):
         out += [note, ""]
 
     # Write whole or not at all
@@ -339,13 +387,13 @@ def write_document(path, runs, cells, srams, shares, draw, sources):
     os.replace(temporary, path)
 
 
-# Say whether the runs were made on the layouts that are now in build/
-def layout_notes(runs):
+# Say whether the runs were made on the layouts that are now in the build
+def layout_notes(runs, layouts):
     notes = []
     if runs["lcs_part"]["gds"] != runs["lcs_top"]["partition_gds"]:
         notes.append("The two sign-off runs read different partition layouts.")
     for level in ("lcs_part", "lcs_top"):
-        gds = f"build/{level}/final.gds"
+        gds = os.path.join(layouts, level, "final.gds")
         if not os.path.isfile(gds):
             notes.append(f"``{gds}`` is not in this build, so the runs cannot be tied to a layout here.")
         elif digest(gds) != runs[level]["gds"]:
@@ -363,6 +411,7 @@ def main():
     parser.add_argument("--cells", default="build/power/cells/power.json", help="standard-cell power summary")
     parser.add_argument("--recorded", default="runs/signoff.csv", help="table of recorded sign-off figures")
     parser.add_argument("--limits", default="signoff", help="folder of the levels' limits")
+    parser.add_argument("--layouts", default="build", help="build folder whose final.gds files the runs must have read")
     parser.add_argument("--out", default="doc/power_figures.rst")
     options = parser.parse_args()
 
@@ -374,12 +423,15 @@ def main():
                 for level, folder in (("lcs_part", options.part), ("lcs_top", options.top))}
         cells = read_cells(options.cells)
         srams = read_srams(options.sram)
-        sources = [(options.cells, "standard-cell and macro power of the three windows (``make power-cells``)")]
+        sources = [(options.cells, "standard-cell and macro power of the three windows (``make power-cells``)",
+                    "standard cells " + ", ".join(f"{sum(level['cells'] for level in cells[window].values()):.2f}"
+                                                  for window, _ in WINDOWS) + " mW (full load, half, idle)")]
         sources += [(os.path.join(options.sram, f"{window}.log"), f"SRAM enables of the {window} window "
-                     "(``make power-sram``)") for window, _ in WINDOWS]
+                     "(``make power-sram``)", window_figures(srams[window])) for window, _ in WINDOWS]
         sources += [(os.path.join(options.sram, "duties.json"), "SRAM duties of the full-load window, checked "
-                     "against its log (``make power-sram``)")]
-        write_document(options.out, runs, cells, srams, shares, draw, sources)
+                     "against its log (``make power-sram``)", "accumulator banks at "
+                     f"{srams['workload']['classes']['accumulator bank']:.2f}% of core_clk cycles")]
+        write_document(options.out, runs, cells, srams, shares, draw, sources, options.layouts, options.recorded)
     except (FigureError, OSError) as error:
         print(f"figures: cannot generate: {error}")
         print(f"figures: FAIL, {options.out} not written")
