@@ -339,3 +339,117 @@ time. Each reopened the freeze for the change below.
        shorter than two closes apart (at least 36,914).
      - An assertion in ``lcs_seq``, active in every bench run
 
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was rebuilt from a clean checkout and its records were read
+against what the build and the repository show. Four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3
+     - The README and the sign-off record said that the release commit is
+       tagged ``v1.0``, but a clone of ``main`` holds no tag.
+     - minor
+     - The README keeps a release table that names each release by its
+       commit, with its verdicts and what changed, and says how to build an
+       earlier release from its commit. No tag is claimed.
+     - The README's release table, filled from the release run of 1.1
+   * - R4
+     - No worst path of a signed-off run was committed, so the limiting
+       structure (the partition's ten-stage FAx1 carry ripple behind a
+       fanout of 27) was visible only in a build.
+     - minor
+     - ``make worst-paths``, part of ``make signoff``, writes the worst setup
+       and hold path of each level in ``func`` at SS and FF with what limits
+       each. A record says what a faster grade would do with the lane sum.
+     - runs/worst-paths.rst from the release run, runs/part-lane-sum.rst,
+       ``make records-test``
+   * - R5
+     - The top's hold record left the partition's 2,524 hold buffers because
+       the partition was near its planned size, which is not a cause, and
+       the records called the router's crosstalk buffers noise cures.
+     - minor
+     - The partition's hold misses are taken to their causes, and every
+       class of added cells is named by the repair that made it, the
+       crosstalk repair included.
+     - runs/part-hold-buffers.rst, ``scripts/cell_classes.py`` on the routed
+       netlists of the recorded run
+   * - R6
+     - ``make signoff`` rewrote ``doc/power_figures.rst`` with the file times
+       of its inputs, so every whole run left a committed file changed
+       although no figure moved.
+     - minor
+     - The power tables name each source run by its figures and its layout's
+       digest, and the file depends on nothing else.
+     - ``make records-test`` (two runs compared byte for byte), a clean
+       checkout after the release run
+
+Review of the area-recovery plan
+--------------------------------
+
+The plan to cut the hold buffers and shrink the outlines for release 1.1 was
+reviewed before the work began, from the requirements, the plan, and the
+build logs and reports of a clean rebuild of release 1.0. Nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Cutting the partition's hold buffers to the planned count removes at
+       least 139 um2 of cells from the frozen outline, taking the routed
+       partition from 55.6% to about 54.9%, below the band of 55 to 57%.
+     - serious
+     - The partition's outline is derived again at 56% once its cells are
+       known, and the top follows at 2:1 with channels of at most 10 um.
+     - ``scripts/check_floorplan.py --routed`` on both levels, sign-off's
+       goals on ``die_area_um2``
+   * - J2
+     - A power cut of 3% cannot come from the hold buffers, which carry 3.7%
+       of the partition's combinational toggles, while the clock trees draw
+       3.44 of 9.18 mW in the partition and 2.54 of 3.37 mW at the top.
+     - serious
+     - No power target. Power is reported before and after, by class, and
+       may not get worse than release 1.0 by more than 1%.
+     - ``make power`` on the recorded runs, ``scripts/cell_classes.py
+       --power``
+   * - J3
+     - The partition's scan-link hold misses are crossings between clusters
+       behind different clock gates, which no order by leaf removes.
+     - serious
+     - Each chain is ordered by clock arrival once the tree is built, so a
+       crossing runs from the later-clocked flop to the earlier one. Shift
+       mode keeps its hold check at SS and FF.
+     - Sign-off's shift-mode hold at both corners, ``make scan-sim`` with its
+       cut case, the chain checks of ``check_floorplan.py``
+   * - J4
+     - An own crosstalk screen would be blind where it matters: the
+       partition's abstract blocks M1 to M6, so no parasitics hold the
+       coupling between the top's M7 nets and the partition's wires, and the
+       kit's Liberty has no noise data.
+     - serious
+     - No screen. The router's crosstalk buffers stay, named as such, and
+       crosstalk is listed as not analysed.
+     - The README's open items
+   * - J5
+     - Setup floors of +25 ps in the partition and +60 ps at the top would
+       give away margin that no step of the job needs.
+     - serious
+     - Floors of +30 ps in the partition, +110 ps at the top and +24 ps flat,
+       and hold of at least +7 ps at each level and flat. The top's setup
+       repair and both levels' last hold repair aim past them.
+     - Sign-off slack at both levels, ``make flat-timing``

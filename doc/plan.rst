@@ -329,7 +329,10 @@ Partition
 ~~~~~~~~~
 
 The outline is sized for the routed design. Utilization is counted as
-standard-cell and macro area over core area.
+standard-cell and macro area over core area. The first plan sized it from
+the synthesis estimate with 15% growth. For release 1.1 it is derived from
+the routed cell area once the hold buffers were cut at their causes
+(runs/part-hold-buffers.rst, runs/outline.rst):
 
 .. list-table::
    :header-rows: 1
@@ -337,24 +340,29 @@ standard-cell and macro area over core area.
    * - Item
      - Area (um2)
    * - Macros
-     - 7,374
-   * - Standard cells at synthesis (estimate)
-     - 4,500
-   * - Growth for hold buffers, repair and clock tree
-     - 675 (15%)
+     - 7,373.5
+   * - Standard cells routed, taps included
+     - 4,104.9
    * - Routed total
-     - 12,549
-   * - Core area at 56% (12,549 / 0.56)
-     - 22,408
-   * - Outline at 1.5:1, 183 x 122 um
-     - 22,326
+     - 11,478.4
+   * - Core area at 56% (11,478.4 / 0.56)
+     - 20,497
+   * - 1.5:1 rectangle, 175.34 x 116.89 um
+     - 20,497
+   * - Outline in whole row pairs and sites, 174.96 x 116.64 um (432 rows)
+     - 20,406.3
    * - Routed utilization
      - 56.2%
-   * - Utilization at synthesis
-     - 53.2%
 
-The SRAM inputs need about 50 ps of hold buffering, which is part of the 15%
-growth and rests on the typical-only views (estimate).
+The rows come in pairs (0.54 um) so that both edge rails belong to one net,
+and at 1.5:1 a whole number of row pairs gives a whole number of sites. Of
+the two nearest outlines, 174.96 x 116.64 um (56.25%) and 175.77 x 117.18 um
+(55.73%), the smaller lies nearer 56%.
+
+Growth after placement is small now. Of the 4,104.9 um2, 3,804 um2 is placed
+and the rest is the clock tree, 171 hold buffers and repair. The SRAM
+inputs, which first needed about 50 ps of hold buffering each, are met by
+clocking each SRAM earlier (`Clocks`_), which spends setup at its inputs.
 
 The banks stand in facing pairs that share a pin channel. Each pair sits
 beside its two lane groups and crossbar slices, and a lane sum travels only a
@@ -376,29 +384,31 @@ channels. ``u_part0`` is south-west and ``u_part1`` south-east, both R0.
 
    * - Item
      - Size
-   * - Cluster width, 2 x 183 + 10
-     - 376 um
-   * - Cluster height, 2 x 122 + 10
-     - 254 um
+   * - Cluster width, 2 x 174.96 + 9.9
+     - 359.8 um
+   * - Cluster height, 2 x 116.64 + 10.26
+     - 243.54 um
    * - Die at 2:1
-     - about 510 x 255 um
+     - 487.08 x 243.54 um, 118,623 um2
    * - Top region east of the cluster
-     - about 134 x 255 um
+     - 127.26 x 243.54 um
    * - Matrix macros across the region
      - 2 x 33.25 + 50 = 116.5 um
    * - Matrix macros along each column
      - 2 x 84 = 168 um
    * - Middle band between them
-     - about 87 um
+     - 75.5 um
 
 The height of the die is set by the cluster and its width by the 2:1 outline,
-which leaves the strip east of the cluster to the top. The matrix macros stand
+which leaves the strip east of the cluster to the top. The die is therefore
+bound by the partitions' outline and the channels, not by the top's macros,
+which take 116.5 um of the 127.26 um strip. The matrix macros stand
 in two columns with their pin edges facing a 50 um channel, two at the south
 end and two at the north end. The middle band holds the partition interfaces,
 the sequencer and the memory test controller, and faces the partitions'
 interface pins. The delay line sits at the south side of the middle band,
-toward the receive and probe pins. The top's macros and cells (about 14,000
-um2 after growth) fill about 41% of the strip.
+toward the receive and probe pins. The top's macros and routed cells (about
+15,000 um2) fill about 48% of the strip.
 
 A partition's interface pins sit on its east edge near its north end. The MX
 instances mirror that to their south end, and all four interfaces arrive at
@@ -489,7 +499,7 @@ The top's pins:
      -
 
 The south and north edges of the top region carry 167 and 137 pins on about
-134 um, about 0.8 um apiece. The west edge of the die belongs to the
+127 um, about 0.8 um apiece. The west edge of the die belongs to the
 partitions and carries no pins.
 
 Clocks
@@ -533,6 +543,18 @@ period (``stat_busy``), during a memory test, and during ``core_rst_n`` and for
 16 cycles after it. Gates whose enables change at pass rate sit at the leaves,
 never at the root. The top's tree is balanced against the partitions'
 insertion delay, and flat timing across the hierarchy confirms it.
+
+An SRAM holds its inputs for 50 ps after its clock (55 ps with the derate of
+its typical-only view), longer than a register and a gate in front of it
+take. Each SRAM is clocked through its wrapper's gate, and at both levels the
+flow moves that gate up the tree, at most three levels, while that raises
+the least of the SRAM's hold and setup margins at its inputs and outputs. In
+the partition this spends 21 to 106 ps of the SRAMs' input setup at SS and
+leaves them at least +77 ps, in place of about 1,770 hold buffers.
+
+Scan chains are ordered by clock arrival once the tree is built, so that a
+link between two gated clusters never launches ahead of its capture clock
+(`Clock gating and scan`_).
 
 In the ``shift`` mode every clock port runs at 100 MHz.
 
@@ -795,6 +817,17 @@ Scan uses mux-D flops in chains of one clock domain each, at most 2,000 flops
 long, stitched by location. No chain ends on a synchronizer's first stage,
 and clock gates take ``scan_en`` as their test enable.
 
+Flops behind different clock gates never share a leaf, so a chain stitched by
+location alone crosses between clusters whose clocks arrive up to the tree's
+30 ps skew apart. In the partition each chain is therefore ordered again once
+its tree is built. It keeps its flops, but visits them from the latest clock
+arrival at the slow corner to the earliest, in 5 ps bins that keep the order
+by location. A link between bins then launches later than it captures, and a
+link within a bin captures at most 5 ps after it launches, which the flop's
+clock-to-output covers in most cases. Each chain changes bin only four to six
+times, so the order costs little wire. The top's chains keep their order by
+location, where 24 links missed at the tree.
+
 .. list-table::
    :header-rows: 1
 
@@ -855,59 +888,74 @@ each.
 
 The first routed partition filled only 52.2% of the planned 183 x 122 um,
 because the cells came to about 4,280 um2 routed against the 4,500 um2 at
-synthesis that the outline was sized for. Both outlines were therefore sized
-again from the routed area, in whole sites and rows:
+synthesis that the outline was sized for. Both outlines were sized again from
+the routed area for release 1.0, and again for release 1.1 once the hold
+buffers were cut at their causes (runs/outline.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Die
-     - Aspect
-     - Routed utilization
+     - Release 1.0
+     - Release 1.1
+     - Routed utilization (1.1)
    * - ``lcs_part``
      - 177.39 x 118.26 um (438 rows)
-     - 1.500:1
-     - 55.5%
+     - 174.96 x 116.64 um (432 rows)
+     - 56.2%
    * - ``lcs_top``
-     - 493.56 x 246.78 um
-     - 2.000:1
-     - partitions and macros 78.4%, own cells 15.5%
+     - 493.56 x 246.78 um, 121,800.7 um2
+     - 487.08 x 243.54 um, 118,623.4 um2
+     - partitions and macros 78.5%, own cells 2.9%
 
-The top was planned at about 15,000 cells of its own, the requirements'
-estimate, which counted the synthesized logic alone. Routed, it has 20,966,
-counted by the step that added them (``scripts/cell_classes.py`` on the routed
-netlist of the recorded runs, runs/top-hold-buffers.rst):
+The requirements estimate 26,000 cells for a partition and 15,000 for the
+top, counting the synthesized logic alone. Routed, the levels hold the cells
+below, counted by the layout step that added them (``scripts/cell_classes.py``
+on the routed netlists, runs/part-hold-buffers.rst and
+runs/top-hold-buffers.rst). Each step's cells are named by the repair that
+made them.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cells
-   * - Synthesis (13,530 cells, some resized or merged later)
-     - 13,499
-   * - Scan chain ends
-     - 12
+     - Partition
+     - Top
+   * - Synthesis, some cells resized or merged later
+     - 22,160
+     - 13,447
    * - Clock trees
-     - 1,017
-   * - Hold buffers
-     - 671
+     - 766
+     - 907
+   * - Hold repair (1.0: 2,524 and 671)
+     - 171
+     - 225
    * - Repair of slew, load and setup
-     - 2,224
-   * - The router's noise cures on nets over and into the partitions
-     - 3,250
-   * - Port buffers, kept on every port
-     - 293
-   * - Total, the top's planned size from here on
-     - 20,966
+     - 1,440
+     - 2,175
+   * - The router's crosstalk repair, on nets over and into the partitions at
+       the top
+     - 7
+     - 2,883
+   * - Port buffers
+     - 79
+     - 292
+   * - Scan chain ends
+     - 9
+     - 12
+   * - Total
+     - 24,632
+     - 19,941
 
-Scan adds few cells, because the flops are swapped for their scan twins in
-place. Hold buffers were 4,082 before their causes were found
-(runs/top-hold-buffers.rst).
+The whole design holds 4 x 24,632 + 19,941 = 118,469 cells (release 1.0:
+128,602). Scan adds few cells, because the flops are swapped for their scan
+twins in place. The hold repair's cells are few once their causes are cured:
+scan links ordered by clock arrival, SRAMs clocked earlier, and hold repair
+that mends only the ends under its margin.
 
 The channels between the partitions are asked at 9.9 um, because the mirrored
 northern pair moves onto the routing tracks by up to 0.06 um when it is
-placed; they measure 9.936 um.
+placed; they measure 9.912 um on the release 1.1 outline (9.936 um on 1.0's).
 
 Both drop shares are met on the released layouts (recorded sign-off runs of
 5635132, runs/signoff-record.rst). The partition drops 0.764% (VDD) and

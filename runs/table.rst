@@ -317,3 +317,93 @@ and without fillers, with the utilization of the core.
      -
      - 0 (drc passed)
      - 3,490 um2, 20,966 cells
+   * - ``part-hold-buffers``, chains reordered on the 1.0 outline
+     - ``lcs_part``
+     - clock tree, stopped in the reorder (link through an inverter pair)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``part-hold-buffers``, reorder and SRAM levels, 1.0 outline
+     - ``lcs_part``
+     - global route, stopped on overflow
+     - +27.8 ps (tree)
+     - 0
+     - +6.3 ps (tree)
+     - 1 edge (M4)
+     -
+     -
+   * - ``part-hold-buffers``, SRAM output hold counted
+     - ``lcs_part``
+     - global route, stopped on overflow
+     -
+     -
+     - +6.4 ps (tree)
+     - 1 edge (M4)
+     -
+     -
+   * - ``outline``, 174.96 x 116.64 um, placed for routability
+     - ``lcs_part``
+     - global route, stopped on overflow
+     - +27.8 ps (tree)
+     - 0
+     - +6.2 ps (tree)
+     - 2 edges (M4)
+     -
+     - 3,804 um2 placed
+   * - ``outline``, M4 keeps back a fifth
+     - ``lcs_part``
+     - global route, stopped on overflow
+     -
+     -
+     -
+     - 1 edge (M4)
+     -
+     -
+   * - ``outline``, placement density 0.55
+     - ``lcs_part``
+     - routed, finished
+     - +36.3 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 4,140 um2, 56.4%, 25,095 cells
+   * - ``part-hold-buffers``, repair on extracted wires mends misses only (43b91fe)
+     - ``lcs_part``
+     - routed, finished
+     - +36.4 ps
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - 4,105 um2, 56.2%, 24,632 cells
+   * - ``outline``, top on the 1.1 die, setup repair at 5 ps
+     - ``lcs_top``
+     - routed, finished
+     - +106.4 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 3,466 um2, 20,213 cells
+   * - ``outline``, top setup repair at 115 ps, last hold repair at 9 ps (43b91fe)
+     - ``lcs_top``
+     - routed, finished
+     - +165.2 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 3,461 um2, 19,941 cells
+   * - ``part-hold-buffers``, sign-off slack and electrical checks of 43b91fe
+     - ``lcs_part``
+     - sign-off, ``--only slack,electrical``
+     - +49.0 ps
+     - 0
+     - +8.4 ps
+     -
+     -
+     -

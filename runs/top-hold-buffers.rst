@@ -82,13 +82,14 @@ Causes and fixes
 * **Padding on global routes.** With 15 ends missing on global routes, the
   repair there still inserted 651 buffers in the trial build, because it also
   pads ends that meet the margin (173 ends lay under 10 ps). The top now repairs only the
-  misses there (``route_hold_options``), and the repair on extracted wires
-  after detailed routing mends what routing moves: 297 buffers.
+  misses there (``route_hold_missed_only``), and the repair on extracted
+  wires after detailed routing mends what routing moves: 297 buffers.
 
-The partition's own flow is unchanged. Its clock tree showed the same SRAM
-group (328 ends) and the same padding on global routes (752 buffers for 6
-misses). Its 26,909 cells are near the planned 26,000 and its setup margin
-is the tighter one, so it was left as it is.
+The partition's own flow was left unchanged then, although its clock tree
+showed the same SRAM group (328 ends) and the same padding on global routes
+(752 buffers for 6 misses). Its count being near the planned 26,000 was given
+as the reason, which is not a cause. Release 1.1 takes its misses to their
+causes (runs/part-hold-buffers.rst).
 
 Result
 ------
@@ -118,7 +119,7 @@ a buffer on every port, since sign-off's electrical check had found
    * - Hold buffers
      - 4,082
      - 671
-   * - Noise cures over and into the partitions
+   * - The router's crosstalk repair on nets over and into the partitions
      - 3,219
      - 3,250
    * - Other repair
@@ -155,6 +156,21 @@ accept.
 What was not changed
 --------------------
 
-The noise cures, about 3,200 buffers that the router's repair puts on nets
-that run over or into the hardened partitions, stay. No sign-off check
-measures crosstalk, so nothing would show whether they can go.
+The router's crosstalk repair puts about 3,200 buffers on nets that run over
+or into the hardened partitions, and they stay. No analysis here can judge
+them. The partition's abstract blocks M1 to M6, so neither level's
+parasitics hold the coupling between the top's M7 nets and the partition's
+own wires, and the kit's Liberty holds no noise data. Crosstalk is therefore
+not analysed. In the recorded run of 5635132 the 3,250 such buffers drew
+0.105 mW (``scripts/cell_classes.py --power``).
+
+Release 1.1
+-----------
+
+Release 1.1 made the last repair on extracted wires mend only the ends under
+its margin at this level too, and aim at 9 ps, since the level must keep +7
+ps at sign-off; the repair there had padded 295 buffers. The top's setup
+repair aims at 115 ps, past the level's floor of +110 ps. On the smaller die
+of release 1.1 the top has 225 hold buffers (142 at the clock tree, 30 on
+global routes, 53 on extracted wires) and 2,883 crosstalk buffers
+(runs/part-hold-buffers.rst gives the partition's).
