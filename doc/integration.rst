@@ -2,7 +2,7 @@ Frigate-LCS integration notes
 =============================
 
 ``lcs_top`` is the leakage-path sounder of the radio chip, delivered as one
-hard macro of 493.56 x 246.78 um in ASAP7. It contains four copies of the
+hard macro of 487.08 x 243.54 um in ASAP7. It contains four copies of the
 hardened partition ``lcs_part`` in a 2 x 2 cluster on its west side, 45 SRAM
 macros and the top logic in the strip east of the cluster. It uses the metal
 layers M1 to M7 and takes its supply on M7 straps. You place it as a block,
@@ -594,9 +594,13 @@ the current state.
   estimates. Constraints derate SRAM delays by 10% instead of 5% for this. The
   SRAM cells of the GDS are empty.
 * The Liberty views hold no power data. Use the figures above.
-* The router adds about 3,250 buffers against noise on nets that run over or
-  into the partitions (``runs/top-hold-buffers.rst``). No crosstalk analysis
-  has been run, so nothing shows whether they are needed or enough.
+* The router's crosstalk repair adds about 2,900 buffers on nets that run
+  over or into the partitions (``runs/top-hold-buffers.rst``). Crosstalk is
+  not analysed. The partition's abstract blocks M1 to M6, so no parasitics
+  here hold the coupling between the top's M7 nets and the partition's own
+  wires, and the kit's Liberty has no noise data. Nothing therefore shows
+  whether these buffers are needed or enough, and your chip-level crosstalk
+  analysis should include the nets over the partitions.
 * The exponent field covers 0 to 16, as the specification does. A larger
   exponent lies outside it, and the sweep then caps its shift at 16. The
   whole-block testbench reaches exponents up to 6, and a unit bench covers 0

@@ -10,11 +10,11 @@ set clock_skew 30
 
 # Repair margins behind the tree
 # Setup repair aims 5 ps past the level's sign-off floor of +110 ps. The partitions keep their own hold margin for
-# flat timing, so the top keeps only a little until the repair on extracted wires, which aims past the level's
-# floor of +7 ps, since sign-off reads hold here within 1 ps of the flow.
+# flat timing, so the top keeps only a little until the repair on extracted wires. That one aims 4 ps past the
+# level's floor of +7 ps, because sign-off read a scan link here 2.4 ps under the flow's extraction.
 set setup_margin 115
 set hold_margin 3
-set eco_hold_margin 9
+set eco_hold_margin 11
 
 # Each SRAM's clock may move up to three tree levels earlier, where that helps hold at its inputs
 set sram_clock_levels 3
