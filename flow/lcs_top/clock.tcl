@@ -10,11 +10,12 @@ set clock_skew 30
 
 # Repair margins behind the tree
 # Setup repair aims 5 ps past the level's sign-off floor of +110 ps. The partitions keep their own hold margin for
-# flat timing, so the top keeps only a little until the repair on extracted wires. That one aims 4 ps past the
-# level's floor of +7 ps, because sign-off read a scan link here 2.4 ps under the flow's extraction.
+# flat timing, so the top keeps only a little until the repair on extracted wires. That one aims 10 ps past the
+# level's floor of +7 ps: in the recorded run of e079f32 sign-off read a scan link between two gated clusters of
+# u_seq at +4.4 ps where the flow's extraction read +11.6 ps, its capture clock 19 ps and its launch 11 ps later.
 set setup_margin 115
 set hold_margin 3
-set eco_hold_margin 11
+set eco_hold_margin 17
 
 # Each SRAM's clock may move up to three tree levels earlier, where that helps hold at its inputs
 set sram_clock_levels 3
