@@ -8,10 +8,13 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_skew 30
 
-# Each SRAM's clock may move up to three tree levels earlier, where that helps hold at its inputs
+# Each SRAM's clock may move one tree level earlier, where that helps hold at its inputs
 # The inputs miss hold against the macros' 50 ps hold time with 200 ps of setup in hand, and the read data
-# gains setup when the clock comes earlier.
-set sram_clock_levels 3
+# gains setup when the clock comes earlier. Three levels put the SRAMs' gates on nets high in the tree, whose
+# longer wires made every register 37 ps later at the tree stage (mean 257.6 ps, against 220.9 ps with no move);
+# the top then clocked its own registers later to match, in a tree that drew 0.07 mW more. One level keeps the
+# registers at 217 ps and leaves fewer hold buffers (176 against 228), since the registers' inputs lose less.
+set sram_clock_levels 1
 
 # Scan links ordered by clock arrival, in bins of 5 ps
 # A link within a bin keeps at least the flop's clock-to-output less its hold time, 5 ps and the margin in hand.
