@@ -922,53 +922,58 @@ made them.
      - Partition
      - Top
    * - Synthesis, some cells resized or merged later
-     - 22,160
-     - 13,447
+     - 22,231
+     - 13,464
    * - Clock trees
      - 766
-     - 907
+     - 1,013
    * - Hold repair (1.0: 2,524 and 671)
-     - 171
-     - 225
+     - 176
+     - 1,221
    * - Repair of slew, load and setup
-     - 1,440
-     - 2,175
+     - 1,325
+     - 2,225
    * - The router's crosstalk repair, on nets over and into the partitions at
        the top
-     - 7
-     - 2,883
+     - 10
+     - 2,924
    * - Port buffers
      - 79
-     - 292
+     - 295
    * - Scan chain ends
      - 9
      - 12
    * - Total
-     - 24,632
-     - 19,941
+     - 24,596
+     - 21,154
 
-The whole design holds 4 x 24,632 + 19,941 = 118,469 cells (release 1.0:
-128,602). Scan adds few cells, because the flops are swapped for their scan
-twins in place. The hold repair's cells are few once their causes are cured:
-scan links ordered by clock arrival, SRAMs clocked earlier, and hold repair
-that mends only the ends under its margin.
+The whole design holds 4 x 24,596 + 21,154 = 119,538 cells (release 1.0:
+128,602), counted on the release 1.1 layouts (commit d288adf). Scan adds few
+cells, because the flops are swapped for their scan twins in place. The
+partition's hold repair leaves few cells once their causes are cured: scan
+links ordered by clock arrival, SRAMs clocked one tree level earlier, and
+hold repair that mends only the ends under its margin. The top's last hold
+repair aims at 17 ps to cover the gap between the flow's extraction and
+sign-off's, and inserts most of the top's 1,221 (runs/top-hold-buffers.rst).
 
 The channels between the partitions are asked at 9.9 um, because the mirrored
 northern pair moves onto the routing tracks by up to 0.06 um when it is
 placed; they measure 9.912 um on the release 1.1 outline (9.936 um on 1.0's).
 
-Both drop shares are met on the released layouts (recorded sign-off runs of
-5635132, runs/signoff-record.rst). The partition drops 0.764% (VDD) and
-0.866% (VSS), the top 0.713% and 0.594%, each against its 1.0%, so the rails
-together reach 1.846% and 1.824% at 1.25 times full load against the 3%
-limit. The
-partition's worst cells lie around the block and chip buffers on its west
-edge, which draw 9.5 of its 21.7 mW with their SRAM counts and lie far from
-the nearest window of each net. The east edge of the eastern partitions is
-as far from a fed strap for one rail (33 to 40 um), so the drop maps are read
-at the east-edge port registers as well. Under the first split of 0.5% the
-partition missed its share, and no grid that still routed on this outline met
-it (runs/ir-sensitivity.rst).
+Both drop shares are met on the release 1.1 layouts (recorded sign-off runs
+of d288adf, runs/rails-drop.rst). The partition drops 0.886% (VDD) and
+0.806% (VSS), the top 0.491% and 0.375%, each against its 1.0%, so the rails
+together reach 1.722% and 1.476% at 1.25 times full load against the 3%
+limit (release 1.0: 1.846% and 1.824%). The top's M7 pairs repeat every
+5.4 um, since at 10.8 um the drop run's one load node of a partition could
+lie 2 um of M6 from the nearest strap of its net. The partition's worst cells
+lie around the block and chip buffers on its west edge, which draw 9.5 of
+its 21.7 mW with their SRAM counts and lie far from the nearest window of
+each net. The east edge of the eastern partitions is as far from a fed strap
+for one rail (33 to 40 um), so the drop maps are read at the east-edge port
+registers as well. Under the first split of 0.5% the partition missed its
+share, and no grid that still routed on the 1.0 outline met it
+(runs/ir-sensitivity.rst).
 
 RTL freeze
 ----------

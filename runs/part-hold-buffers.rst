@@ -63,7 +63,9 @@ Causes and fixes
   check is against the capturing clock. The cure is to clock each SRAM
   earlier, which spends setup at its inputs (at least +116 ps at SS before)
   and gives setup to its read data. Each SRAM's gate now moves up the tree a
-  level at a time, up to three, while the least of its margins rises, and
+  level at a time, up to a set number of levels (three in these trials, one
+  in the release; see `Release 1.1 as recorded`_), while the least of its
+  margins rises, and
   the margins now count hold from its outputs too: the first trial, which
   did not, moved the gates so far that 67 ends from SRAM outputs into
   registers missed instead. ``sram_clock_levels`` in
@@ -181,3 +183,124 @@ Not done
 The port flops were not moved onto earlier leaves, and the reorder bins were
 not tuned: 40 scan links still miss by up to 12.7 ps at the tree, within a
 bin, where the capture can be up to 5 ps later than the launch.
+
+Release 1.1 as recorded
+-----------------------
+
+The recorded run of 1624a23 showed what the three levels cost elsewhere. The
+SRAMs' gates hung on nets high in the tree, whose longer wires made every
+register of the partition later: 257.6 ps on average at the tree stage at
+SS, against 220.9 ps with no move (a trial with ``sram_clock_levels`` left
+out, which came to 1,062 hold buffers). The top balances its own registers
+against the partitions' insertion delay, so it clocked them later as well,
+and its tree drew 2.474 mW at the workload against 2.250 mW in release 1.0.
+Trials with one and two levels, each from a clean build of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM levels
+     - Registers' mean clock at SS (finished)
+     - Hold buffers
+     - Cells
+     - Flow's setup, hold
+   * - none
+     - 216.3 ps
+     - 1,062
+     - 25,502
+     - +34.8 ps, +9.1 ps
+   * - one
+     - 217.3 ps
+     - 176
+     - 24,596
+     - +39.9 ps, +9.1 ps
+   * - two
+     - 234.2 ps
+     - 201
+     - 24,655
+     - +19.2 ps, +9.2 ps
+   * - three (1624a23)
+     - 247.2 ps
+     - 228
+     - 24,689
+     - +35.7 ps, +9.3 ps
+
+One level is enough: it keeps the registers where they were and leaves the
+fewest hold buffers, because the registers' own inputs lose less margin when
+the tree above them is not slowed. Commit d288adf takes it. With one level the
+ten SRAMs of a partition moved one level up, and their margins at the tree
+stage (least over their pins, hold at FF against the 6 ps margin and setup at
+SS against the 5 ps margin, from ``build/lcs_part/cts.log``) went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Hold before, after
+     - Setup before, after
+   * - ``g_bank[0]``
+     - -16.8, +8.0 ps
+     - +183.5, +169.0 ps
+   * - ``g_bank[1]``
+     - -13.8, +16.3 ps
+     - +228.6, +232.1 ps
+   * - ``g_bank[2]``
+     - -7.0, +15.9 ps
+     - +173.3, +220.3 ps
+   * - ``g_bank[3]``
+     - -13.2, +15.3 ps
+     - +250.2, +235.3 ps
+   * - ``g_bank[4]``
+     - -7.6, +20.7 ps
+     - +257.3, +221.0 ps
+   * - ``g_bank[5]``
+     - -12.9, +10.7 ps
+     - +238.6, +237.7 ps
+   * - ``g_bank[6]``
+     - -16.3, +14.1 ps
+     - +270.9, +236.9 ps
+   * - ``g_bank[7]``
+     - -20.0, +13.4 ps
+     - +321.2, +314.7 ps
+   * - ``u_block_buffer``
+     - -13.2, +14.4 ps
+     - +120.6, +128.8 ps
+   * - ``u_chip_buffer``
+     - -0.8, +29.2 ps
+     - +237.3, +198.8 ps
+
+The move spent at most 38.5 ps of setup (``u_chip_buffer``); ``g_bank[2]``
+gained 47.0 ps, since its least setup margin lies on its read data. The
+least left is +128.8 ps (``u_block_buffer``).
+
+Misses before each hold repair of the release build
+(``hold_classes_cts.txt`` and ``hold_classes_route.txt``), and the buffers
+each repair inserted (the router's log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Ends under the margin
+     - Buffers
+   * - At the clock tree (6 ps)
+     - 63: registers into scan inputs 54 (177.9 ps in all, worst 15.4
+       ps), input ports into registers 8 (157.6 ps, worst 37.0 ps), scan
+       into scan 1
+     - 126
+   * - On global routes (6 ps, misses only)
+     - 21: registers into scan inputs 13, input ports 6, registers into
+       registers 2
+     - 31
+   * - On extracted wires (9 ps, misses only)
+     - 24
+     - 19
+   * - In the routed partition
+     -
+     - 176
+
+The remaining classes are the scan links within a reorder bin (a capture up
+to 5 ps later than its launch), the eight input-port flops of the plan's
+budget, and the few ends that routing takes under the margin. No register
+into an SRAM pin misses. The partition's figures at sign-off are in the
+README.

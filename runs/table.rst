@@ -407,3 +407,102 @@ and without fillers, with the utilization of the core.
      -
      -
      -
+   * - ``signoff-record``, clean ``make signoff --record`` of e079f32, stopped in the project checks
+     - ``lcs_part``
+     - sign-off, PASS
+     - +48.9 ps
+     - 0
+     - +9.1 ps
+     -
+     - drc passed
+     - 4,009 um2, 56.3%, 24,689 cells
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +127.4 ps
+     - 0
+     - +4.4 ps, under the +7 ps floor
+     -
+     - drc passed
+     - 3,371 um2, 20,316 cells
+   * - ``signoff-record``, top's last hold repair at 17 ps (c6993bb)
+     - ``lcs_top``
+     - sign-off, ``--only slack,electrical``
+     - +127.9 ps
+     - 0
+     - +9.3 ps
+     -
+     -
+     - 21,051 cells
+   * - ``rails-drop``, top's M7 pairs every 5.4 um (1624a23)
+     - ``lcs_top``
+     - sign-off, ``--only slack,electrical,grid,routing`` and ``--only ir``
+     - +126.5 ps
+     - 0
+     - +10.5 ps
+     - 4 tracks on 4 edges after global routing's rounds, as at 10.8 um; 2 nets give up their wire rules
+     - 0
+     - 21,088 cells; VDD drop 0.643%
+   * - ``signoff-record``, clean ``make signoff --record`` of 1624a23
+     - ``lcs_part``
+     - sign-off, PASS
+     - +48.9 ps
+     - 0
+     - +9.1 ps
+     -
+     - drc passed
+     - 4,009 um2, 56.3%, 24,689 cells
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +126.5 ps
+     - 0
+     - +10.5 ps
+     -
+     - drc passed
+     - 3,434 um2, 21,088 cells; VDD drop 0.643%
+   * - ``part-hold-buffers``, no SRAM clock moved
+     - ``lcs_part``
+     - routed, finished
+     - +34.8 ps
+     - 0
+     - +9.1 ps
+     -
+     -
+     - 25,502 cells, 1,062 hold buffers
+   * - ``part-hold-buffers``, SRAM clocks one level up
+     - ``lcs_part``
+     - routed, finished
+     - +39.9 ps
+     - 0
+     - +9.1 ps
+     -
+     -
+     - 24,596 cells, 176 hold buffers
+   * - ``part-hold-buffers``, SRAM clocks up to two levels up
+     - ``lcs_part``
+     - routed, finished
+     - +19.2 ps
+     - 0
+     - +9.2 ps
+     -
+     -
+     - 24,655 cells, 201 hold buffers
+   * - ``signoff-record``, clean ``make signoff --record`` of d288adf (release 1.1 layouts)
+     - ``lcs_part``
+     - sign-off, PASS
+     - +46.1 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - drc passed
+     - 4,000 um2, 56.2%, 24,596 cells
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +162.4 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - drc passed
+     - 3,462 um2, 21,154 cells

@@ -168,9 +168,22 @@ Release 1.1
 -----------
 
 Release 1.1 made the last repair on extracted wires mend only the ends under
-its margin at this level too, and aim at 9 ps, since the level must keep +7
-ps at sign-off; the repair there had padded 295 buffers. The top's setup
-repair aims at 115 ps, past the level's floor of +110 ps. On the smaller die
-of release 1.1 the top has 225 hold buffers (142 at the clock tree, 30 on
-global routes, 53 on extracted wires) and 2,883 crosstalk buffers
-(runs/part-hold-buffers.rst gives the partition's).
+its margin at this level too; padding the others had cost 295 buffers. Its
+margin was first set to 9 and then 11 ps, since the level must keep +7 ps at
+sign-off. The recorded run of e079f32 then read +4.4 ps at FF on a scan link
+between two gated clusters of ``u_seq`` (``stat_cycles_q[0][2]`` into
+``stat_cycles_q[1][0]``), which the flow's extraction read at +11.6 ps:
+sign-off put the launch clock 11 ps and the capture clock 19 ps later than
+the flow did. The margin is now 17 ps, 10 ps past the floor (c6993bb). That
+repair mends 949 ends and inserts 970 buffers, the most of any hold repair
+in the design: on the flow's extraction of the e079f32 layout 757 ends of
+the top lay under 17 ps at FF, and 1 under 11 ps. The cause of the gap between the two extractions
+was not found.
+
+The top's setup repair aims at 115 ps, past the level's floor of +110 ps.
+On the release 1.1 layout (d288adf) the top holds, by
+``scripts/cell_classes.py``, 1,221 hold buffers (202 at the clock tree, 49
+on global routes, 970 on extracted wires, from the router's log) and 2,924
+buffers of the router's crosstalk repair, which drew 0.092 mW at the
+workload in sign-off's power run. runs/part-hold-buffers.rst gives the
+partition's.
