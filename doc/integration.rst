@@ -11,16 +11,14 @@ and the register port, and feed its M7 straps from the bumps. What is seen at
 the ports and in the registers is given in the interface specification, and
 these notes repeat only what you need to bring the block up.
 
-Both levels are signed off. The figures below come from the clean ``make
-signoff`` of commit 5635132, whose whole sign-off runs gave SIGNOFF PASS at
+These notes describe release 1.1. Its figures come from the clean ``make
+signoff`` of commit d288adf, whose whole sign-off runs gave SIGNOFF PASS at
 both levels and were recorded (``runs/signoff-record.rst``,
 ``runs/signoff.csv``), and from the project's power, scan, memory-test and
-flat-timing checks of the same run. The top in them carries the RTL fixes of
-the design review's findings W1 to W5 and far fewer hold buffers
-(``runs/top-hold-buffers.rst``); the partition's layout is the one recorded on
-21 Dec. Each figure names its run. The kit's SRAM views are typical-only, so
-every figure that rests on them, or on a partition's abstract, is an
-estimate.
+flat-timing checks of the same run; the README gives the verdicts of the
+release run. Each figure names its run. The kit's SRAM views are
+typical-only, so every figure that rests on them, or on a partition's
+abstract, is an estimate.
 
 Hand-off views
 --------------
@@ -91,17 +89,16 @@ The views were checked as follows.
   each mode at each corner back in a fresh session from the hand-off folder,
   the kit's libraries and the copies above. It fails if any driver with a
   load lacks parasitics, and it holds the worst setup and hold slack to
-  those of the level's sign-off run within 1 ps. On the partition all 12
-  comparisons read back within 0.01 ps of the recorded sign-off run, and so did
-  the top's 12 in the clean ``make signoff`` of 5635132.
+  those of the level's sign-off run within 1 ps. In the clean ``make
+  signoff`` of d288adf all 24 comparisons of both levels read back within
+  0.01 ps of its sign-off runs.
 * The top's sign-off run times the partitions through the partition's GDS,
   LEF and three Liberty views in ``build/lcs_part/``, of which the hand-off
   files are copies. In the recorded top run its ``macros``, ``sdc`` and
   ``slack`` checks passed in both modes at the slow, typical and fast
   corners. Flat timing of both levels (``make flat-timing``) confirmed the
-  sum on ``core_clk``, with setup +24.6 ps and hold +1.8 ps on the recorded
-  layouts, and +24.6 ps and +8.1 ps with the rebuilt top
-  (``runs/top-hold-buffers.rst``).
+  sum on ``core_clk``, with setup +39.9 ps and hold +8.2 ps in the same
+  run.
 * The sign-off command's ``rebuilt`` check was not applicable in the recorded
   runs, because the project commits no views for it to compare. Instead, a
   clean rebuild from a fresh clone (``make signoff`` then ``make views``,
@@ -184,10 +181,9 @@ over the block on M8 and above only.
 Supply connection
 -----------------
 
-The block's supply pins are its M7 straps. Each net has 47 straps, 0.544 um
-wide, running the full height of the block: 46 on a 10.8 um pitch (VDD from x
-= 2.368 um, VSS from x = 1.728 um) and one pair in the channel between the
-western and eastern partitions (VDD at x = 181.76 um, VSS at x = 182.40 um).
+The block's supply pins are its M7 straps. Each net has 90 straps, 0.544 um
+wide, running the full height of the block on a 5.4 um pitch, with left
+edges from x = 2.368 um (VDD) and x = 1.728 um (VSS).
 The M1, M2, M5 and M6 shapes that the abstract also lists under VDD and VSS
 are the ends of the block's own rails where they meet its outline. Your grid
 meets the block on M7 only, through vias from M8.
@@ -196,7 +192,7 @@ The drop figures assume the package's bumps on a 50 um grid, offset 25 um
 from the block's south-west corner, with VDD and VSS in a checkerboard. Each
 bump feeds the M7 straps under a 20 um square centred on it, which gives
 10 x 5 = 50 bumps over the block. The top's recorded sign-off run takes those
-squares as ideal supplies (423 VDD and 450 VSS points). If your bumps or your
+squares as ideal supplies (837 VDD and 846 VSS points). If your bumps or your
 grid above M7 feed the straps at other places, the block's drop figures no
 longer hold and must be run again on your feed points.
 
@@ -344,11 +340,10 @@ test but before its answer is back, the command counts as refused, although
 you should therefore judge a command by its refusal flag.
 
 The timing views carry the clock insertion delay of each pin. For
-``core_clk`` it was 403.4 ps at the slow corner, with 24.0 ps of skew, in the
-recorded sign-off run of 21 Dec (``runs/signoff-record.rst``). For the
-rebuilt top of 5635132 the sign-off run gives 469.5 ps at the slow corner
-with 17.4 ps of skew, and flat timing puts the top's registers at 437.3 to
-461.9 ps and the partitions' 12.0 to 23.8 ps earlier on average.
+``core_clk`` the recorded sign-off run of d288adf gives 441.8 ps at the slow
+corner with 18.1 ps of skew (``runs/signoff-record.rst``), and flat timing
+puts the top's registers at 420.4 to 436.1 ps and the partitions' 1.3 to
+12.8 ps earlier on average.
 
 Port budgets
 ------------
@@ -407,12 +402,11 @@ minimum is 0 ps, so the block itself closes hold at its ports.
      - 3.0 ns
      - ``shift``
 
-In the recorded sign-off run the top met every budget in ``func`` at the slow,
-typical and fast corners. The worst output path was ``mat_last``, with
-+329.7 ps of setup slack at the slow corner (``runs/signoff-record.rst``). For
-the rebuilt top of 5635132 the sign-off run gives 469.5 ps at the slow corner
-with 17.4 ps of skew, and flat timing puts the top's registers at 437.3 to
-461.9 ps and the partitions' 12.0 to 23.8 ps earlier on average. ``scan_en`` is held low in
+In the recorded sign-off run of d288adf the top met every budget in ``func``
+at the slow, typical and fast corners. The worst output path was
+``mat_last``, with +297.1 ps of setup slack at the slow corner, and the
+least output hold +34.2 ps at the fast corner on ``mat_data[62]``
+(``runs/signoff-record.rst``). ``scan_en`` is held low in
 ``func``. The three resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the
 other two) from the pin to their synchronizers and have no hold check.
 
@@ -449,9 +443,8 @@ The block has three power states that you choose through the register port.
 The specification limits standard-cell power to 15% of full load in idle and
 60% with half the antennas, with no SRAM enabled in idle and the accumulator
 banks enabled in at most 8% of full-load cycles. The figures below are
-generated by ``scripts/power_figures.py`` from the recorded runs on the
-layouts of 21 Dec, and ``make signoff`` generates them again from its own
-runs.
+generated by ``scripts/power_figures.py`` from the recorded runs of
+d288adf, and ``make signoff`` generates them again from its own runs.
 
 .. include:: power_figures.rst
 
@@ -594,7 +587,7 @@ the current state.
   estimates. Constraints derate SRAM delays by 10% instead of 5% for this. The
   SRAM cells of the GDS are empty.
 * The Liberty views hold no power data. Use the figures above.
-* The router's crosstalk repair adds about 2,900 buffers on nets that run
+* The router's crosstalk repair adds 2,924 buffers on nets that run
   over or into the partitions (``runs/top-hold-buffers.rst``). Crosstalk is
   not analysed. The partition's abstract blocks M1 to M6, so no parasitics
   here hold the coupling between the top's M7 nets and the partition's own

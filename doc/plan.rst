@@ -546,11 +546,15 @@ insertion delay, and flat timing across the hierarchy confirms it.
 
 An SRAM holds its inputs for 50 ps after its clock (55 ps with the derate of
 its typical-only view), longer than a register and a gate in front of it
-take. Each SRAM is clocked through its wrapper's gate, and at both levels the
-flow moves that gate up the tree, at most three levels, while that raises
-the least of the SRAM's hold and setup margins at its inputs and outputs. In
-the partition this spends 21 to 106 ps of the SRAMs' input setup at SS and
-leaves them at least +77 ps, in place of about 1,770 hold buffers.
+take. Each SRAM is clocked through its wrapper's gate, and the flow moves
+that gate up the tree while that raises the least of the SRAM's hold and
+setup margins at its inputs and outputs: at most three levels at the top,
+and one in the partition. In the partition three levels made every register
+37 ps later, because the gates then hung on long nets high in the tree, and
+the top delayed its own registers to match. One level spends at most 38.5 ps
+of an SRAM's setup at SS, leaves each SRAM at least +128.8 ps, and leaves
+176 hold buffers in the partition, against 2,524 in release 1.0
+(runs/part-hold-buffers.rst).
 
 Scan chains are ordered by clock arrival once the tree is built, so that a
 link between two gated clusters never launches ahead of its capture clock
@@ -905,7 +909,7 @@ buffers were cut at their causes (runs/outline.rst):
      - 56.2%
    * - ``lcs_top``
      - 493.56 x 246.78 um, 121,800.7 um2
-     - 487.08 x 243.54 um, 118,623.4 um2
+     - 487.08 x 243.54 um, 118,623.5 um2
      - partitions and macros 78.5%, own cells 2.9%
 
 The requirements estimate 26,000 cells for a partition and 15,000 for the

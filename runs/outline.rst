@@ -76,7 +76,7 @@ of sites (1.5 x 0.54 um = 15 x 0.054 um), so only the row count was chosen. The 
 one lies nearer 56% and was taken.
 
 The top follows at 2:1. The die is 2 x 116.64 + 10.26 = 243.54 um tall, the
-channel asked at 9.9 um as before, and 487.08 um wide, 118,623.4 um2 against
+channel asked at 9.9 um as before, and 487.08 um wide, 118,623.5 um2 against
 121,800.7 um2. The top region east of the cluster is 127.26 um wide, of which
 the matrix columns take 116.5 um. The die is therefore bound by the
 partitions' outline and the channel, through the 2:1 ratio, and not by the
@@ -108,8 +108,16 @@ overflow.
      - +36.4 ps, +9.2 ps
      - 487.08 x 243.54 um
      - +165.2 ps, +9.1 ps
+   * - 174.96 x 116.64 um (release 1.1 layouts, d288adf)
+     - 56.2%
+     - +39.9 ps, +9.1 ps
+     - 487.08 x 243.54 um
+     - +164.8 ps, +16.3 ps
 
 On the first top trial of the new outline, with setup repair aimed at 5 ps,
 the worst top path came to +106.4 ps (``u_seq.overrun_count`` into the
 enable of a clock gate clocked 107 ps ahead of it), under the level's floor
-of +110 ps. The top's setup repair now aims at 115 ps.
+of +110 ps. The top's setup repair now aims at 115 ps. In the recorded
+sign-off runs of d288adf the partition reads +46.1 ps and +8.4 ps and the
+top +162.4 ps and +8.8 ps (runs/signoff-record.rst); the top's flow hold of
++16.3 ps comes from its last hold repair at 17 ps (runs/top-hold-buffers.rst).

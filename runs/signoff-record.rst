@@ -1,8 +1,122 @@
 Recorded sign-off runs
 ======================
 
+Release 1.1: clean make signoff with the record
+-----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8`` ran in a
+fresh clone of commit d288adf, beside the folder that holds the locked
+limits, with an empty build. It rebuilt both levels from the RTL to GDS, ran
+the sign-off command on each with ``--record`` in the default folders, and
+then every project check. It took 68 minutes, with nothing else on the
+machine, and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS lcs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   PASS  lock    3 of 3 items passed
+   N/A   record  19 figures were written to runs/signoff.csv, not compared      (lcs_part; 20 for lcs_top)
+   PASS  ir      drop/VDD 0.88629 % (at most 1), 6.2 mV at u_block_buffer.u_mem (8.36, 58.224)             lcs_part
+                 drop/VSS 0.80557 % (at most 1), 5.64 mV at clkbuf_leaf_6_core_clk (26.46, 82.08)
+   PASS  ir      drop/VDD 0.49143 % (at most 1), 3.44 mV at clkbuf_leaf_66_core_clk (364.716, 137.97)      lcs_top
+                 drop/VSS 0.37486 % (at most 1), 2.62 mV at clkbuf_leaf_9_core_clk (219.186, 118.8)
+   PASS  goals   die_area_um2 20407 (at most 20979); bench_block_cycles 8514 (at most 9000)             lcs_part
+   PASS  goals   bench_block_cycles 8514 (at most 9000); die_area_um2 1.1862e+05 (at most 1.218e+05)   lcs_top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lcs_part``
+     - ``lcs_top``
+   * - Setup slack, worst mode and corner
+     - +46.1 ps
+     - +162.4 ps
+   * - Hold slack, worst mode and corner
+     - +8.4 ps
+     - +8.8 ps
+   * - Clock latency, skew, slew at the slow corner
+     - 218.8 ps, 22.6 ps, 24.9 ps
+     - 441.8 ps, 18.1 ps, 30.3 ps
+   * - Port skew
+     - 12.2 ps
+     - 7.4 ps
+   * - Cells placed, utilization
+     - 24,596, 56.2%
+     - 21,154, 81.5% with the partitions and SRAMs
+   * - Power at the workload, SRAM counts included
+     - 21.74 mW
+     - 91.68 mW with the four partitions
+   * - Static drop, VDD and VSS (share 1.0% each)
+     - 0.886% and 0.806%
+     - 0.491% and 0.375%
+   * - Lines, branches covered
+     - 98.8%, 98.3%
+     - 99.3%, 99.2%
+   * - Mutants caught, all and control logic
+     - 28 of 30, 18 of 20
+     - 27 of 30, 17 of 20
+   * - Router markers, DRC markers judged
+     - 0, 0
+     - 0, 0
+   * - Block cycles
+     - 8,514
+     - 8,514
+
+The project's checks in the same run, in ``make signoff`` order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-final``
+     - pass: utilization 56.2%, channels 9.912 um, SLVT 11.7% and 11.1%,
+       flops behind gates 97.8% and 94.3%
+   * - ``equiv-final``
+     - both routed netlists equivalent to the RTL (9 s and 6 s)
+   * - ``scan-sim``, ``xcheck``
+     - pass (37 and 3 cases), each with its faulty cases failing as they
+       should
+   * - ``flat-timing``
+     - pass in both modes at both corners; ``core_clk`` setup +39.9 ps, hold
+       +8.2 ps; registers of both levels 404.7 to 436.2 ps at SS
+   * - ``power``
+     - power-sram, power-cells, power-ir and power-mbist passed (idle 6.5%,
+       half 53.5%, rails at 1.25 times 1.722% VDD and 1.476% VSS)
+   * - ``mbist-final``
+     - pass: each macro type's fault read exactly its ``BIST_RESULT`` bit,
+       and the good case 000
+   * - ``views``
+     - pass: every hand-off SDC plain, and all 24 read-backs within 0.01 ps
+       of the sign-off runs (271 s)
+   * - ``power-figures``, ``worst-paths``
+     - wrote ``doc/power_figures.rst`` and ``runs/worst-paths.rst``
+
+``make records-test`` then passed its 17 cases on the same build.
+
+Earlier record runs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **e079f32**, stopped in the project checks. Both levels passed, but the
+  top's hold read +4.4 ps at FF, under the release's +7 ps, on a scan link
+  that the flow read at +11.6 ps (runs/top-hold-buffers.rst). Commit c6993bb
+  set the top's last hold repair to 17 ps; its clean record run was stopped
+  in the top's sign-off when the drop analysis of runs/rails-drop.rst
+  led to a new top.
+* **1624a23**, complete, every step passing: partition +48.9 ps and +9.1 ps,
+  top +126.5 ps and +10.5 ps, drops 0.888%/0.790% and 0.643%/0.496%. Its
+  ``make power`` put idle at 6.8% (3.17 mW) and the top's clock tree at
+  2.474 mW, which led to d288adf (runs/part-hold-buffers.rst,
+  runs/power-1.1.rst).
+
+Release 1.0
+-----------
+
 Clean make signoff with the record
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8`` ran in a
 fresh clone of commit 5635132 with an empty build. It rebuilt both levels from
@@ -117,8 +231,8 @@ six cases (each macro type's fault read exactly its ``BIST_RESULT`` bit, and
 the good case 000), ``make power-mbist`` passed, and a case list with a wrong
 expectation failed.
 
-Release runs
-------------
+Release run
+~~~~~~~~~~~
 
 With the figures of the clean run committed in ``runs/signoff.csv`` (9f8a58e)
 and the memory-test script mended, ``make signoff SIGNOFF_FLAGS=--release
@@ -161,7 +275,7 @@ This is the run that signs off both levels: one ``make signoff`` from a clean
 checkout with SIGNOFF PASS at both levels and every project script passing.
 
 Earlier recorded runs
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The layouts of commit 6f715e9 were recorded on 21 December with the drop
 shares then in force, 0.5% in the partition and 1.5% at the top. The
