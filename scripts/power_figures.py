@@ -97,6 +97,7 @@ def read_signoff(folder, level, recorded):
         "ir_status": ir_status,
         "applied_limit": applied.pop(),
         "gds": (report.get("inputs") or {}).get(f"build/{level}/final.gds"),
+        "def": (report.get("inputs") or {}).get(f"build/{level}/final.def"),
         "partition_gds": (report.get("inputs") or {}).get("build/lcs_part/final.gds"),
     }
     run["naming"], run["differences"], run["compared"] = compare_recorded(report, path, level, recorded)
@@ -357,12 +358,13 @@ def write_document(path, runs, cells, srams, shares, draw, sources, layouts, rec
     # Sources
     out += ["Sources", "~~~~~~~", "",
             "No commit is recorded with a sign-off run, so each run is named by its own",
-            "figures and the digest of the layout that it read. Every figure that",
+            "figures and the digest of the routed DEF that it read; the GDS holds the time",
+            "it was written, so its digest changes with every build. Every figure that",
             f"``{recorded}`` records for a level is compared with the run's report,",
             "at the six significant digits that the file keeps.", ""]
     rows = []
     for level, run in (("lcs_part", part), ("lcs_top", top)):
-        layout = f"layout ``{run['gds'][:12]}``" if run["gds"] else "no layout digest"
+        layout = f"DEF ``{run['def'][:12]}``" if run["def"] else "no DEF digest"
         if run["differences"]:
             against = f"differs from ``{recorded}`` in {'; '.join(run['differences'])}"
         else:
