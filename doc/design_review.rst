@@ -388,10 +388,14 @@ against what the build and the repository show. Four faults were found.
        of its inputs, so every whole run left a committed file changed
        although no figure moved.
      - minor
-     - The power tables name each source run by its figures and its layout's
-       digest, and the file depends on nothing else.
-     - ``make records-test`` (two runs compared byte for byte), a clean
-       checkout after the release run
+     - The power tables name each source run by its figures and its routed
+       DEF's digest, and the file depends on nothing else. The release run of
+       1.1 showed that the GDS's digest, used first, changes with every
+       build, since the GDS holds the time it was written; ddfe571 takes the
+       DEF's.
+     - ``make records-test`` (two runs on one build compared byte for byte);
+       ``make power-figures`` on the record and release builds of 1.1, byte
+       for byte the same (runs/signoff-record.rst)
 
 Review of the area-recovery plan
 --------------------------------

@@ -97,6 +97,49 @@ The project's checks in the same run, in ``make signoff`` order:
 
 ``make records-test`` then passed its 17 cases on the same build.
 
+Release run of 1.1
+~~~~~~~~~~~~~~~~~~
+
+With the figures of the clean run committed in ``runs/signoff.csv``
+(0ce53cd), ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 THREADS=8``
+ran in the project's own checkout at commit 0ce53cd, with no uncommitted
+change and ``build/`` pointing to an empty folder. It rebuilt both levels from
+the RTL, ran the sign-off command on each with ``--release`` in the default
+folders, and then every project check. It took 72 minutes, with a CI trial
+on the machine for 16 of them, and ended with exit 0:
+
+.. code-block:: text
+
+   signoff run signoff/lcs_part.toml -j 12 --release
+   PASS  lock    3 of 3 items passed
+   PASS  record  21 of 21 items passed
+   SIGNOFF PASS lcs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/lcs_top.toml -j 12 --release
+   PASS  lock    3 of 3 items passed
+   PASS  levels  1 of 1 items passed
+   PASS  record  22 of 22 items passed
+   SIGNOFF PASS lcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   floorplan: PASS, 0 checks failed                 (check-final, both levels)
+   netlist: PASS, 0 checks failed                   (check-final, both levels)
+   37 passed, 0 failed                              (scan-sim, with its faulty cases)
+   3 passed, 0 failed                               (xcheck, with its faulty case)
+   flat timing: PASS, 23 s
+   VDD at 1.25 times  1.25 x (0.886 + 0.491) = 1.722% (at most 3%)  ok
+   VSS at 1.25 times  1.25 x (0.806 + 0.375) = 1.476% (at most 3%)  ok
+   mbist: routed netlists: PASS, 0 checks failed    (power-mbist, and mbist-final with five faulty macros)
+   views-check: PASS, 244 s
+
+Every figure equals that of the recorded run: the flow rebuilt the same
+routed DEFs (the same digests in both runs' reports). Afterwards ``git
+status`` showed one file changed, ``doc/power_figures.rst``, in the two
+layout digests of its source table only. The GDS holds the time it was
+written, so its digest differs between any two builds. Commit ddfe571 names
+the runs by the routed DEF's digest instead; ``make power-figures`` then
+wrote the same file byte for byte from the record build and the release
+build, and ``make records-test`` passed its 17 cases. The release run was
+not repeated after that commit.
+
 Earlier record runs of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

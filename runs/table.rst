@@ -506,3 +506,21 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - 3,462 um2, 21,154 cells
+   * - ``signoff-record``, release run of 0ce53cd (release 1.1), ``--release``
+     - ``lcs_part``
+     - sign-off, PASS
+     - +46.1 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - drc passed
+     - 4,000 um2, 56.2%, 24,596 cells
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +162.4 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - drc passed
+     - 3,462 um2, 21,154 cells
