@@ -24,3 +24,11 @@ set sram_clock_levels 3
 # By default it also pads ends that meet the margin, which cost about 650 buffers here for 15 ends that missed.
 # The repair on extracted wires after detailed routing mends any end that routing takes under the margin.
 set route_hold_missed_only 1
+
+# Up to 14 sinks for each buffer at the lowest level of the tree
+# Left to itself the tree builder filled the leaf clusters of core_clk to 7 sinks, mostly clock gates 7 to 13 um
+# apart, so the tree had 90 buffers at its leaf level and drew 2.40 mW at the workload (release 1.0: 73 buffers,
+# 2.25 mW), which raised idle power 6.6% over release 1.0. Twice the count gave 51 buffers that drive only sinks,
+# against 74, and cut the top's standard-cell power at the workload from 3.57 to 3.26 mW. The partition keeps its
+# own clusters: 14 there took its setup in the flow from +39.9 to +19.2 ps, under the level's sign-off floor.
+set clock_cluster_size 14

@@ -9,7 +9,11 @@ set db_block [ord::get_db_block]
 
 # Build the tree
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
+# A level may set how many sinks, and over what span, one buffer at the lowest level of the tree drives
+set cluster_options {}
+if {[info exists clock_cluster_size]} { lappend cluster_options -sink_clustering_size $clock_cluster_size }
+if {[info exists clock_cluster_diameter]} { lappend cluster_options -sink_clustering_max_diameter $clock_cluster_diameter }
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew {*}$cluster_options
 
 # Read the constraints again, so that the port budgets count from the built tree
 set clock_tree_built 1
