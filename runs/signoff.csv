@@ -25,16 +25,16 @@ lcs_top,bench_idle_end_ns,22161.9
 lcs_top,bench_idle_start_ns,1661.9
 lcs_top,bench_load_end_ns,67401.9
 lcs_top,bench_load_start_ns,34061.9
-lcs_top,cell_area_um2,3461.79
+lcs_top,cell_area_um2,3422.87
 lcs_top,core_area_um2,118623
 lcs_top,die_area_um2,118623
 lcs_top,excepted_endpoints,4446
 lcs_top,exceptions,40
-lcs_top,hold_slack_ns,0.008765
+lcs_top,hold_slack_ns,0.014894
 lcs_top,max_delays_ns,2.888
 lcs_top,period_ns,0.888888
-lcs_top,power_mw,91.676
-lcs_top,setup_slack_ns,0.162402
+lcs_top,power_mw,91.3757
+lcs_top,setup_slack_ns,0.156509
 lcs_top,synth_cells,13530
 lcs_top,timed_endpoints,23750
-lcs_top,wire_length_um,284353
+lcs_top,wire_length_um,284200
