@@ -108,16 +108,24 @@ overflow.
      - +36.4 ps, +9.2 ps
      - 487.08 x 243.54 um
      - +165.2 ps, +9.1 ps
-   * - 174.96 x 116.64 um (release 1.1 layouts, d288adf)
+   * - 174.96 x 116.64 um (first build of release 1.1, d288adf)
      - 56.2%
      - +39.9 ps, +9.1 ps
      - 487.08 x 243.54 um
      - +164.8 ps, +16.3 ps
+   * - 174.96 x 116.64 um (release 1.1 layouts, ac3dfc5)
+     - 56.2%
+     - +39.9 ps, +9.1 ps
+     - 487.08 x 243.54 um
+     - +153.0 ps, +16.5 ps
 
 On the first top trial of the new outline, with setup repair aimed at 5 ps,
 the worst top path came to +106.4 ps (``u_seq.overrun_count`` into the
 enable of a clock gate clocked 107 ps ahead of it), under the level's floor
 of +110 ps. The top's setup repair now aims at 115 ps. In the recorded
 sign-off runs of d288adf the partition reads +46.1 ps and +8.4 ps and the
-top +162.4 ps and +8.8 ps (runs/signoff-record.rst); the top's flow hold of
-+16.3 ps comes from its last hold repair at 17 ps (runs/top-hold-buffers.rst).
+top +162.4 ps and +8.8 ps, and in those of ac3dfc5, whose top tree has
+larger leaf clusters, the top reads +156.5 ps and +14.9 ps with the
+partition unchanged (runs/signoff-record.rst); the top's flow hold of +16.3
+and +16.5 ps comes from its last hold repair at 17 ps
+(runs/top-hold-buffers.rst).

@@ -166,9 +166,21 @@ cell. The recorded runs of d288adf read:
      - -19.1%
 
 Both rails are lower than in release 1.0, and each level is within its 1.0%
-share. The top's worst cells are now leaf buffers of its own clock tree
+share. The top's worst cells were then leaf buffers of its own clock tree
 (``clkbuf_leaf_66_core_clk`` at (364.716, 137.97) for VDD and
 ``clkbuf_leaf_9_core_clk`` at (219.186, 118.8) for VSS), and the partition's
 worst VDD node lies at its block buffer on the west edge. The partition's own
 figure rose with the worst alignment that its outline gives, and is not
 improved here.
+
+Commit ac3dfc5, release 1.1's layout, lets the top's leaf buffers drive up
+to 14 sinks, for power (runs/power-1.1.rst). Its recorded runs read the top
+at 0.495% (VDD) and 0.356% (VSS), with the partition unchanged, so the rails
+at 1.25 times reach 1.25 x (0.886 + 0.495) = 1.727% and 1.25 x (0.806 +
+0.356) = 1.452%, -6.4% and -20.4% against release 1.0. The top's worst
+cells now lie in the top region east of the cluster, at a buffer behind a
+clock gate of the matrix store (``clkbuf_0_u_matrix_store__1551_`` at
+(406.404, 78.57)) for VDD and at ``clkbuf_leaf_15_core_clk`` (408.348,
+78.84) for VSS. The partitions' load nodes read 0.224% to 0.435% on VDD and
+0.178% to 0.251% on VSS (``scripts/ir_nodes.py`` on the top's ``ir``
+folder).

@@ -5,6 +5,147 @@ Release 1.1: clean make signoff with the record
 -----------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8`` ran in a
+fresh clone of commit ac3dfc5, beside the folder that holds the locked
+limits, with an empty build. Commit ac3dfc5 lets the top's clock-tree leaf
+buffers drive up to 14 sinks (runs/power-1.1.rst); the partition's layout
+is that of d288adf (below), and its figures came out the same. The run
+rebuilt both levels from the RTL to GDS, ran the sign-off command on each
+with ``--record`` in the default folders, and then every project check. It
+took 51 minutes, with nothing else on the machine, and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS lcs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   PASS  lock    3 of 3 items passed
+   N/A   record  19 figures were written to runs/signoff.csv, not compared      (lcs_part; 20 for lcs_top)
+   PASS  ir      drop/VDD 0.88629 % (at most 1), 6.2 mV at u_block_buffer.u_mem (8.36, 58.224)             lcs_part
+                 drop/VSS 0.80557 % (at most 1), 5.64 mV at clkbuf_leaf_6_core_clk (26.46, 82.08)
+   PASS  ir      drop/VDD 0.49529 % (at most 1), 3.47 mV at clkbuf_0_u_matrix_store__1551_ (406.404, 78.57)  lcs_top
+                 drop/VSS 0.35571 % (at most 1), 2.49 mV at clkbuf_leaf_15_core_clk (408.348, 78.84)
+   PASS  goals   die_area_um2 20407 (at most 20979); bench_block_cycles 8514 (at most 9000)             lcs_part
+   PASS  goals   bench_block_cycles 8514 (at most 9000); die_area_um2 1.1862e+05 (at most 1.218e+05)   lcs_top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lcs_part``
+     - ``lcs_top``
+   * - Setup slack, worst mode and corner
+     - +46.1 ps
+     - +156.5 ps
+   * - Hold slack, worst mode and corner
+     - +8.4 ps
+     - +14.9 ps
+   * - Clock latency, skew, slew at the slow corner
+     - 218.8 ps, 22.6 ps, 24.9 ps
+     - 399.7 ps, 23.5 ps, 32.3 ps
+   * - Port skew
+     - 12.2 ps
+     - 9.2 ps
+   * - Cells placed, utilization
+     - 24,596, 56.2%
+     - 20,836, 81.5% with the partitions and SRAMs
+   * - Power at the workload, SRAM counts included
+     - 21.74 mW
+     - 91.38 mW with the four partitions
+   * - Static drop, VDD and VSS (share 1.0% each)
+     - 0.886% and 0.806%
+     - 0.495% and 0.356%
+   * - Lines, branches covered
+     - 98.8%, 98.3%
+     - 99.3%, 99.2%
+   * - Mutants caught, all and control logic
+     - 28 of 30, 18 of 20
+     - 27 of 30, 17 of 20
+   * - Router markers, DRC markers judged
+     - 0, 0
+     - 0, 0
+   * - Block cycles
+     - 8,514
+     - 8,514
+
+The project's checks in the same run, in ``make signoff`` order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-final``
+     - pass: utilization 56.2%, channels 9.912 um, SLVT 11.7% and 9.3%,
+       flops behind gates 97.8% and 94.3%
+   * - ``equiv-final``
+     - both routed netlists equivalent to the RTL (6 s and 4 s)
+   * - ``scan-sim``, ``xcheck``
+     - pass (37 and 3 cases), each with its faulty cases failing as they
+       should
+   * - ``flat-timing``
+     - pass in both modes at both corners; ``core_clk`` setup +39.9 ps, hold
+       +9.1 ps; registers of both levels 379.2 to 411.1 ps at SS
+   * - ``power``
+     - power-sram, power-cells, power-ir and power-mbist passed (idle 6.1%,
+       half 53.3%, rails at 1.25 times 1.727% VDD and 1.452% VSS)
+   * - ``mbist-final``
+     - pass: each macro type's fault read exactly its ``BIST_RESULT`` bit,
+       and the good case 000
+   * - ``views``
+     - pass: every hand-off SDC plain, and all 24 read-backs within 0.01 ps
+       of the sign-off runs (182 s)
+   * - ``power-figures``, ``worst-paths``
+     - wrote ``doc/power_figures.rst`` and ``runs/worst-paths.rst``
+
+``make drop-maps picture`` then drew the README's images, and ``make
+records-test`` passed its 17 cases, on the same build. The generated files
+were committed as 8acfb35.
+
+Release run of 1.1
+~~~~~~~~~~~~~~~~~~
+
+With those files committed (8acfb35), ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12 THREADS=8`` ran in a fresh clone of commit 8acfb35 beside the
+folder that holds the locked limits, with no uncommitted change and
+``build/`` pointing to an empty folder. It rebuilt both levels from the RTL,
+ran the sign-off command on each with ``--release`` in the default folders,
+and then every project check. It took 48 minutes, with a CI trial on the
+machine for 12 of them, and ended with exit 0:
+
+.. code-block:: text
+
+   signoff run signoff/lcs_part.toml -j 12 --release
+   PASS  lock    3 of 3 items passed
+   PASS  record  21 of 21 items passed
+   SIGNOFF PASS lcs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/lcs_top.toml -j 12 --release
+   PASS  lock    3 of 3 items passed
+   PASS  levels  1 of 1 items passed
+   PASS  record  22 of 22 items passed
+   SIGNOFF PASS lcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   floorplan: PASS, 0 checks failed                 (check-final, both levels)
+   netlist: PASS, 0 checks failed                   (check-final, both levels)
+   37 passed, 0 failed                              (scan-sim, with its faulty cases)
+   3 passed, 0 failed                               (xcheck, with its faulty case)
+   flat timing: PASS, 14 s
+   VDD at 1.25 times  1.25 x (0.886 + 0.495) = 1.727% (at most 3%)  ok
+   VSS at 1.25 times  1.25 x (0.806 + 0.356) = 1.452% (at most 3%)  ok
+   mbist: routed netlists: PASS, 0 checks failed    (power-mbist, and mbist-final with five faulty macros)
+   views-check: PASS, 180 s
+
+Every figure equals that of the recorded run. Afterwards ``git status``
+showed no file changed: ``runs/signoff.csv``, ``doc/power_figures.rst`` and
+``runs/worst-paths.rst`` came out byte for byte as committed.
+
+First build of release 1.1: clean make signoff with the record
+---------------------------------------------------------------
+
+These runs describe the layouts of d288adf, which commit 0ce53cd first
+released as 1.1. That build missed two of the release's power aims, and
+release 1.1 now has the top's tree of ac3dfc5 (above).
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8`` ran in a
 fresh clone of commit d288adf, beside the folder that holds the locked
 limits, with an empty build. It rebuilt both levels from the RTL to GDS, ran
 the sign-off command on each with ``--record`` in the default folders, and
@@ -97,8 +238,8 @@ The project's checks in the same run, in ``make signoff`` order:
 
 ``make records-test`` then passed its 17 cases on the same build.
 
-Release run of 1.1
-~~~~~~~~~~~~~~~~~~
+Release run of the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the figures of the clean run committed in ``runs/signoff.csv``
 (0ce53cd), ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 THREADS=8``

@@ -488,7 +488,7 @@ and without fillers, with the utilization of the core.
      -
      -
      - 24,655 cells, 201 hold buffers
-   * - ``signoff-record``, clean ``make signoff --record`` of d288adf (release 1.1 layouts)
+   * - ``signoff-record``, clean ``make signoff --record`` of d288adf (first build of release 1.1)
      - ``lcs_part``
      - sign-off, PASS
      - +46.1 ps
@@ -506,7 +506,7 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - 3,462 um2, 21,154 cells
-   * - ``signoff-record``, release run of 0ce53cd (release 1.1), ``--release``
+   * - ``signoff-record``, release run of 0ce53cd (first build of release 1.1), ``--release``
      - ``lcs_part``
      - sign-off, PASS
      - +46.1 ps
@@ -524,3 +524,57 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - 3,462 um2, 21,154 cells
+   * - ``power-1.1``, probe: the top's tree leaves at up to 14 sinks, on the layouts of 0ce53cd
+     - ``lcs_top``
+     - routed, finished; sign-off slack, electrical, power and clocks pass (+156.5 ps, +14.9 ps)
+     - +153.0 ps
+     - 0
+     - +16.5 ps
+     -
+     -
+     - 20,836 cells, 64 leaf-level tree buffers; idle 2.815 mW, half 24.655 mW
+   * - ``power-1.1``, probe: the partition's tree leaves at up to 14 sinks, left out
+     - ``lcs_part``
+     - routed, finished
+     - +19.2 ps
+     - 0
+     - +9.1 ps
+     -
+     -
+     - 24,689 cells; flow setup under the level's sign-off floor of +30 ps, sign-off not run
+   * - ``signoff-record``, clean ``make signoff --record`` of ac3dfc5 (release 1.1 layouts)
+     - ``lcs_part``
+     - sign-off, PASS
+     - +46.1 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - drc passed
+     - 4,000 um2, 56.2%, 24,596 cells
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +156.5 ps
+     - 0
+     - +14.9 ps
+     - 0
+     - drc passed
+     - 3,423 um2, 20,836 cells
+   * - ``signoff-record``, release run of 8acfb35 (release 1.1), ``--release``
+     - ``lcs_part``
+     - sign-off, PASS
+     - +46.1 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - drc passed
+     - 4,000 um2, 56.2%, 24,596 cells
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +156.5 ps
+     - 0
+     - +14.9 ps
+     - 0
+     - drc passed
+     - 3,423 um2, 20,836 cells

@@ -177,13 +177,27 @@ sign-off put the launch clock 11 ps and the capture clock 19 ps later than
 the flow did. The margin is now 17 ps, 10 ps past the floor (c6993bb). That
 repair mends 949 ends and inserts 970 buffers, the most of any hold repair
 in the design: on the flow's extraction of the e079f32 layout 757 ends of
-the top lay under 17 ps at FF, and 1 under 11 ps. The cause of the gap between the two extractions
-was not found.
+the top lay under 17 ps at FF, and 1 under 11 ps.
+
+The gap comes from the two extractions. The flow times the routed top on
+the router's own extraction, sign-off on OpenROAD's, and the two give the
+same wires different capacitance net by net. On the recorded run of ac3dfc5,
+comparing ``build/lcs_top/final.spef`` with sign-off's
+``parasitics/SS.spef`` net by net, sign-off gives the 81 nets of the
+``core_clk`` tree 0.73 to 1.19 times the flow's capacitance (median 0.96,
+sums within 2%), and the 663 nets behind the clock gates 0.59 to 1.17 times
+(median 0.80). A launch and a capture branch of the tree can therefore
+differ by some picoseconds between the two readings, in either direction.
+On the first build of release 1.1 (d288adf) sign-off read the top's hold at
++8.8 ps where the flow read +16.3 ps; on ac3dfc5, whose tree has larger leaf
+clusters, it reads +14.9 ps where the flow reads +16.5 ps. The flow keeps
+the router's extraction, and the 17 ps margin stays.
 
 The top's setup repair aims at 115 ps, past the level's floor of +110 ps.
-On the release 1.1 layout (d288adf) the top holds, by
-``scripts/cell_classes.py``, 1,221 hold buffers (202 at the clock tree, 49
-on global routes, 970 on extracted wires, from the router's log) and 2,924
-buffers of the router's crosstalk repair, which drew 0.092 mW at the
-workload in sign-off's power run. runs/part-hold-buffers.rst gives the
-partition's.
+On the release 1.1 layout (ac3dfc5) the top holds, by
+``scripts/cell_classes.py``, 1,144 hold buffers (228 at the clock tree, 54
+on global routes, 862 on extracted wires, from the router's log) and 2,876
+buffers of the router's crosstalk repair, which drew 0.091 mW at the
+workload in sign-off's power run. On the first build (d288adf) they were
+1,221 (202, 49 and 970) and 2,924 (0.092 mW). runs/part-hold-buffers.rst
+gives the partition's.
