@@ -544,6 +544,15 @@ period (``stat_busy``), during a memory test, and during ``core_rst_n`` and for
 never at the root. The top's tree is balanced against the partitions'
 insertion delay, and flat timing across the hierarchy confirms it.
 
+Most sinks of the top's ``core_clk`` tree are its own clock gates (411) and
+few are registers (137). The tree builder's clusters held 7 sinks, so the
+tree's leaf level had 90 buffers and the tree drew 2.40 mW, which in idle,
+where the top's tree runs on, raised the power 6.6% over release 1.0. The
+top's leaf buffers drive up to 14 sinks: the leaf level has 64 buffers and
+the tree 2.09 mW (runs/power-1.1.rst). The partition keeps the builder's
+own clusters, since 14 there took its setup in the flow from +39.9 to
++19.2 ps.
+
 An SRAM holds its inputs for 50 ps after its clock (55 ps with the derate of
 its typical-only view), longer than a register and a gate in front of it
 take. Each SRAM is clocked through its wrapper's gate, and the flow moves
@@ -927,20 +936,20 @@ made them.
      - Top
    * - Synthesis, some cells resized or merged later
      - 22,231
-     - 13,464
+     - 13,469
    * - Clock trees
      - 766
-     - 1,013
+     - 847
    * - Hold repair (1.0: 2,524 and 671)
      - 176
-     - 1,221
+     - 1,144
    * - Repair of slew, load and setup
      - 1,325
-     - 2,225
+     - 2,193
    * - The router's crosstalk repair, on nets over and into the partitions at
        the top
      - 10
-     - 2,924
+     - 2,876
    * - Port buffers
      - 79
      - 295
@@ -949,25 +958,26 @@ made them.
      - 12
    * - Total
      - 24,596
-     - 21,154
+     - 20,836
 
-The whole design holds 4 x 24,596 + 21,154 = 119,538 cells (release 1.0:
-128,602), counted on the release 1.1 layouts (commit d288adf). Scan adds few
+The whole design holds 4 x 24,596 + 20,836 = 119,220 cells (release 1.0:
+128,602), counted on the release 1.1 layouts (commit ac3dfc5; the
+partition's is that of d288adf). Scan adds few
 cells, because the flops are swapped for their scan twins in place. The
 partition's hold repair leaves few cells once their causes are cured: scan
 links ordered by clock arrival, SRAMs clocked one tree level earlier, and
 hold repair that mends only the ends under its margin. The top's last hold
 repair aims at 17 ps to cover the gap between the flow's extraction and
-sign-off's, and inserts most of the top's 1,221 (runs/top-hold-buffers.rst).
+sign-off's, and inserts most of the top's 1,144 (runs/top-hold-buffers.rst).
 
 The channels between the partitions are asked at 9.9 um, because the mirrored
 northern pair moves onto the routing tracks by up to 0.06 um when it is
 placed; they measure 9.912 um on the release 1.1 outline (9.936 um on 1.0's).
 
 Both drop shares are met on the release 1.1 layouts (recorded sign-off runs
-of d288adf, runs/rails-drop.rst). The partition drops 0.886% (VDD) and
-0.806% (VSS), the top 0.491% and 0.375%, each against its 1.0%, so the rails
-together reach 1.722% and 1.476% at 1.25 times full load against the 3%
+of ac3dfc5, runs/rails-drop.rst). The partition drops 0.886% (VDD) and
+0.806% (VSS), the top 0.495% and 0.356%, each against its 1.0%, so the rails
+together reach 1.727% and 1.452% at 1.25 times full load against the 3%
 limit (release 1.0: 1.846% and 1.824%). The top's M7 pairs repeat every
 5.4 um, since at 10.8 um the drop run's one load node of a partition could
 lie 2 um of M6 from the nearest strap of its net. The partition's worst cells
