@@ -138,6 +138,14 @@ Every figure equals that of the recorded run. Afterwards ``git status``
 showed no file changed: ``runs/signoff.csv``, ``doc/power_figures.rst`` and
 ``runs/worst-paths.rst`` came out byte for byte as committed.
 
+The same command then ran in the project's own checkout with 8acfb35 checked
+out and ``build/`` pointing to an empty folder. It took 43 minutes with
+nothing else on the machine, ended with exit 0, and gave the same verdicts:
+``lock`` and ``record`` passed at both levels (21 and 22 items), ``levels``
+at the top, SIGNOFF PASS ``lcs_part`` (29 passed) and ``lcs_top`` (30
+passed), and every project check passed (flat timing in 15 s, views-check in
+178 s). ``git status`` again showed no file changed.
+
 First build of release 1.1: clean make signoff with the record
 ---------------------------------------------------------------
 
