@@ -314,8 +314,14 @@ high and ``mat_data`` holds until the beat moves.
      - Antenna mask taken for this probe period
    * - 31:16
      - Frame number, the probe period ``N`` modulo 65,536
-   * - 63:32, 15:12, 7:5
+   * - 32+8p+4 : 32+8p, for ``p`` = 0 to 3
+     - Exponent ``e_p`` of group ``p`` (0 to 16), 0 for a group outside the mask in bits 11:8
+   * - 32+8p+7 : 32+8p+5, 15:12, 7:5
      - Zero
+
+The group fields (bits 36:32, 44:40, 52:48 and 60:56) are new in release 1.2, which adds them by an ECO on
+release 1.1. Release 1.1 sends zero in bits 63:32. ``E`` equals the largest of the four fields, so a reader of
+the shared exponent alone sees no change.
 
 Data beat ``i`` (0 to 4,095, counted after the header) carries two entries of
 antenna group ``p = i div 1024``. With ``A = (i div 4) mod 256`` and ``k = i
