@@ -451,7 +451,7 @@ ECO_TOP = build/lcs_top_eco
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC)
 ECO_SOURCES = $(sort $(shell find rtl tb model tests tools scripts flow constraints designs -type f)) design.json Makefile
 .PHONY: eco-source synth-top-eco finish-top-eco signoff-top-eco check-final-eco equiv-final-eco scan-sim-eco \
-  xcheck-eco flat-timing-eco power-eco mbist-final-eco views-eco power-figures-eco signoff-eco picture-eco
+  xcheck-eco flat-timing-eco power-eco mbist-final-eco views-eco power-figures-eco signoff-eco picture-eco header-netlist-eco
 
 eco-source: $(ECO_DESIGN)
 synth-top-eco: $(ECO_TOP)/synth.v
@@ -495,6 +495,10 @@ scan-sim-eco xcheck-eco flat-timing-eco mbist-final-eco: finish-top-eco eco-sour
 power-eco: finish-top-eco eco-source
 	$(ECO_MAKE) power
 
+# The patched bench on release 1.1's routed netlists, which must fail on the group exponents alone
+header-netlist-eco: finish-top eco-source
+	SIM='$(SIM)' THREADS=$(POWER_THREADS) bash $(ECO_SRC)/tests/header_netlist/run.sh $(CURDIR)/$(PART)/final.v $(CURDIR)/$(TOP)/final.v
+
 views-eco: finish-top-eco eco-source views-part
 	$(ECO_MAKE) HANDOFF=../../handoff_eco handoff
 
@@ -507,7 +511,7 @@ signoff-eco:
 	@status=0; \
 	$(MAKE) signoff-top-eco || status=1; \
 	$(MAKE) -k check-final-eco equiv-final-eco scan-sim-eco xcheck-eco flat-timing-eco power-eco mbist-final-eco views-eco \
-	  || status=1; \
+	  header-netlist-eco || status=1; \
 	$(MAKE) power-figures-eco || status=1; \
 	exit $$status
 

@@ -457,3 +457,87 @@ build logs and reports of a clean rebuild of release 1.0. Nothing was run.
        and hold of at least +7 ps at each level and flat. The top's setup
        repair and both levels' last hold repair aim past them.
      - Sign-off slack at both levels, ``make flat-timing``
+
+Review of the group-exponent ECO plan
+-------------------------------------
+
+The plan to add each group's exponent to the matrix header as an ECO on
+release 1.1 (release 1.2) was reviewed before the work began, from the
+requirements, the plan and release 1.1's bench, benches and CI. Nothing was
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A group exponent of 16 needs a peak of at least 2^30, that is periods
+       of 2,048 blocks with every term at its corner value, about 19 M core
+       cycles, far beyond the bench's time. The twelve top-level runs use 4-
+       and 5-block periods, so every ``e_p`` stays at 7 or below, bits 3 and
+       4 of each field are never set, and a mutant stuck there survives.
+     - serious
+     - Every value 0 to 16 and every field bit is tested in a unit bench on
+       the patched copy. At the top, one existing run gets a period of at
+       least 9 blocks with a different ``e_p`` in each group, one of them at
+       least 8. The new checks are folded into the existing twelve runs,
+       since the bench is at its run limit.
+     - The patched exponent bench (every value 0 to 16 in each field) and
+       top unit case ``fields`` (every field bit, masked groups, the held
+       header's overrun); the bench runs ``fullscale`` (9-block period, ``e_p``
+       of 8, 7, 4 and 1), ``mask``, ``overrun`` and ``reset_core``; ``make
+       header-netlist-eco`` on release 1.1's netlists; the mutants of
+       ``lcs_top_eco``
+   * - K2
+     - Listing the fillers that the ECO removes in the ``[frozen]`` table's
+       ``except`` fails the check: its placement item compares only the
+       start's connected cells, so fillers and taps never show as a change,
+       and an ``except`` entry that matches no change fails.
+     - serious
+     - No filler or tap is listed. The ECO's run record gives the count of
+       removed fillers, and the refilled ones need no allowance in
+       ``cells_added``.
+     - Sign-off's ``frozen`` check of ``lcs_top_eco``; runs/eco-group-exponents.rst
+   * - K3
+     - Running the ECO configuration's bench, coverage and mutants in CI
+       beside release 1.1's takes CI to about 20 minutes before the patch
+       step, and CI's model and unit checks would still read the unpatched
+       tree, so the changed model and benches would never run in CI.
+     - minor
+     - CI runs release 1.1's top with lock and design only (its RTL is frozen
+       and its bench locked), runs bench, coverage and mutants on the ECO
+       configuration, and runs the model and unit checks on the patched copy
+       as well.
+     - ``tests/ci.sh``; CI trial time from a fresh clone (README)
+
+Review of release 1.1
+---------------------
+
+One further finding came from reading release 1.1's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7
+     - The top's last hold repair aims at 17 ps, 10 ps past the floor,
+       because the router's extraction and sign-off's differ net by net on
+       the clock tree. It inserts 862 of the top's 1,144 hold buffers, with
+       757 ends under 17 ps at FF and one under 11 ps. Timing the last repair
+       on the same extraction as sign-off would let the margin come down to
+       the floor plus a measured gap.
+     - minor
+     - None yet; open. Release 1.2 is an ECO on release 1.1's routed top, so
+       the top's hold buffers stay as they are, and the ECO's own repair
+       keeps the same 17 ps margin.
+     - The README's open items
