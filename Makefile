@@ -504,7 +504,7 @@ views-eco: finish-top-eco eco-source views-part
 
 # Power tables of release 1.2 beside release 1.1's
 power-figures-eco:
-	python3 scripts/power_figures.py --part $(POWER_SIGNOFF)/lcs_part --top $(POWER_SIGNOFF)/lcs_top_eco \
+	python3 scripts/power_figures.py --part $(POWER_SIGNOFF)/lcs_part --top $(POWER_SIGNOFF)/lcs_top_eco --top-name lcs_top_eco \
 	  --sram $(ECO_SRC)/$(POWER_DIR)/sram --cells $(ECO_SRC)/$(POWER_DIR)/cells/power.json --out doc/power_figures_eco.rst
 
 signoff-eco:

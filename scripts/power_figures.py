@@ -67,7 +67,7 @@ def figure_of(report, path, check, name):
 
 
 # One level's sign-off run: verdict, power check, drop per rail and the limit that the run applied
-def read_signoff(folder, level, recorded):
+def read_signoff(folder, level, recorded, name):
     path = os.path.join(folder, "report.json")
     report = load_json(path, f"sign-off report of {level}")
     if report.get("top") != level:
@@ -96,17 +96,18 @@ def read_signoff(folder, level, recorded):
         "drops": drops,
         "ir_status": ir_status,
         "applied_limit": applied.pop(),
-        "gds": (report.get("inputs") or {}).get(f"build/{level}/final.gds"),
-        "def": (report.get("inputs") or {}).get(f"build/{level}/final.def"),
+        "name": name,
+        "gds": (report.get("inputs") or {}).get(f"build/{name}/final.gds"),
+        "def": (report.get("inputs") or {}).get(f"build/{name}/final.def"),
         "partition_gds": (report.get("inputs") or {}).get("build/lcs_part/final.gds"),
     }
-    run["naming"], run["differences"], run["compared"] = compare_recorded(report, path, level, recorded)
+    run["naming"], run["differences"], run["compared"] = compare_recorded(report, path, name, recorded)
     print(f"figures: read {path}: verdict {run['verdict']}, {power['total']:.2f} mW, "
           f"VDD {drops['VDD']:.3f}% VSS {drops['VSS']:.3f}% (run's limit {run['applied_limit']:g}%)")
     if run["differences"]:
-        print(f"figures: {level} differs from the recorded figures in {'; '.join(run['differences'])}")
+        print(f"figures: {name} differs from the recorded figures in {'; '.join(run['differences'])}")
     else:
-        print(f"figures: {level} equals the recorded figures in all {run['compared']}")
+        print(f"figures: {name} equals the recorded figures in all {run['compared']}")
     return run
 
 
@@ -369,14 +370,14 @@ def write_document(path, runs, cells, srams, shares, draw, sources, layouts, rec
             against = f"differs from ``{recorded}`` in {'; '.join(run['differences'])}"
         else:
             against = f"equal to ``{recorded}`` in all {run['compared']} figures"
-        rows.append([f"``{run['path']}``", f"sign-off of ``{level}``, verdict {run['verdict']}",
+        rows.append([f"``{run['path']}``", f"sign-off of ``{run['name']}``, verdict {run['verdict']}",
                      f"{', '.join(run['naming'])}, {layout}, {against}"])
     for source, what, figures in sources:
         rows.append([f"``{source}``", what, figures])
     out += table(["File", "Run", "Figures"], rows, [34, 26, 40])
     for level, run in (("lcs_part", part), ("lcs_top", top)):
         if run["differences"]:
-            out += [f"The ``{level}`` run is not the run that ``{recorded}`` records. Its figures",
+            out += [f"The ``{run['name']}`` run is not the run that ``{recorded}`` records. Its figures",
                     f"differ in {'; '.join(run['differences'])}.", ""]
     for note in layout_notes(runs, layouts):
         out += [note, ""]
@@ -395,7 +396,7 @@ def layout_notes(runs, layouts):
     if runs["lcs_part"]["gds"] != runs["lcs_top"]["partition_gds"]:
         notes.append("The two sign-off runs read different partition layouts.")
     for level in ("lcs_part", "lcs_top"):
-        gds = os.path.join(layouts, level, "final.gds")
+        gds = os.path.join(layouts, runs[level]["name"], "final.gds")
         if not os.path.isfile(gds):
             notes.append(f"``{gds}`` is not in this build, so the runs cannot be tied to a layout here.")
         elif digest(gds) != runs[level]["gds"]:
@@ -409,6 +410,8 @@ def main():
     parser = argparse.ArgumentParser(description="Power and drop figures of both levels for doc/power_figures.rst")
     parser.add_argument("--part", default="build/signoff/lcs_part", help="sign-off folder of the partition")
     parser.add_argument("--top", default="build/signoff/lcs_top", help="sign-off folder of the top")
+    parser.add_argument("--top-name", default="lcs_top",
+                        help="the top's configuration, which names its recorded figures and its build folder")
     parser.add_argument("--sram", default="build/power/sram", help="folder of the SRAM enable runs")
     parser.add_argument("--cells", default="build/power/cells/power.json", help="standard-cell power summary")
     parser.add_argument("--recorded", default="runs/signoff.csv", help="table of recorded sign-off figures")
@@ -421,8 +424,9 @@ def main():
         recorded = read_recorded(options.recorded)
         shares = read_limits(options.limits)
         draw = read_partition_draw(os.path.join(options.limits, "lcs_top.toml"))
-        runs = {level: read_signoff(folder, level, recorded)
-                for level, folder in (("lcs_part", options.part), ("lcs_top", options.top))}
+        runs = {level: read_signoff(folder, level, recorded, name)
+                for level, folder, name in (("lcs_part", options.part, "lcs_part"),
+                                            ("lcs_top", options.top, options.top_name))}
         cells = read_cells(options.cells)
         srams = read_srams(options.sram)
         sources = [(options.cells, "standard-cell and macro power of the three windows (``make power-cells``)",
