@@ -267,7 +267,7 @@ power-bad:
 # Worst setup and hold paths of both levels, from the last whole sign-off runs
 .PHONY: worst-paths records-test
 worst-paths:
-	python3 scripts/worst_paths.py --signoff $(POWER_SIGNOFF) --output runs/worst-paths.rst
+	python3 scripts/worst_paths.py --signoff $(POWER_SIGNOFF) --levels lcs_part,lcs_top,lcs_top_eco --output runs/worst-paths.rst
 
 # The record scripts on good and bad inputs, which need a whole build
 records-test:
@@ -324,8 +324,9 @@ signoff:
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k check-final equiv-final scan-sim xcheck flat-timing power mbist-final views || status=1; \
-	$(MAKE) power-figures worst-paths || status=1; \
+	$(MAKE) power-figures || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
 # Hand-off views of both levels, collected from the routed builds
@@ -486,7 +487,7 @@ check-final-eco: finish-top-eco eco-source
 	cd $(ECO_SRC) && python3 scripts/check_floorplan.py --level lcs_top --def build/lcs_top/final.def --routed && \
 	  python3 scripts/check_netlist.py build/lcs_top/final.v
 
-equiv-final-eco: finish-top-eco eco-source
+equiv-final-eco: finish-top-eco synth-top-eco
 	$(ECO_MAKE) EQUIV_STAGE=final equiv-top
 
 scan-sim-eco xcheck-eco flat-timing-eco mbist-final-eco: finish-top-eco eco-source

@@ -596,3 +596,48 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - 3,423 um2, 20,836 cells
+   * - ``eco-group-exponents``, one new gate for the matrix store's 20 registers
+     - ``lcs_top_eco``
+     - ECO stage
+     - +153.1 ps
+     - 0
+     - -46.2 ps at SS, -8.1 ps at FF
+     - 0
+     - 0
+     - 21,143 cells, 157 of them repair; the gate drove its registers at 287 ps of slew
+   * - ``eco-group-exponents``, one gate a group, the sequencer's four on one leaf
+     - ``lcs_top_eco``
+     - ECO stage
+     - +152.9 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 21,033 cells; the leaf slowed by 6 ps and an untouched path lost hold
+   * - ``eco-group-exponents``, gates on the leaves with the fewest sinks, BUFx4 leaves allowed
+     - ``lcs_top_eco``
+     - ECO stage
+     - +152.5 ps
+     - 0
+     - +12.6 ps
+     - 0
+     - 0
+     - 104 repair cells; a lowest-level leaf slowed a neighbour's capture
+   * - ``eco-group-exponents``, a leaf of its own for each gate, BUFx8 or BUFx12
+     - ``lcs_top_eco``
+     - ECO stage
+     - +153.1 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - 0
+     - 3,544.7 um2 with taps, 21,040 cells, 203 added (50 repair); kept
+   * - ``eco-group-exponents``, sign-off in parts on that stage
+     - ``lcs_top_eco``
+     - sign-off, every check passed
+     - +155.2 ps
+     - 0
+     - +13.7 ps
+     - 0
+     - drc passed
+     - frozen: 0 moved, 0 resized, 203 added, 285 nets rerouted
