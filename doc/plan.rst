@@ -995,3 +995,37 @@ RTL freeze
 The RTL is frozen at the commit that adds this section, with the outlines
 above. From here on an RTL change needs a reason from a report, a review or a
 failing test, and is recorded in runs/ with that reason.
+
+Release 1.2: group exponents by ECO
+-----------------------------------
+
+Release 1.2 reports each enabled group's exponent ``e_p`` in header bits
+63:32 (interface specification, "Matrix port"), so that the canceller's
+tracking loop sees a weak or blocked group without a second readout. The
+change is confined to the top's sequencer and matrix store and is made as a
+functional ECO on release 1.1's routed top. Release 1.1's RTL, bench,
+constraints and scripts stay as they are, and ``make`` still builds and signs
+off its databases.
+
+* The sequencer keeps ``group_exponent[p]``: cleared when a period closes,
+  loaded from ``peak_exp_q[p]`` when group ``p``'s peak arrives while the
+  period waits for peaks and ``p`` is in the period's mask. It holds until the
+  next close, at least 36,914 cycles later (One waiting period).
+* The matrix store copies the four fields into ``matrix_group_exponent`` at
+  ``store_start``, beside the shared exponent, and puts them into the header
+  beat at ``store_complete``. A store takes about 2,100 cycles, so the
+  sequencer's copy would still hold at the header, but the store keeps its
+  own, as it does for the exponent, mask and frame.
+* An overrun leaves the header of the held matrix as it is, because a
+  discarded period never raises ``store_start``.
+
+The RTL and test changes are the patches in ``eco/group_exponents/``, which
+``make eco-source`` applies to a copy under ``build/eco``. The ECO stage
+(``flow/eco/group_exponents.tcl``) adds the change's cells to the routed top:
+40 scan registers named as synthesis of the patched RTL names them, 8 clock
+gates, so that the new registers stay behind gates, and 103 gates, with every
+start cell locked. The registers join the end of scan chain 26 (754 to 794
+flops, within the limit of 2,000). Repair may touch only the new nets. The
+configuration ``lcs_top_eco`` signs the result off with the top's limits, a
+``[frozen]`` table from release 1.1's routed top and the ECO's own goals
+(runs/eco-group-exponents.rst). The partition is not touched.

@@ -332,3 +332,62 @@ because the committed RTL fails two runs without a mutant.
 The sweep cannot see a ``stop`` fail near a DFE reset, because the reset
 disarms the sounder anyway. It checks only that the sounder is quiet
 afterwards and that the next ``arm`` holds.
+
+Release 1.2: the group-exponent ECO
+-----------------------------------
+
+``lcs_top_eco`` runs the mutants check on the patched copy, with the bench
+and RTL of release 1.2. Its draw caught 27 of 30 and 17 of 20, at the bars of
+26 and 14, in the sign-off run of the ECO'd top (``make signoff-eco``, and
+again in the recorded run). Its six survivors are release 1.1's, described
+above: ``dump_end[3]`` stuck at 1 in ``dump_got``, ``count[1]`` of the
+register domain's reset stuck at 1, the reload of ``linger`` stuck at 1,
+``pend_age[2]`` inverted in a partition, ``word_valid`` without its reset,
+and ``start`` of the matrix memory test stuck at 0.
+
+None of the 50 drawn mutants falls in the new logic, so the draw says nothing
+about it. The new logic was mutated by hand on a copy of the patched RTL and
+run against the patched benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Top bench
+     - Exponent bench
+     - Top unit bench
+   * - Bit 4 of group 2's field stuck at 0
+     - pass
+     - pass
+     - ``fields`` fails
+   * - Bit 3 of group 0's field stuck at 0
+     - ``fullscale`` fails
+     - pass
+     - ``fields`` fails
+   * - The fields not cleared when a period closes
+     - ``mask`` and ``reset_core`` fail
+     - fails
+     - fails
+   * - The mask guard left out
+     - pass
+     - fails (on reports of partitions outside the mask)
+     - pass
+   * - The fields of groups 1 and 2 swapped
+     - six runs fail
+     - pass
+     - fails
+   * - Bit 0 of group 3's field stuck at 1
+     - eleven runs fail
+     - pass
+     - fails
+   * - The header reading the sequencer's fields, without the store's copy
+     - pass
+     - pass
+     - pass
+
+The last mutant survives every bench, and no test at the ports can catch it.
+The sequencer holds the fields until the next period closes, at least 36,914
+cycles after the last one, while a store takes about 2,100, so the store's
+copy never changes what the port shows. It is kept as the store keeps its
+shared exponent, mask and frame (the plan, "Release 1.2: group exponents by
+ECO"), and it is listed as a survivor.

@@ -391,7 +391,9 @@ if {$markers > 0 || $antennas > 0} {
 }
 write_db $build/route.odb
 
-# Time the routed wires, and repair the touched paths again only if one misses a margin
+# Time the routed wires, and where a path misses a margin repair again, on the new nets only
+# Ends of the start under the hold margin stay as they are: 18 in the kept run, the worst at +15.0 ps, none
+# of them on a new net.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/reports/eco.spef
 read_spef $build/reports/eco.spef

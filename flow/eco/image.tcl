@@ -41,5 +41,5 @@ set options {}
 foreach control {"Nets/*" "Misc/*" "Instances/Physical/*" "Shape Types/*"} {
   lappend options -display_option [list $control false]
 }
-save_image -area $area -resolution 0.05 {*}$options $::env(OUT)
+save_image -area $area -resolution 0.1 {*}$options $::env(OUT)
 puts "image: wrote $::env(OUT), area $area um"
