@@ -38,3 +38,23 @@ lcs_top,setup_slack_ns,0.156509
 lcs_top,synth_cells,13530
 lcs_top,timed_endpoints,23750
 lcs_top,wire_length_um,284200
+lcs_top_eco,bench_block_cycles,8514
+lcs_top_eco,bench_half_end_ns,67401.9
+lcs_top_eco,bench_half_start_ns,34058.7
+lcs_top_eco,bench_idle_end_ns,22161.9
+lcs_top_eco,bench_idle_start_ns,1661.9
+lcs_top_eco,bench_load_end_ns,67401.9
+lcs_top_eco,bench_load_start_ns,34061.9
+lcs_top_eco,cell_area_um2,3451.49
+lcs_top_eco,core_area_um2,118623
+lcs_top_eco,die_area_um2,118623
+lcs_top_eco,excepted_endpoints,4446
+lcs_top_eco,exceptions,40
+lcs_top_eco,hold_slack_ns,0.013655
+lcs_top_eco,max_delays_ns,2.888
+lcs_top_eco,period_ns,0.888888
+lcs_top_eco,power_mw,91.397
+lcs_top_eco,setup_slack_ns,0.155168
+lcs_top_eco,synth_cells,13630
+lcs_top_eco,timed_endpoints,23926
+lcs_top_eco,wire_length_um,287687
