@@ -11,22 +11,64 @@ and the register port, and feed its M7 straps from the bumps. What is seen at
 the ports and in the registers is given in the interface specification, and
 these notes repeat only what you need to bring the block up.
 
-These notes describe release 1.1. Its figures come from the clean ``make
-signoff`` of commit ac3dfc5, whose whole sign-off runs gave SIGNOFF PASS at
-both levels and were recorded (``runs/signoff-record.rst``,
-``runs/signoff.csv``), and from the project's power, scan, memory-test and
-flat-timing checks of the same run; the README gives the verdicts of the
-release run. Each figure names its run. The kit's SRAM views are
-typical-only, so every figure that rests on them, or on a partition's
-abstract, is an estimate.
+These notes describe release 1.2, whose top is release 1.1's routed top
+with the group-exponent ECO (``build/lcs_top_eco``) and whose partition is
+release 1.1's. Its figures come from the clean ``make signoff`` of commit
+1a5f142, whose whole sign-off runs gave SIGNOFF PASS for ``lcs_part``,
+``lcs_top`` (release 1.1's top) and ``lcs_top_eco`` and were recorded
+(``runs/signoff-record.rst``, ``runs/signoff.csv``), and from the project's
+power, scan, memory-test and flat-timing checks of the same run; the README
+gives the verdicts of the release run. Each figure names its run. The kit's
+SRAM views are typical-only, so every figure that rests on them, or on a
+partition's abstract, is an estimate.
+
+Group exponents for the canceller
+---------------------------------
+
+Release 1.2 reports each antenna group's own exponent ``e_p`` in header bits
+63:32 beside the shared exponent ``E`` (interface specification, "Matrix
+port"). Release 1.1 sends zero there. Nothing else at the ports or in the
+registers changes, so a canceller that reads ``E`` alone works with either
+release.
+
+A group's entries are stored as ``sat16((v + h) >> E)``, like every other
+group's, but their largest component is only about ``2^(15 + e_p - E)``. The
+canceller can read the state of each group from one header:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Header shows
+     - Meaning for group ``p``
+   * - mask bit ``8 + p`` clear
+     - The group was disabled for the period. ``e_p`` is 0 and its 1,024
+       data beats are zero.
+   * - ``e_p = E``
+     - The group holds the period's largest peak and uses the full 16 bits.
+   * - ``0 < e_p < E``
+     - The group's coupling is weaker by about ``E - e_p`` bits, and its
+       entries keep ``15 + e_p - E`` bits of resolution above the rounding.
+   * - ``e_p = 0`` with the mask bit set, ``E`` large
+     - The group's peak lies below 2^15: a weak or blocked path. With ``E``
+       of 15 or more its entries round to zero or one step, and should not be
+       used to update the canceller.
+
+To rescale a group to its own range, shift its entries left by ``E - e_p``
+before use, or keep ``E - e_p`` as the group's confidence. Because ``E`` equals
+the largest field whenever any group is enabled, a header with ``E > 0`` and
+all four fields zero comes from release 1.1.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels from the routed builds into
-``build/handoff/lcs_top/`` and ``build/handoff/lcs_part/``. You need both
-folders, because the top's netlist and parasitics stop at the four partition
-instances. In the table ``LEVEL`` is ``lcs_top`` or ``lcs_part``.
+``make views-eco`` writes the views of release 1.2 into
+``build/handoff_eco/lcs_top/`` (the ECO'd top) and
+``build/handoff_eco/lcs_part/`` (release 1.1's partition). ``make views``
+writes release 1.1's into ``build/handoff/``. You need both folders of a
+release, because the top's netlist and parasitics stop at the four partition
+instances. In the table ``LEVEL`` is ``lcs_top`` or ``lcs_part``; the ECO'd
+top keeps the name ``lcs_top``.
 
 .. list-table::
    :header-rows: 1
@@ -90,15 +132,16 @@ The views were checked as follows.
   the kit's libraries and the copies above. It fails if any driver with a
   load lacks parasitics, and it holds the worst setup and hold slack to
   those of the level's sign-off run within 1 ps. In the clean ``make
-  signoff`` of ac3dfc5 all 24 comparisons of both levels read back within
-  0.01 ps of its sign-off runs.
+  signoff`` of 1a5f142 all 24 comparisons of both levels read back within
+  0.01 ps of their sign-off runs, for release 1.1's views and for release
+  1.2's (``make views-eco``).
 * The top's sign-off run times the partitions through the partition's GDS,
   LEF and three Liberty views in ``build/lcs_part/``, of which the hand-off
   files are copies. In the recorded top run its ``macros``, ``sdc`` and
   ``slack`` checks passed in both modes at the slow, typical and fast
-  corners. Flat timing of both levels (``make flat-timing``) confirmed the
-  sum on ``core_clk``, with setup +39.9 ps and hold +8.2 ps in the same
-  run.
+  corners. Flat timing of both levels (``make flat-timing-eco`` on the
+  ECO'd top) confirmed the sum on ``core_clk``, with setup +39.9 ps and hold
+  +9.1 ps in the same run.
 * The sign-off command's ``rebuilt`` check was not applicable in the recorded
   runs, because the project commits no views for it to compare. Instead, a
   clean rebuild from a fresh clone (``make signoff`` then ``make views``,
@@ -340,10 +383,11 @@ test but before its answer is back, the command counts as refused, although
 you should therefore judge a command by its refusal flag.
 
 The timing views carry the clock insertion delay of each pin. For
-``core_clk`` the recorded sign-off run of ac3dfc5 gives 399.7 ps at the slow
-corner with 23.5 ps of skew (``runs/signoff-record.rst``), and flat timing
-puts the top's registers at 379.2 to 403.3 ps and the partitions' 1.3 to
-8.4 ps later on average.
+``core_clk`` the recorded sign-off run of the ECO'd top (1a5f142) gives
+400.2 ps at the slow corner with 29.4 ps of skew (release 1.1: 399.7 ps and
+23.5 ps, ``runs/signoff-record.rst``), and flat timing puts the top's
+registers at 379.4 to 404.9 ps and the partitions' 0.8 to 7.8 ps later on
+average.
 
 Port budgets
 ------------
@@ -402,11 +446,11 @@ minimum is 0 ps, so the block itself closes hold at its ports.
      - 3.0 ns
      - ``shift``
 
-In the recorded sign-off run of ac3dfc5 the top met every budget in ``func``
-at the slow, typical and fast corners. The worst output path was
-``mat_last``, with +290.6 ps of setup slack at the slow corner, and the
-least output hold +39.4 ps at the fast corner on ``mat_data[7]``
-(``runs/signoff-record.rst``). ``scan_en`` is held low in
+In the recorded sign-off run of the ECO'd top (1a5f142) the top met every
+budget in ``func`` at the slow, typical and fast corners. The worst output
+path was ``mat_last``, with +291.9 ps of setup slack at the slow corner, and
+the least output hold +39.0 ps at the fast corner on ``mat_data[7]``
+(release 1.1: +290.6 ps and +39.4 ps, ``runs/signoff-record.rst``). ``scan_en`` is held low in
 ``func``. The three resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the
 other two) from the pin to their synchronizers and have no hold check.
 
@@ -442,11 +486,13 @@ The block has three power states that you choose through the register port.
 
 The specification limits standard-cell power to 15% of full load in idle and
 60% with half the antennas, with no SRAM enabled in idle and the accumulator
-banks enabled in at most 8% of full-load cycles. The figures below are
-generated by ``scripts/power_figures.py`` from the recorded runs of
-ac3dfc5, and ``make signoff`` generates them again from its own runs.
+banks enabled in at most 8% of full-load cycles. The figures below are those
+of release 1.2, generated by ``scripts/power_figures.py`` from the recorded
+runs of 1a5f142 (``make power-figures-eco``), and ``make signoff``
+generates them again from its own runs. Release 1.1's, from the same run, are
+in ``doc/power_figures.rst``.
 
-.. include:: power_figures.rst
+.. include:: power_figures_eco.rst
 
 Memory test
 -----------
@@ -550,10 +596,15 @@ stitched again.
      - ``core_clk``
      - 826, and 822 for 5, 11, 17, 23
      - not inverting
-   * - 24 to 26
+   * - 24, 25
      - Top
      - ``core_clk``
      - 754
+     - not inverting
+   * - 26
+     - Top
+     - ``core_clk``
+     - 794 (release 1.1: 754)
      - not inverting
    * - 27, 28
      - Top
@@ -566,16 +617,19 @@ stitched again.
      - 240
      - not inverting
 
-The partition chains hold 19,808 flops. An inverting chain delivers the
+The partition chains hold 19,808 flops. Release 1.2's 40 new registers end
+chain 26, after ``u_matrix_store.mat_data[59]``, so its last flop is
+``u_seq.group_exponent[0][0]``. An inverting chain delivers the
 complement of the bits shifted in. In the ``shift`` mode ``scan_en`` is high,
 every clock runs at 100 MHz and the resets are released. A chain loads in one
 10 ns cycle per flop, so a chain of the most allowed 2,000 flops loads in
 20 us. Clock gates take ``scan_en`` as their test enable, so every flop
 shifts.
 ``make scan-sim`` shifts a 128-bit pattern through all 30 chains of the routed
-netlists at once, with all three clock pins on one 100 MHz clock. In that run
-all 30 chains passed, and a cut link in partition chain 2 failed exactly that
-chain.
+netlists at once, with all three clock pins on one 100 MHz clock, and ``make
+scan-sim-eco`` does the same on the ECO'd top with its chain table. In both
+runs all 30 chains passed, and a cut link in partition chain 2 failed exactly
+that chain.
 
 Known limits
 ------------
@@ -594,13 +648,17 @@ the current state.
   wires, and the kit's Liberty has no noise data. Nothing therefore shows
   whether these buffers are needed or enough, and your chip-level crosstalk
   analysis should include the nets over the partitions.
-* The exponent field covers 0 to 16, as the specification does. A larger
+* The exponent fields cover 0 to 16, as the specification does. A larger
   exponent lies outside it, and the sweep then caps its shift at 16. The
-  whole-block testbench reaches exponents up to 6, and a unit bench covers 0
-  to 16 (``tests/exponent``).
+  whole-block testbench reaches exponents up to 8 (a period of 9 blocks), and
+  the unit benches cover 0 to 16 in the shared exponent and in each group
+  field (``tests/exponent``, and the top unit case ``fields``).
 * The memory test writes solid words, so coupling between bits of one word is
   not covered.
 * Three mutants of the top's draw of 30, and three of its 20 in control
   logic, survive the sign-off bench, as do two and two of the partition's.
   None changes anything at a port within the specification, and three of
-  them are caught by the project's own tests (``runs/mutants.rst``).
+  them are caught by the project's own tests (``runs/mutants.rst``). No
+  drawn mutant falls in release 1.2's group-exponent logic. Of the hand
+  mutants run on it, one survives: the header reading the sequencer's fields
+  without the matrix store's copy, which no port can show.
