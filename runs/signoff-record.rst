@@ -1,6 +1,164 @@
 Recorded sign-off runs
 ======================
 
+Release 1.2: clean make signoff with the record
+-----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8`` ran in a
+fresh clone of commit 1a5f142, beside the folder that holds the locked
+limits, with an empty build. It rebuilt both levels of release 1.1 from the
+RTL to GDS, signed them off, ran release 1.1's project checks, then made the
+patched copy, ran the group-exponent ECO on the routed top, signed the ECO'd
+top off as ``lcs_top_eco`` and ran the project's checks on it, all with
+``--record``. It took 91 minutes, with only short timing queries beside it,
+and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS lcs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS lcs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   PASS  lock    2 of 2 items passed                                                (lcs_top_eco)
+   PASS  frozen  placement, pins, pin_order, outline, ports: 0 changes               (lcs_top_eco)
+   PASS  goals   cells_moved 0 (at most 0); cells_resized 0 (at most 0); cells_added 203 (at most 233);
+                 nets_rerouted 285 (at most 320); bench_block_cycles 8514; die_area_um2 1.1862e+05
+   PASS  ir      drop/VDD 0.49543 % (at most 1), 3.47 mV at clkbuf_0_u_matrix_store__1551_ (406.404, 78.57)
+                 drop/VSS 0.35571 % (at most 1), 2.49 mV at clkbuf_leaf_15_core_clk (408.348, 78.84)
+   N/A   record  19, 20 and 20 figures were written to runs/signoff.csv, not compared
+
+Release 1.1's two runs gave the figures of its own record run of ac3dfc5
+(below) again: ``runs/signoff.csv`` kept their rows unchanged and gained the
+20 of ``lcs_top_eco``, and ``doc/power_figures.rst`` came out byte for byte
+as committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lcs_part``
+     - ``lcs_top`` (1.1)
+     - ``lcs_top_eco`` (1.2)
+   * - Setup slack, worst mode and corner
+     - +46.1 ps
+     - +156.5 ps
+     - +155.2 ps
+   * - Hold slack, worst mode and corner
+     - +8.4 ps
+     - +14.9 ps
+     - +13.7 ps
+   * - Clock latency, skew, slew
+     - 218.8 ps, 22.6 ps, 24.9 ps
+     - 399.7 ps, 23.5 ps, 32.3 ps
+     - 400.2 ps, 29.4 ps, 43.5 ps
+   * - Port skew
+     - 12.2 ps
+     - 9.2 ps
+     - 9.0 ps
+   * - Cells placed
+     - 24,596
+     - 20,836
+     - 21,039
+   * - Power at the workload, SRAM counts included
+     - 21.74 mW
+     - 91.38 mW with the four partitions
+     - 91.40 mW with the four partitions
+   * - Static drop, VDD and VSS (share 1.0% each)
+     - 0.886% and 0.806%
+     - 0.495% and 0.356%
+     - 0.495% and 0.356%
+   * - Lines, branches covered; mutants caught, all and control logic
+     - 98.8%, 98.3%; 28 of 30, 18 of 20
+     - 99.3%, 99.2%; 27 of 30, 17 of 20
+     - 99.3%, 99.2%; 27 of 30, 17 of 20
+   * - Block cycles
+     - 8,514
+     - 8,514
+     - 8,514
+
+The project's checks of the ECO'd top in the same run (``make signoff-eco``),
+after release 1.1's, which passed as in its own record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-final-eco``
+     - pass: six chains traced, chain 26 of 794 flops as its table says, SLVT
+       9.2%, flops behind gates 94.3%
+   * - ``equiv-final-eco``
+     - the ECO'd netlist equivalent to the patched RTL (5 s)
+   * - ``scan-sim-eco``, ``xcheck-eco``
+     - pass (37 and 3 cases), each with its faulty cases failing as they
+       should
+   * - ``flat-timing-eco``
+     - pass in both modes at both corners; ``core_clk`` setup +39.9 ps, hold
+       +9.1 ps; registers of both levels 379.4 to 411.1 ps at SS
+   * - ``power-eco``
+     - power-sram, power-cells, power-ir and power-mbist passed (idle 6.1%,
+       half 53.3%, bank duty 5.46%, rails at 1.25 times 1.727% VDD and
+       1.452% VSS)
+   * - ``mbist-final-eco``
+     - pass: each macro type's fault read exactly its ``BIST_RESULT`` bit,
+       and the good case 000
+   * - ``views-eco``
+     - pass: every hand-off SDC plain, and all 24 read-backs within 0.01 ps
+       of the sign-off runs (188 s)
+   * - ``header-netlist-eco``
+     - pass: the patched bench failed on release 1.1's netlists on 12 and 15
+       group-exponent errors and nothing else
+   * - ``power-figures-eco``, ``worst-paths``
+     - wrote ``doc/power_figures_eco.rst`` and ``runs/worst-paths.rst``
+
+``make records-test`` then passed its 17 cases on the same build. The
+generated files were committed as a8817fc, which is release 1.2.
+
+Release run of 1.2
+~~~~~~~~~~~~~~~~~~
+
+With those files committed (a8817fc), ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12 THREADS=8`` ran in the project's own checkout with a8817fc
+checked out, nothing uncommitted, and ``build/`` pointing to an empty folder.
+It took 94 minutes, with a CI trial from a fresh clone on the machine for 15
+of them, and ended with exit 0:
+
+.. code-block:: text
+
+   signoff run signoff/lcs_part.toml -j 12 --release
+   PASS  lock    3 of 3 items passed
+   PASS  record  21 of 21 items passed
+   SIGNOFF PASS lcs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/lcs_top.toml -j 12 --release
+   PASS  lock    3 of 3 items passed
+   PASS  levels  1 of 1 items passed
+   PASS  record  22 of 22 items passed
+   SIGNOFF PASS lcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff run signoff/lcs_top_eco.toml -j 12 --release
+   PASS  lock    2 of 2 items passed
+   PASS  frozen  5 of 5 items passed
+   PASS  levels  1 of 1 items passed
+   PASS  goals   6 of 6 items passed
+   PASS  record  22 of 22 items passed
+   SIGNOFF PASS lcs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+   floorplan: PASS, 0 checks failed                 (check-final and check-final-eco)
+   netlist: PASS, 0 checks failed                   (check-final and check-final-eco)
+   equivalence: PASS                                (both levels of 1.1, and the ECO'd top)
+   37 passed, 0 failed                              (scan-sim and scan-sim-eco, with their faulty cases)
+   3 passed, 0 failed                               (xcheck and xcheck-eco, with their faulty case)
+   flat timing: PASS                                (14 s and 20 s)
+   VDD at 1.25 times  1.25 x (0.886 + 0.495) = 1.727% (at most 3%)  ok   (both tops)
+   VSS at 1.25 times  1.25 x (0.806 + 0.356) = 1.452% (at most 3%)  ok   (both tops)
+   mbist: routed netlists: PASS, 0 checks failed    (power-mbist and mbist-final, both tops)
+   views-check: PASS, 178 s and 194 s
+   2 passed, 0 failed                               (header-netlist-eco)
+
+Every figure equals that of the recorded run. Afterwards ``git status``
+showed no file changed: ``runs/signoff.csv``, ``doc/power_figures.rst``,
+``doc/power_figures_eco.rst`` and ``runs/worst-paths.rst`` came out byte for
+byte as committed.
+
 Release 1.1: clean make signoff with the record
 -----------------------------------------------
 

@@ -668,3 +668,30 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - 3,451 um2, 21,039 cells; frozen: 0 moved, 0 resized, 203 added, 285 nets
+   * - ``signoff-record``, release run of a8817fc (release 1.2) in the project's own checkout, ``--release``
+     - ``lcs_part``
+     - sign-off, PASS
+     - +46.1 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - drc passed
+     - 4,000 um2, 56.2%, 24,596 cells
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +156.5 ps
+     - 0
+     - +14.9 ps
+     - 0
+     - drc passed
+     - 3,423 um2, 20,836 cells
+   * - ``signoff-record``, the same run
+     - ``lcs_top_eco``
+     - sign-off, PASS
+     - +155.2 ps
+     - 0
+     - +13.7 ps
+     - 0
+     - drc passed
+     - 3,451 um2, 21,039 cells; frozen: 0 moved, 0 resized, 203 added, 285 nets
