@@ -1028,4 +1028,7 @@ start cell locked. The registers join the end of scan chain 26 (754 to 794
 flops, within the limit of 2,000). Repair may touch only the new nets. The
 configuration ``lcs_top_eco`` signs the result off with the top's limits, a
 ``[frozen]`` table from release 1.1's routed top and the ECO's own goals
-(runs/eco-group-exponents.rst). The partition is not touched.
+(runs/eco-group-exponents.rst). The partition is not touched. The ECO adds
+203 cells to the top, 50 of them repair buffers, so release 1.2 holds 4 x
+24,596 + 21,039 = 119,423 cells, and its outlines, drop and layout results
+above are release 1.1's (recorded run of 1a5f142).
