@@ -1,25 +1,31 @@
 ECOs
 ====
 
-Each folder holds the patches of one ECO on a released design, applied in
-the order of their names by ``scripts/eco_source.py`` to a copy of the
-repository under ``build/eco/``. The released RTL, bench and scripts stay as
-they are.
+This folder holds the functional ECOs of a released layout, one folder each,
+while they are open. None is open now.
 
-.. list-table::
-   :header-rows: 1
+Release 1.2's ECO, ``group_exponents``, put each group's exponent into the
+matrix header on release 1.1's routed top. Release 1.3 folded its patches
+into the sources (``rtl/``, ``tb/``, the model and the unit benches), so the
+folder, its configuration ``lcs_top_eco``, its patched copy and its make
+targets were retired with it. They stay in release 1.2's commit, a8817fc,
+with ``scripts/eco_source.py`` (the patched copy) and
+``flow/eco/group_exponents.tcl`` (the ECO stage).
 
-   * - ECO
-     - Release
-     - Patches
-   * - ``group_exponents``
-     - 1.2, on release 1.1's routed top
-     - ``rtl.patch``: each group's exponent in the sequencer and the matrix
-       store, and in header bits 63:32. ``test.patch``: the model, the
-       bench, the unit benches and ``tests/header_netlist``.
+A next ECO on release 1.3's layout
+----------------------------------
 
-``make eco-source`` makes the copy, ``make finish-top-eco`` runs the ECO
-stage (``flow/eco/group_exponents.tcl``) on the routed top, and ``make
-signoff-eco`` signs the result off with ``signoff/lcs_top_eco.toml`` and runs
-the project's checks in the copy. To change a test, edit it in a checkout
-with both patches applied and write the patch again with ``git diff``.
+Release 1.3 carries spare cells at both levels (the plan, section "Release
+1.3: base-layer revision with spare cells", and the integration notes,
+section "Spare cells"). A fix that fits in them changes metal only:
+
+#. Write the fix as patches of the RTL and of the tests, ``rtl.patch`` and
+   ``test.patch``, in a folder ``eco/NAME/``, and make the patched copy as
+   release 1.2 did, so that the released sources stay as they are.
+#. Synthesize the patched RTL and find the changed registers' cones, as
+   release 1.2's ECO stage did by query from named registers.
+#. Map each new gate, flop or clock gate onto the nearest free spare of its
+   function in the spare map of the hand-off views, rewire it, and route
+   only the changed nets on the routed database, as a scripted stage.
+#. Sign the result off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers`` against the release's DEF.

@@ -294,9 +294,13 @@ def group_exponent(real, imag, group):
     return peak, max(0, peak.bit_length() - 15)
 
 
+def group_exponents(real, imag, mask):
+    """e_p of each of the four groups, 0 for a group outside the mask."""
+    return [group_exponent(real, imag, group)[1] if mask >> group & 1 else 0 for group in range(GROUPS)]
+
+
 def shared_exponent(real, imag, mask):
-    exponents = [group_exponent(real, imag, group)[1] for group in range(GROUPS) if mask >> group & 1]
-    return max(exponents, default=0)
+    return max(group_exponents(real, imag, mask))
 
 
 def round_component(value, exponent):
@@ -326,15 +330,33 @@ def matrix_entries(real, imag, exponent):
 
 # Matrix port
 
-def header_beat(exponent, mask, frame):
-    return (exponent & 0x1F) | (mask & 0xF) << 8 | (frame & 0xFFFF) << 16
+GROUP_FIELD = 32
+GROUP_FIELD_BITS = 8
+HEADER_FIELDS = 0x1F | 0xF << 8 | 0xFFFF << 16 | sum(0x1F << GROUP_FIELD + GROUP_FIELD_BITS * group
+                                                     for group in range(GROUPS))
+
+
+def header_beat(exponent, mask, frame, groups):
+    """Header beat: E in 4:0, mask in 11:8, frame in 31:16 and e_p in 32+8p+4 : 32+8p."""
+    beat = (exponent & 0x1F) | (mask & 0xF) << 8 | (frame & 0xFFFF) << 16
+    for group, value in enumerate(groups):
+        beat |= (value & 0x1F) << GROUP_FIELD + GROUP_FIELD_BITS * group
+    return beat
 
 
 def parse_header(beat):
-    reserved = beat & ~(0x1F | 0xF << 8 | 0xFFFF << 16)
+    """Exponent, mask, frame and the four group exponents of a header beat, checked against each other."""
+    reserved = beat & ~HEADER_FIELDS
     if reserved:
         raise ValueError(f"header has reserved bits set: {reserved:#x}")
-    return beat & 0x1F, beat >> 8 & 0xF, beat >> 16 & 0xFFFF
+    exponent, mask, frame = beat & 0x1F, beat >> 8 & 0xF, beat >> 16 & 0xFFFF
+    groups = [beat >> GROUP_FIELD + GROUP_FIELD_BITS * group & 0x1F for group in range(GROUPS)]
+    for group, value in enumerate(groups):
+        if value and not mask >> group & 1:
+            raise ValueError(f"header gives e_p {value} to group {group}, which mask {mask:#x} disables")
+    if exponent != max(groups):
+        raise ValueError(f"header exponent {exponent} is not the largest of the group exponents {groups}")
+    return exponent, mask, frame, groups
 
 
 def lag_of_address(address):
@@ -365,9 +387,9 @@ def dump_order(group):
     return order
 
 
-def matrix_beats(entries, exponent, mask, frame):
+def matrix_beats(entries, exponent, mask, frame, groups):
     """Header beat and the 4,096 data beats of a stored matrix, as integers."""
-    beats = [header_beat(exponent, mask, frame)]
+    beats = [header_beat(exponent, mask, frame, groups)]
     for index in range(DATA_BEATS):
         _, antenna, lag, pair = data_beat_fields(index)
         low = int(entries[antenna, 2 * pair, lag])
@@ -377,16 +399,16 @@ def matrix_beats(entries, exponent, mask, frame):
 
 
 def parse_beats(beats):
-    """Exponent, mask, frame and the (16, 16, 32) entries of a matrix read from the port."""
+    """Exponent, mask, frame, group exponents and the (16, 16, 32) entries of a matrix read from the port."""
     if len(beats) != DATA_BEATS + 1:
         raise ValueError(f"{len(beats)} beats, expected {DATA_BEATS + 1}")
-    exponent, mask, frame = parse_header(beats[0])
+    exponent, mask, frame, groups = parse_header(beats[0])
     entries = np.zeros((ANTENNAS, PROBES, LAGS), np.uint32)
     for index, beat in enumerate(beats[1:]):
         _, antenna, lag, pair = data_beat_fields(index)
         entries[antenna, 2 * pair, lag] = beat & 0xFFFFFFFF
         entries[antenna, 2 * pair + 1, lag] = beat >> 32
-    return exponent, mask, frame, entries
+    return exponent, mask, frame, groups, entries
 
 
 # Run control
@@ -482,11 +504,13 @@ def run_matrices(sample_i16, sample_q16, delay, probe_blocks, masks):
     results = []
     for period, joins in enumerate(membership_starts(masks)):
         real, imag = period_matrix(sample_i, sample_q, delay, length, period, joins)
-        exponent = shared_exponent(real, imag, masks[period])
+        groups = group_exponents(real, imag, masks[period])
+        exponent = max(groups)
         results.append({
             "frame": period & COUNT_MASK,
             "mask": masks[period],
             "exponent": exponent,
+            "groups": groups,
             "real": real,
             "imag": imag,
             "entries": matrix_entries(real, imag, exponent),
@@ -525,14 +549,15 @@ def main(argv=None):
     results = run_matrices(sample_i, sample_q, args.delay, args.blocks, masks)
     beat_lines = []
     for result in results:
-        print(f"frame {result['frame']}  mask {result['mask']:#x}  exponent {result['exponent']}")
+        groups = " ".join(str(value) for value in result["groups"])
+        print(f"frame {result['frame']}  mask {result['mask']:#x}  exponent {result['exponent']}  groups {groups}")
         entry_i, entry_q = unpack_entry(result["entries"])
         magnitude = np.maximum(np.abs(entry_i), np.abs(entry_q))
         for flat in np.argsort(magnitude, axis=None)[::-1][:args.top]:
             antenna, probe, lag = np.unravel_index(flat, magnitude.shape)
             print(f"  antenna {antenna:2d}  probe {probe:2d}  lag {lag:2d}  "
                   f"I {entry_i[antenna, probe, lag]:6d}  Q {entry_q[antenna, probe, lag]:6d}")
-        beats = matrix_beats(result["entries"], result["exponent"], result["mask"], result["frame"])
+        beats = matrix_beats(result["entries"], result["exponent"], result["mask"], result["frame"], result["groups"])
         beat_lines += [f"{beat:016x}" for beat in beats]
 
     if args.beats:

@@ -47,6 +47,7 @@ module lcs_tb;
   localparam int PATTERN_NOISE = 0;
   localparam int PATTERN_CHANNEL = 1;
   localparam int PATTERN_FULLSCALE = 2;
+  localparam int PATTERN_GROUPS = 3;
 
   // Source pacing
   localparam int PACE_OFF = 0;
@@ -322,6 +323,8 @@ module lcs_tb;
   int acc_re [16][16][32];
   int acc_im [16][16][32];
   int model_exponents [$];
+  string model_groups [$];
+  int model_group_values [$];
   int period_done = -1;
   real period_end_ns = 0.0;
 
@@ -330,6 +333,7 @@ module lcs_tb;
   int expected_period [SLOTS];
   logic [3:0] expected_mask [SLOTS];
   int expected_exponent [SLOTS];
+  int expected_group [SLOTS][4];
   real expected_end_ns [SLOTS];
   int pending_head = 0;
   int pending_tail = 0;
@@ -346,6 +350,8 @@ module lcs_tb;
     model_period = -1;
     model_previous_mask = 4'h0;
     model_exponents.delete();
+    model_groups.delete();
+    model_group_values.delete();
     period_done = -1;
   endfunction
 
@@ -455,15 +461,17 @@ module lcs_tb;
     longint peak;
     longint magnitude;
     int exponent;
-    int group_exponent;
+    int group_exponent [4];
     int slot;
     int m;
     int l;
     int t;
+    string fields;
 
-    // Find the shared exponent over the enabled groups
+    // Find each enabled group's exponent and the largest of them
     exponent = 0;
     for (int p = 0; p < groups; p++) begin
+      group_exponent[p] = 0;
       if (model_mask[p]) begin
         peak = 0;
         for (int k = 0; k < antennas / groups; k++)
@@ -476,11 +484,13 @@ module lcs_tb;
               if (magnitude < 0) magnitude = -magnitude;
               if (magnitude > peak) peak = magnitude;
             end
-        group_exponent = bit_length(peak) - 15;
-        if (group_exponent < 0) group_exponent = 0;
-        if (group_exponent > exponent) exponent = group_exponent;
+        group_exponent[p] = bit_length(peak) - 15;
+        if (group_exponent[p] < 0) group_exponent[p] = 0;
+        if (group_exponent[p] > exponent) exponent = group_exponent[p];
       end
     end
+    fields = $sformatf("%0d %0d %0d %0d", group_exponent[0], group_exponent[1], group_exponent[2],
+                       group_exponent[3]);
 
     if (pending_tail - pending_head >= SLOTS) begin
       fail("bench: more than 16 matrices expected and not read");
@@ -490,6 +500,10 @@ module lcs_tb;
     expected_period[slot] = model_period;
     expected_mask[slot] = model_mask;
     expected_exponent[slot] = exponent;
+    for (int p = 0; p < groups; p++) begin
+      expected_group[slot][p] = group_exponent[p];
+      model_group_values.push_back(group_exponent[p]);
+    end
     expected_end_ns[slot] = $realtime;
     for (int i = 0; i < 4096; i++) begin
       beat_entry(i, m, l, t);
@@ -497,9 +511,11 @@ module lcs_tb;
     end
     pending_tail++;
     model_exponents.push_back(exponent);
+    model_groups.push_back(fields);
     period_done = model_period;
     period_end_ns = $realtime;
-    note($sformatf("period %0d complete: mask %h, exponent %0d", model_period, model_mask, exponent));
+    note($sformatf("period %0d complete: mask %h, exponent %0d, group exponents %s", model_period, model_mask,
+                   exponent, fields));
   endfunction
 
   // Receive-stream source settings and the leakage channel
@@ -517,6 +533,14 @@ module lcs_tb;
   int channel_lag [16][16][3];
   int channel_re [16][16][3];
   int channel_im [16][16][3];
+
+  // Channel gain in percent for each probe period (modulo 4) and antenna group
+  int channel_scale [4][4];
+
+  function automatic void scale_groups(input int period, input int gain0, input int gain1, input int gain2,
+                                       input int gain3);
+    channel_scale[period % 4] = '{gain0, gain1, gain2, gain3};
+  endfunction
 
   function automatic void make_channel(input int amplitude, input int noise);
     for (int m = 0; m < antennas; m++)
@@ -589,6 +613,9 @@ module lcs_tb;
   function automatic void fill_channel_set(input int index);
     int re;
     int im;
+    int path_re;
+    int path_im;
+    int scale;
     int k;
     logic [31:0] word;
     int ci;
@@ -597,6 +624,8 @@ module lcs_tb;
       re = random_signed(source_noise);
       im = random_signed(source_noise);
       if (index >= 0) begin
+        path_re = 0;
+        path_im = 0;
         for (int t = 0; t < probes; t++)
           for (int tap = 0; tap < channel_taps[m][t]; tap++) begin
             k = index - trigger_delay - channel_lag[m][t][tap];
@@ -604,10 +633,13 @@ module lcs_tb;
               word = run_chip(k, trigger_length);
               ci = word[2*t] ? -1 : 1;
               cq = word[2*t+1] ? -1 : 1;
-              re += channel_re[m][t][tap] * ci - channel_im[m][t][tap] * cq;
-              im += channel_re[m][t][tap] * cq + channel_im[m][t][tap] * ci;
+              path_re += channel_re[m][t][tap] * ci - channel_im[m][t][tap] * cq;
+              path_im += channel_re[m][t][tap] * cq + channel_im[m][t][tap] * ci;
             end
           end
+        scale = channel_scale[(index / trigger_length) % 4][m / 4];
+        re += path_re * scale / 100;
+        im += path_im * scale / 100;
       end
       source_i[m] = 16'(clamp16(re));
       source_q[m] = 16'(clamp16(im));
@@ -716,10 +748,43 @@ module lcs_tb;
     end
   endfunction
 
+  // Long-period pattern: in each group one antenna follows one probe at one
+  // lag, so that every group peaks at its own level. Antenna 1 at full scale
+  // sums to about 4,095 a set, which passes 2^22 (exponent 8) only after
+  // 1,025 sets, hence the period of 9 blocks.
+  int group_amplitude [4] = '{2048, 1024, 128, 24};
+
+  function automatic void fill_groups_set(input int s);
+    logic [31:0] word;
+    int antenna;
+    int probe;
+    int lag;
+    for (int m = 0; m < antennas; m++) begin
+      source_i[m] = 16'(widen(random_signed(2)));
+      source_q[m] = 16'(widen(random_signed(2)));
+    end
+    for (int p = 0; p < groups; p++) begin
+      antenna = 4 * p + (p + 1) % 4;
+      probe = (7 * p + 3) % 16;
+      lag = 3 + 9 * p;
+      if (s >= 0 && s - lag - trigger_delay >= 0) begin
+        word = run_chip(s - lag - trigger_delay, trigger_length);
+        if (group_amplitude[p] >= 2048) begin
+          source_i[antenna] = word[2*probe] ? 16'h8000 : 16'h7FFF;
+          source_q[antenna] = word[2*probe+1] ? 16'h8000 : 16'h7FFF;
+        end else begin
+          source_i[antenna] = 16'(widen(word[2*probe] ? -group_amplitude[p] : group_amplitude[p]));
+          source_q[antenna] = 16'(widen(word[2*probe+1] ? -group_amplitude[p] : group_amplitude[p]));
+        end
+      end
+    end
+  endfunction
+
   function automatic void fill_set(input int index);
     case (source_pattern)
       PATTERN_CHANNEL: fill_channel_set(index);
       PATTERN_FULLSCALE: fill_fullscale_set(index);
+      PATTERN_GROUPS: fill_groups_set(index);
       default: begin
         for (int m = 0; m < antennas; m++) begin
           source_i[m] = 16'(random_signed(source_noise));
@@ -956,7 +1021,8 @@ module lcs_tb;
     frame = int'(header[31:16]);
     matrix_frame = frame;
     matrix_errors = 0;
-    if (header[63:32] != 0 || header[15:12] != 0 || header[7:5] != 0)
+    if (header[63:61] != 0 || header[55:53] != 0 || header[47:45] != 0 || header[39:37] != 0
+        || header[15:12] != 0 || header[7:5] != 0)
       fail($sformatf("header %h has nonzero reserved bits", header));
     found = -1;
     for (int k = pending_head; k < pending_tail; k++) begin
@@ -985,6 +1051,11 @@ module lcs_tb;
       fail($sformatf("period %0d: exponent %0d, expected %0d", frame, header[4:0], expected_exponent[slot]));
     if (header[11:8] != expected_mask[slot])
       fail($sformatf("period %0d: mask %h in the header, expected %h", frame, header[11:8], expected_mask[slot]));
+    for (int p = 0; p < groups; p++) begin
+      if (int'(header[32 + 8*p +: 5]) != expected_group[slot][p])
+        fail($sformatf("period %0d: group %0d exponent %0d in the header, expected %0d", frame, p,
+                       header[32 + 8*p +: 5], expected_group[slot][p]));
+    end
     pending_head = found + 1;
     matrix_slot = slot;
   endfunction
@@ -1966,6 +2037,7 @@ module lcs_tb;
     real start_ns;
     watchdog_ns = 300000.0;
     make_channel(1200, 400);
+    for (int k = 0; k < 4; k++) scale_groups(k, 200, 25, 100, 50);
     configure(5, 99, 4'hD);
     length = shadow_blocks * 128;
     source_pattern = PATTERN_CHANNEL;
@@ -1985,6 +2057,7 @@ module lcs_tb;
     note($sformatf("matrix stored %0.1f us after its period ended", store_delay_ns / 1000.0));
     wait_chip(length + length / 2);
     status_expect(RUNNING | MATRIX_READY, ARMED | RUNNING | MATRIX_READY | STICKY, "before the core reset");
+    if (mat_valid !== 1'b1 || matrix_beat != 0) fail("no header waiting on the matrix port before the core reset");
     core_reset_pulse(length + 1, 2 * length - 1);
     wait_ns(5000.0);
     frames_expect("");
@@ -1999,7 +2072,10 @@ module lcs_tb;
     core_reset_pulse(2 * length + 1, 3 * length - 1);
     frames_expect(" 0");
 
-    // A third run with the same configuration
+    // A third run with other gains and group 3 dropped, so that a header
+    // left from before the resets shows in the group exponents
+    for (int k = 0; k < 4; k++) scale_groups(k, 50, 100, 25, 200);
+    reg_write(ADDR_ANT_MASK, 32'h7);
     arm_sounder();
     start_run();
     wait_chip(length / 2);
@@ -2016,6 +2092,9 @@ module lcs_tb;
     int length;
     watchdog_ns = 220000.0;
     make_channel(1200, 400);
+    scale_groups(0, 100, 200, 50, 25);
+    scale_groups(1, 200, 50, 25, 100);
+    scale_groups(2, 50, 25, 100, 200);
     configure(4, 20 + $urandom_range(40, 0), 4'hF);
     length = shadow_blocks * 128;
     source_pattern = PATTERN_CHANNEL;
@@ -2025,9 +2104,20 @@ module lcs_tb;
     start_run();
     wait_chip(2 * length);
     status_expect(RUNNING | MATRIX_READY, RUNNING | MATRIX_READY | STICKY, "with the readout stalled");
+    if (mat_valid !== 1'b1 || matrix_beat != 0) fail("no header of period 0 waiting at the end of period 1");
     wait_chip(2 * length + length / 4);
     command(CMD_STOP);
     wait_chip(2 * length + length / 2);
+
+    // Period 1 is discarded while the header of period 0 still waits, and
+    // differs from it in every group exponent
+    reg_expect(ADDR_OVERRUN_COUNT, 1, "with the header of period 0 held");
+    if (mat_valid !== 1'b1 || matrix_beat != 0) fail("header of period 0 not held until the readout starts");
+    if (model_group_values.size() < 8) fail("bench: periods 0 and 1 are not complete");
+    else
+      for (int p = 0; p < groups; p++)
+        if (model_group_values[p] == model_group_values[4 + p])
+          fail($sformatf("bench: group %0d has exponent %0d in periods 0 and 1", p, model_group_values[p]));
     ready_mode = 1;
     while (frames_received.size() == 0 && chip_active) #(100);
     ready_mode = 2;
@@ -2188,6 +2278,7 @@ module lcs_tb;
     int length;
     watchdog_ns = 200000.0;
     make_channel(1200, 400);
+    for (int k = 0; k < 4; k++) scale_groups(k, 50, 100, 200, 400);
     configure(4, 52, 4'hE);
     length = shadow_blocks * 128;
     source_pattern = PATTERN_CHANNEL;
@@ -2235,7 +2326,7 @@ module lcs_tb;
   task automatic test_fullscale();
     int length;
     string got;
-    watchdog_ns = 220000.0;
+    watchdog_ns = 340000.0;
     configure(4, 1 + $urandom_range(63, 0), 4'hF);
     length = shadow_blocks * 128;
     source_pattern = PATTERN_FULLSCALE;
@@ -2252,6 +2343,22 @@ module lcs_tb;
     foreach (model_exponents[k]) got = {got, $sformatf(" %0d", model_exponents[k])};
     if (got != " 0 1 5 6 4") fail($sformatf("bench: the patterns gave exponents {%s}, meant {0 1 5 6 4}", got));
     expect_quiet(0, "after the full-scale test");
+
+    // One period of 9 blocks with its own exponent in each group
+    configure(9, 2 + $urandom_range(6, 0), 4'hF);
+    length = shadow_blocks * 128;
+    source_pattern = PATTERN_GROUPS;
+    arm_sounder();
+    start_run();
+    wait_chip(length / 2);
+    command(CMD_STOP);
+    wait_run_end(length);
+    wait_drained(80000.0);
+    frames_expect(" 0 1 2 3 4 0");
+    if (model_groups.size() != 1 || model_groups[0] != "8 7 4 1")
+      fail($sformatf("bench: the long period gave group exponents {%s}, meant {8 7 4 1}",
+                     model_groups.size() > 0 ? model_groups[0] : ""));
+    expect_quiet(0, "after the long period");
   endtask
 
   // Run the memory test and wait for its end
@@ -2476,6 +2583,7 @@ module lcs_tb;
     set_label = -1;
     ready_percent = 100;
     late_store_ns = 9375.0 * core_period_ns + 2000.0;
+    for (int k = 0; k < 4; k++) scale_groups(k, 100, 100, 100, 100);
 
     release_resets();
     bench_ready = 1'b1;

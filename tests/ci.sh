@@ -37,12 +37,8 @@ signoff_partial() {
 }
 
 # Sources, bench and model
-# Release 1.1's top has frozen RTL and a locked bench, so only its lock and design are checked; the bench, coverage
-# and mutants run on the ECO's patched copy of release 1.2.
-check eco_source make eco-source
-check signoff_top_eco_bench signoff_partial signoff/lcs_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
-  --out build/ci/signoff_top_eco
-check signoff_top_design signoff_partial signoff/lcs_top.toml --only lock,design --out build/ci/signoff_top
+check signoff_top_bench signoff_partial signoff/lcs_top.toml --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/ci/signoff_top
 check signoff_part_design signoff_partial signoff/lcs_part.toml --only lock,design --out build/ci/signoff_part
 check model python3 -m pytest -q tests/model
 check idle_clocks bash tb/run.sh idle
@@ -51,13 +47,6 @@ check top_unit bash tests/top/run.sh
 check exponent bash tests/exponent/run.sh
 check bist_fault bash tests/bist_fault/run.sh
 check own_checks bash tests/checks/run.sh
-
-# The same model and unit checks on the patched copy
-eco=build/eco/group_exponents
-check eco_model bash -c "cd $eco && python3 -m pytest -q tests/model"
-check eco_part_unit bash $eco/tests/part/run.sh
-check eco_top_unit bash $eco/tests/top/run.sh
-check eco_exponent bash $eco/tests/exponent/run.sh
 
 # Partition through global placement, then equivalence of its netlist
 check place_part make place-part

@@ -12,6 +12,7 @@ module lcs_matrix_store (
 
   input  logic         store_start,
   input  logic [4:0]   store_exponent,
+  input  logic [4:0]   store_group_exponent [4],
   input  logic [3:0]   store_mask,
   input  logic [15:0]  store_frame,
   output logic         store_busy,
@@ -40,6 +41,7 @@ module lcs_matrix_store (
   logic         storing;
   logic [3:0]   matrix_mask;
   logic [4:0]   matrix_exponent;
+  logic [4:0]   matrix_group_exponent [4];
   logic [15:0]  matrix_frame;
   logic [3:0]   part_done;
   logic [2:0]   pack_slot [4];
@@ -113,6 +115,14 @@ module lcs_matrix_store (
       matrix_mask     <= store_mask;
       matrix_exponent <= store_exponent;
       matrix_frame    <= store_frame;
+    end
+  end
+
+  // The sequencer holds the group exponents until the next period closes,
+  // long after the store starts
+  always_ff @(posedge clk) begin
+    if (store_start) begin
+      matrix_group_exponent <= store_group_exponent;
     end
   end
 
@@ -250,7 +260,9 @@ module lcs_matrix_store (
     if (!rst_n) begin
       mat_data <= 64'd0;
     end else if (advance && (store_complete || word_valid)) begin
-      mat_data <= store_complete ? {32'd0, matrix_frame, 4'd0, matrix_mask, 3'd0, matrix_exponent} : beat_value;
+      mat_data <= store_complete ? {3'd0, matrix_group_exponent[3], 3'd0, matrix_group_exponent[2],
+                                    3'd0, matrix_group_exponent[1], 3'd0, matrix_group_exponent[0],
+                                    matrix_frame, 4'd0, matrix_mask, 3'd0, matrix_exponent} : beat_value;
     end
   end
 

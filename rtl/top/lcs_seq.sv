@@ -25,6 +25,7 @@ module lcs_seq (
 
   output logic        store_start,
   output logic [4:0]  store_exponent,
+  output logic [4:0]  store_group_exponent [4],
   output logic [3:0]  store_mask,
   output logic [15:0] store_frame,
   input  logic        store_busy,
@@ -83,6 +84,7 @@ module lcs_seq (
   logic [3:0]  peak_got;
   logic [3:0]  dump_got;
   logic [4:0]  exponent;
+  logic [4:0]  group_exponent [4];
   logic        decide;
   logic        keep;
 
@@ -285,6 +287,19 @@ module lcs_seq (
       peak_got <= peak_got | peak_pair_got_q;
       exponent <= peak_top > exponent ? peak_top : exponent;
     end
+  end
+
+  // Keep each enabled group's own exponent; a group outside the mask stays 0
+  for (genvar p = 0; p < 4; p++) begin : g_group
+    always_ff @(posedge clk) begin
+      if (period_closes) begin
+        group_exponent[p] <= 5'd0;
+      end else if (pend_state == PEND_PEAKS && peak_valid_q[p] && pend_mask[p]) begin
+        group_exponent[p] <= peak_exp_q[p];
+      end
+    end
+
+    assign store_group_exponent[p] = group_exponent[p];
   end
 
   always_ff @(posedge clk) begin

@@ -168,6 +168,7 @@ module lcs_top (
   // Matrix store and core memory test
   logic         store_start;
   logic [4:0]   store_exponent;
+  logic [4:0]   store_group_exponent [4];
   logic [3:0]   store_mask;
   logic [15:0]  store_frame;
   logic         store_busy;
@@ -584,6 +585,7 @@ module lcs_top (
     .gate_enable     (gate_enable),
     .store_start     (store_start),
     .store_exponent  (store_exponent),
+    .store_group_exponent (store_group_exponent),
     .store_mask      (store_mask),
     .store_frame     (store_frame),
     .store_busy      (store_busy),
@@ -615,6 +617,7 @@ module lcs_top (
     .dump_end       (dump_end),
     .store_start    (store_start),
     .store_exponent (store_exponent),
+    .store_group_exponent (store_group_exponent),
     .store_mask     (store_mask),
     .store_frame    (store_frame),
     .store_busy     (store_busy),

@@ -451,6 +451,7 @@ module exponent_tb;
   logic [3:0]  seq_gate_enable;
   logic        store_start;
   logic [4:0]  store_exponent;
+  logic [4:0]  store_group_exponent [4];
   logic [3:0]  store_mask;
   logic [15:0] store_frame;
   logic        seq_bist_start;
@@ -488,6 +489,7 @@ module exponent_tb;
     .gate_enable     (seq_gate_enable),
     .store_start     (store_start),
     .store_exponent  (store_exponent),
+    .store_group_exponent (store_group_exponent),
     .store_mask      (store_mask),
     .store_frame     (store_frame),
     .store_busy      (1'b0),
@@ -531,7 +533,7 @@ module exponent_tb;
   endtask
 
   task automatic combine_case(input int index, input logic [3:0] mask, input int exponents [4], input int delays [4],
-                              input int expected, input bit first, output int latency);
+                              input int expected, input int fields [4], input bit first, output int latency);
     int last_report;
     int decided;
     int decisions;
@@ -547,7 +549,8 @@ module exponent_tb;
     seq_send_set({4'd0, mask, 3'd0, 1'b0, 1'b1, first, 1'b0});
     seq_send_set({4'd0, mask, 3'd0, 1'b1, 1'b0, 1'b0, 1'b0});
 
-    // Report the peaks of the enabled partitions, holding each value after its pulse
+    // Report the peaks, holding each value after its pulse. Partitions outside the mask report too, and must be
+    // ignored.
     last_report = -1;
     for (int p = 0; p < 4; p++) begin
       if (mask[p] && delays[p] > last_report) begin
@@ -562,8 +565,8 @@ module exponent_tb;
     decisions = 0;
     for (int step = 0; step <= horizon; step++) begin
       for (int p = 0; p < 4; p++) begin
-        seq_peak_valid[p] = mask[p] && step == delays[p];
-        if (mask[p] && step == delays[p]) begin
+        seq_peak_valid[p] = step == delays[p];
+        if (step == delays[p]) begin
           seq_peak_exp[p] = 5'(exponents[p]);
         end
       end
@@ -576,6 +579,13 @@ module exponent_tb;
         check(seq_exp_valid == mask, $sformatf("%s: exp_valid %b", what, seq_exp_valid));
         check(mask == 4'd0 || seq_exp_data == 5'(expected),
               $sformatf("%s: exp_data %0d, model %0d", what, seq_exp_data, expected));
+        for (int p = 0; p < 4; p++) begin
+          check(store_group_exponent[p] == 5'(fields[p]),
+                $sformatf("%s: group %0d exponent %0d, model %0d", what, p, store_group_exponent[p], fields[p]));
+          if (store_group_exponent[p] == 5'(fields[p])) begin
+            field_seen[p][fields[p]] = 1'b1;
+          end
+        end
       end else begin
         check(seq_exp_valid == 4'd0, $sformatf("%s: exp_valid %b without a decision", what, seq_exp_valid));
       end
@@ -599,6 +609,9 @@ module exponent_tb;
     check(!status_word[0], $sformatf("%s: sequencer still busy", what));
   endtask
 
+  // Values carried correctly in each group field of the store
+  bit field_seen [4][32];
+
   task automatic combine_cases(input string path);
     int file;
     int code;
@@ -608,6 +621,8 @@ module exponent_tb;
     int exponents [4];
     int delays [4];
     int expected;
+    int fields [4];
+    int missing;
     int latency;
     int latency_max;
     int failed_start;
@@ -633,10 +648,11 @@ module exponent_tb;
       if (line.substr(0, 6) != "combine") begin
         continue;
       end
-      count = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d", kind, mask, exponents[0], exponents[1],
-                      exponents[2], exponents[3], delays[0], delays[1], delays[2], delays[3], expected);
-      check(count == 11, $sformatf("bad combine line: %s", line));
-      combine_case(cases, 4'(mask), exponents, delays, expected, cases == 0, latency);
+      count = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %d %d", kind, mask, exponents[0], exponents[1],
+                      exponents[2], exponents[3], delays[0], delays[1], delays[2], delays[3], expected, fields[0],
+                      fields[1], fields[2], fields[3]);
+      check(count == 15, $sformatf("bad combine line: %s", line));
+      combine_case(cases, 4'(mask), exponents, delays, expected, fields, cases == 0, latency);
       if (latency > latency_max) begin
         latency_max = latency;
       end
@@ -650,6 +666,18 @@ module exponent_tb;
     $display("combine %4d cases in all  %s, exponent at most %0d cycles after the last peak_valid", cases,
              failed == failed_start ? "ok" : "FAIL", latency_max);
     check(cases > 0, "no combine cases");
+
+    // Every group field must have carried each e_p from 0 to 16, so that each of its five bits was set
+    missing = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int value = 0; value <= 16; value++) begin
+        if (!field_seen[p][value]) begin
+          missing++;
+        end
+      end
+    end
+    check(missing == 0, $sformatf("%0d of the 68 group field values 0 to 16 were never stored", missing));
+    $display("group fields: %0d of 68 values 0 to 16 stored in their own field", 68 - missing);
   endtask
 
   string cases_dir;

@@ -200,8 +200,8 @@ def rounding_periods():
 
 # Peak combine at the top, over the partitions of each mask
 
-def shared_exponent(mask, exponents):
-    """Model's E from one matrix whose group p peaks at the smallest value with e_p as given."""
+def header_exponents(mask, exponents):
+    """Model's E and header group fields from one matrix whose group p peaks at the smallest value with e_p as given."""
     real = np.zeros((model.ANTENNAS, model.PROBES, model.LAGS), np.int64)
     imag = np.zeros((model.ANTENNAS, model.PROBES, model.LAGS), np.int64)
     for group, exponent in enumerate(exponents):
@@ -209,7 +209,7 @@ def shared_exponent(mask, exponents):
         real[model.GROUP_ANTENNAS * group, 0, 0] = peak
         if model.group_exponent(real, imag, group)[1] != exponent:
             raise ValueError("peak does not give its exponent")
-    return model.shared_exponent(real, imag, mask)
+    return model.shared_exponent(real, imag, mask), model.group_exponents(real, imag, mask)
 
 
 def combine_cases():
@@ -227,12 +227,13 @@ def combine_cases():
         delays = [generator.randint(0, 20) for _ in range(PARTITIONS)]
         cases.append((mask, exponents, delays))
     lines = [HEADER,
-             "# combine MASK E_P0 E_P1 E_P2 E_P3 DELAY0 DELAY1 DELAY2 DELAY3 E\n",
-             "# Partition p reports e_p DELAYp cycles after the period closes, if it is in MASK.\n"]
+             "# combine MASK E_P0 E_P1 E_P2 E_P3 DELAY0 DELAY1 DELAY2 DELAY3 E FIELD0 FIELD1 FIELD2 FIELD3\n",
+             "# Partition p reports e_p DELAYp cycles after the period closes. Reports of partitions outside MASK\n",
+             "# must be ignored, and FIELDp is the header's group exponent of partition p.\n"]
     for mask, exponents, delays in cases:
-        expected = shared_exponent(mask, exponents)
+        expected, fields = header_exponents(mask, exponents)
         lines.append(f"combine {mask} " + " ".join(map(str, exponents)) + " " + " ".join(map(str, delays))
-                     + f" {expected}\n")
+                     + f" {expected} " + " ".join(map(str, fields)) + "\n")
     (OUT / "combine.txt").write_text("".join(lines))
     print(f"combine: {len(cases)} cases")
 

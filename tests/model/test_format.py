@@ -65,13 +65,37 @@ def test_entry_packing():
 
 def test_header_fields():
     # check the header layout against literal values
-    assert lcs.header_beat(5, 0xA, 0x1234) == 0x12340A05
-    assert lcs.header_beat(16, 0xF, 65536 + 7) == 0x00070F10
-    assert lcs.parse_header(0xFFFF0F1F) == (31, 15, 65535)
+    assert lcs.header_beat(5, 0xA, 0x1234, [0, 5, 0, 3]) == 0x03000500_12340A05
+    assert lcs.header_beat(16, 0xF, 65536 + 7, [16, 9, 8, 0]) == 0x00080910_00070F10
+    assert lcs.header_beat(0, 0x0, 3, [0, 0, 0, 0]) == 0x00030000
+    assert lcs.parse_header(0x10100F10_FFFF0F10) == (16, 15, 65535, [16, 15, 16, 16])
+    assert lcs.parse_header(0x00000000_00070000) == (0, 0, 7, [0, 0, 0, 0])
+
+
+@pytest.mark.parametrize("beat", [
+    0x1F, 1 << 5, 1 << 12, 1 << 15, 1 << 37, 1 << 39, 1 << 45, 1 << 63,
+    0x00000001_00000000, 0x00000100_00000101, 0x00000002_00000101, 0x00001000_00000F04])
+def test_header_rejected(beat):
+    # reject reserved bits, a field of a disabled group and E other than the largest field
     with pytest.raises(ValueError):
-        lcs.parse_header(1 << 32)
-    with pytest.raises(ValueError):
-        lcs.parse_header(1 << 5)
+        lcs.parse_header(beat)
+
+
+@pytest.mark.parametrize("group", range(lcs.GROUPS))
+def test_group_field_values(group):
+    # carry every e_p from 0 to 16 in each field alone, with the other groups at other values
+    for value in range(lcs.MAX_EXPONENT + 1):
+        groups = [(value + 5 * (other - group)) % (lcs.MAX_EXPONENT + 1) for other in range(lcs.GROUPS)]
+        beat = lcs.header_beat(max(groups), 0xF, value, groups)
+        assert beat >> 32 + 8 * group & 0xFF == value
+        assert lcs.parse_header(beat) == (max(groups), 0xF, value, groups)
+
+    # set every bit of the field, each on its own
+    for bit in range(5):
+        groups = [0] * lcs.GROUPS
+        groups[group] = 1 << bit
+        beat = lcs.header_beat(1 << bit, 1 << group, 0, groups)
+        assert beat == 1 << bit | 1 << 8 + group | 1 << 32 + 8 * group + bit
 
 
 def test_data_beat_order_from_formula():
@@ -101,13 +125,13 @@ def test_beats_round_trip():
     # pack random entries into beats and read them back
     generator = np.random.default_rng(4)
     entries = generator.integers(0, 2 ** 32, SHAPE, dtype=np.uint64).astype(np.uint32)
-    beats = lcs.matrix_beats(entries, 13, 0x5, 70000)
+    beats = lcs.matrix_beats(entries, 13, 0x5, 70000, [13, 0, 2, 0])
     assert len(beats) == 4097
-    assert beats[0] == 0x1170050D
+    assert beats[0] == 0x0002000D_1170050D
     assert beats[1] == int(entries[0, 1, 28]) << 32 | int(entries[0, 0, 28])
     assert beats[4096] == int(entries[15, 15, 3]) << 32 | int(entries[15, 14, 3])
-    exponent, mask, frame, back = lcs.parse_beats(beats)
-    assert (exponent, mask, frame) == (13, 0x5, 70000 % 65536)
+    exponent, mask, frame, groups, back = lcs.parse_beats(beats)
+    assert (exponent, mask, frame, groups) == (13, 0x5, 70000 % 65536, [13, 0, 2, 0])
     assert np.array_equal(back, entries)
 
 

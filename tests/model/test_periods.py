@@ -76,9 +76,35 @@ def test_disabled_group_reads_zero_and_leaves_exponent():
     assert results[0]["exponent"] > results[1]["exponent"]
     assert results[1]["mask"] == 0x7 and results[1]["frame"] == 1
     assert not results[1]["entries"][12:].any()
-    exponent, mask, frame, _ = lcs.parse_beats(lcs.matrix_beats(
-        results[1]["entries"], results[1]["exponent"], results[1]["mask"], results[1]["frame"]))
-    assert (exponent, mask, frame) == (results[1]["exponent"], 0x7, 1)
+    assert results[0]["groups"][3] == results[0]["exponent"] and results[1]["groups"][3] == 0
+    exponent, mask, frame, groups, _ = lcs.parse_beats(lcs.matrix_beats(
+        results[1]["entries"], results[1]["exponent"], results[1]["mask"], results[1]["frame"],
+        results[1]["groups"]))
+    assert (exponent, mask, frame, groups) == (results[1]["exponent"], 0x7, 1, results[1]["groups"])
+
+
+def test_group_exponents_of_a_run():
+    # give each group its own peak, then drop group 1 and take it back
+    length = 512
+    delay = 6
+    paths = [(2, 0, 3, 30000), (5, 9, 17, 3000), (10, 4, 30, 800), (15, 15, 0, 12000)]
+    masks = [0xF, 0xD, 0xF]
+    sample_i, sample_q = lcs.path_samples(paths, len(masks) * length, delay, length)
+    results = lcs.run_matrices(sample_i, sample_q, delay, 4, masks)
+    for period, result in enumerate(results):
+        for group in range(lcs.GROUPS):
+            _, own = lcs.group_exponent(result["real"], result["imag"], group)
+            assert result["groups"][group] == (own if masks[period] >> group & 1 else 0)
+        assert result["exponent"] == max(result["groups"])
+        beat = lcs.matrix_beats(result["entries"], result["exponent"], result["mask"], result["frame"],
+                                result["groups"])[0]
+        assert lcs.parse_header(beat)[3] == result["groups"]
+        print(f"period {period}: mask {masks[period]:#x}, e_p {result['groups']}, E {result['exponent']}")
+
+    # a path of 30,000 sums to about 2 x 1,875 x 512 = 1,920,000 (21 bits), so e_p = 6
+    assert results[0]["groups"] == [6, 3, 1, 5]
+    assert results[1]["groups"] == [6, 0, 1, 5]
+    assert results[2]["groups"] == [6, 3, 1, 5]
 
 
 def literal_entry(beats, probe_words, delay, length, period, joins, antenna, probe, lag):

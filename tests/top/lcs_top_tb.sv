@@ -353,6 +353,7 @@ module lcs_top_tb;
   logic [3:0]  capture_mask;
   logic [4:0]  capture_exponent;
   logic [15:0] capture_frame;
+  logic [4:0]  capture_group [4];
   int          capture_count [4];
   logic [31:0] stored_entry [4][2048];
 
@@ -388,6 +389,7 @@ module lcs_top_tb;
         capture_frame    = dut.store_frame;
         for (int p = 0; p < 4; p++) begin
           capture_count[p] = 0;
+          capture_group[p] = capture_mask[p] ? last_peak[p] : 5'd0;
         end
       end
       for (int p = 0; p < 4; p++) begin
@@ -500,15 +502,60 @@ module lcs_top_tb;
     end
   end
 
+  // Group exponents forced onto the partitions' peak_exp outputs, one plan for each period
+  logic        plan_active = 1'b0;
+  logic [4:0]  plan_exp [64][4];
+  int          plan_headers = 0;
+
+  // Force anew for each period, since Verilator did not follow a later change of the forcing variable
+  task automatic force_plan(input int k);
+    force dut.peak_exp[0] = plan_exp[k][0];
+    force dut.peak_exp[1] = plan_exp[k][1];
+    force dut.peak_exp[2] = plan_exp[k][2];
+    force dut.peak_exp[3] = plan_exp[k][3];
+  endtask
+
+  task automatic check_plan(input logic [63:0] header);
+    int          frame;
+    logic [4:0]  field;
+    logic [4:0]  wanted;
+    frame = int'(header[31:16]);
+    for (int q = 0; q < 4; q++) begin
+      field  = header[32 + 8 * q +: 5];
+      wanted = period_mask[frame % 64][q] ? plan_exp[frame % 64][q] : 5'd0;
+      if (field !== wanted || header[37 + 8 * q +: 3] !== 3'd0) begin
+        fail($sformatf("frame %0d: group %0d field %02h, expected e_p %0d", frame, q, header[32 + 8 * q +: 8], wanted));
+      end
+    end
+    plan_headers++;
+    $display("  frame %0d: mask %h, exponent %0d, group fields %0d %0d %0d %0d", frame, header[11:8], header[4:0],
+             header[36:32], header[44:40], header[52:48], header[60:56]);
+  endtask
+
   task automatic check_beat();
     int p;
     int address;
     int k;
     logic [63:0] expected;
+    logic [4:0]  largest;
     if (beat_index < 0) begin
       header_mask = mat_data[11:8];
-      if (mat_data !== {32'd0, capture_frame, 4'd0, capture_mask, 3'd0, capture_exponent} || mat_last) begin
-        fail($sformatf("header %016h", mat_data));
+      expected = {3'd0, capture_group[3], 3'd0, capture_group[2], 3'd0, capture_group[1], 3'd0, capture_group[0],
+                  capture_frame, 4'd0, capture_mask, 3'd0, capture_exponent};
+      if (mat_data !== expected || mat_last) begin
+        fail($sformatf("header %016h, expected %016h", mat_data, expected));
+      end
+      largest = 5'd0;
+      for (int q = 0; q < 4; q++) begin
+        if (mat_data[32 + 8 * q +: 5] > largest) begin
+          largest = mat_data[32 + 8 * q +: 5];
+        end
+      end
+      if (mat_data[4:0] !== largest) begin
+        fail($sformatf("header %016h: exponent %0d, largest group exponent %0d", mat_data, mat_data[4:0], largest));
+      end
+      if (plan_active) begin
+        check_plan(mat_data);
       end
       if (header_mask !== period_mask[mat_data[31:16] % 64]) begin
         fail($sformatf("header mask %h for frame %0d", header_mask, mat_data[31:16]));
@@ -923,6 +970,95 @@ module lcs_top_tb;
     csr_expect(6'h02, 32'h20, "memory test after a core reset");
   endtask
 
+  // Group exponents in the header: every value 0 to 16 in each field, a header held while the next period is
+  // discarded, and disabled groups. The partitions' peak_exp outputs are forced to a plan, because real sums reach
+  // e_p = 16 only in periods of 2,048 blocks.
+  task automatic test_fields();
+    logic [4:0]  late_plan [5][4];
+    logic [3:0]  late_mask [5];
+    logic        seen [4][17];
+    int          mid;
+
+    late_plan = '{'{5'd3, 5'd15, 5'd2, 5'd8}, '{5'd7, 5'd11, 5'd13, 5'd1}, '{5'd2, 5'd16, 5'd5, 5'd10},
+                  '{5'd9, 5'd3, 5'd14, 5'd6}, '{5'd12, 5'd1, 5'd16, 5'd8}};
+    late_mask = '{4'hF, 4'h5, 4'hA, 4'h0, 4'hF};
+
+    // Plan periods 0 to 16 so that field q carries (k + 5q) mod 17, then the late periods
+    for (int k = 0; k < 64; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        plan_exp[k][q] = k < 17 ? 5'((k + 5 * q) % 17) : k < 22 ? late_plan[k - 17][q] : 5'd0;
+      end
+    end
+    force_plan(0);
+    plan_active  = 1'b1;
+    plan_headers = 0;
+    rx_mode      = 0;
+    start_run(4, 6, 4'hF);
+    for (int k = 17; k < 22; k++) begin
+      period_mask[k] = late_mask[k - 17];
+    end
+
+    // Step through the periods; each one's plan is forced from its middle on, well after the peaks of the one
+    // before and well before its own
+    for (int k = 0; k < 22; k++) begin
+      mid = k * run_length + run_length / 2;
+      if (k == 17) begin
+        while (run_sets < k * run_length) @(posedge dfe_clk);
+        ready_hold = 1'b1;
+        $display("  period 17 starts with mat_ready held low");
+      end
+      while (run_sets < mid) @(posedge dfe_clk);
+      force_plan(k);
+      if (k >= 17 && k < 21) begin
+        csr_wr(6'h05, 32'(period_mask[k + 1]));
+      end
+
+      // Period 17 is discarded while the header of period 16 waits
+      if (k == 18) begin
+        csr_expect(6'h06, 32'd1, "OVERRUN_COUNT with the header of period 16 held");
+        if (!mat_valid || beat_index != -1 || matrices != 16) begin
+          fail($sformatf("header of period 16 not waiting (mat_valid %0d, %0d matrices read)", mat_valid, matrices));
+        end
+        ready_hold = 1'b0;
+      end
+    end
+    stop_in_period(21);
+    wait_matrices(21, 200);
+    check_sets(22, "fields");
+    release dut.peak_exp[0];
+    release dut.peak_exp[1];
+    release dut.peak_exp[2];
+    release dut.peak_exp[3];
+    plan_active = 1'b0;
+    csr_expect(6'h06, 32'd1, "OVERRUN_COUNT after the run");
+    csr_expect(6'h07, 32'd21, "FRAME_COUNT after the run");
+    if (plan_headers != 21 || last_frame != 21) begin
+      fail($sformatf("%0d planned headers read, last frame %0d", plan_headers, last_frame));
+    end
+
+    // Check that the plan put every value in every field of a header that was read
+    for (int q = 0; q < 4; q++) begin
+      for (int value = 0; value < 17; value++) begin
+        seen[q][value] = 1'b0;
+      end
+    end
+    for (int k = 0; k < 22; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (k != 17 && period_mask[k][q]) begin
+          seen[q][plan_exp[k][q]] = 1'b1;
+        end
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      for (int value = 0; value < 17; value++) begin
+        if (!seen[q][value]) begin
+          fail($sformatf("bench: field %0d never carried %0d", q, value));
+        end
+      end
+    end
+    wait_idle_gates("after the group exponent run");
+  endtask
+
   task automatic test_reset_reg();
     rx_mode = 0;
     start_run(4, 40, 4'hF);
@@ -1060,6 +1196,7 @@ module lcs_top_tb;
       "reset_reg":  test_reset_reg();
       "reset_dfe":  test_reset_dfe();
       "reset_core": test_reset_core();
+      "fields":     test_fields();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin
