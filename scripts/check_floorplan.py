@@ -65,6 +65,19 @@ KIT_LEFS = [
 ]
 
 
+# Spare cells: clusters named spare_<cluster>_<cell> at the level's root, each with this mix, and every
+# standard-cell site within SPARE_REACH of a cluster's centre, as the plan derives the grid
+SPARE_REACH = 25.0
+SPARE_MIX = {
+    "inv_0": "INVx1", "inv_1": "INVx1", "buf_0": "BUFx2", "buf_1": "BUFx4", "nand2": "NAND2x1", "nor2": "NOR2x1",
+    "aoi21": "AOI21x1", "oai21": "OAI21x1", "xor2": "XOR2x2", "flop": "SDFHx1", "icg": "ICGx1", "tie": "TIELOx1",
+}
+SPARE_SHARE_MAX = 1.5
+
+# Sites of the LEFs read, by name: width and height in um
+SITES = {}
+
+
 class CheckError(Exception):
     pass
 
@@ -111,6 +124,7 @@ def read_lef(path, masters, layers):
     pin_use = pin_direction = None
     pin_rects = []
     layer = None
+    site = None
     skipping = False
     with open(path) as handle:
         for line in handle:
@@ -124,7 +138,13 @@ def read_lef(path, masters, layers):
                 skipping = key != "END"
                 continue
             if master is None:
-                if key == "LAYER" and len(words) == 2:
+                if key == "SITE" and len(words) == 2:
+                    site = words[1]
+                elif key == "SIZE" and site:
+                    SITES[site] = (float(words[1]), float(words[3]))
+                elif key == "END" and site and len(words) > 1 and words[1] == site:
+                    site = None
+                elif key == "LAYER" and len(words) == 2:
                     layer = words[1]
                 elif key == "TYPE" and layer and words[1] == "ROUTING" and layer not in layers:
                     layers.append(layer)
@@ -178,6 +198,7 @@ class Design:
         self.inst_pins = collections.defaultdict(dict)
         self.layers_used = set()
         self.sections = set()
+        self.rows = []
 
 
 # DEF, in microns
@@ -212,6 +233,14 @@ def read_def(path):
                 words = statement()
                 numbers = [float(word) / design.units for word in words if re.match(r"-?\d", word)]
                 design.die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif token == "ROW":
+                # ROW name site x y orient DO columns BY rows STEP dx dy
+                words = statement()
+                columns, count = int(words[7]), int(words[9])
+                step_x = float(words[11]) / design.units if len(words) > 11 else 0.0
+                step_y = float(words[12]) / design.units if len(words) > 12 else 0.0
+                design.rows.append((words[2], float(words[3]) / design.units, float(words[4]) / design.units,
+                                    columns, count, step_x, step_y))
             elif token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                 section = token
                 design.sections.add(token)
@@ -482,6 +511,8 @@ def main():
     parser.add_argument("--chains", help="chain table of the flow, by default build/LEVEL/scan_chains.txt")
     parser.add_argument("--lef", action="append", default=[], help="LEF read before the kit's and the blocks' own")
     parser.add_argument("--routed", action="store_true", help="the DEF is routed, so no growth is left for utilization")
+    parser.add_argument("--spare-share-max", type=float, default=SPARE_SHARE_MAX,
+                        help=f"largest share of the cells that spares may take, in percent (default {SPARE_SHARE_MAX})")
     options = parser.parse_args()
     level = options.level
     rules = LEVELS[level]
@@ -562,8 +593,8 @@ def main():
 
     # Utilization
     def check_utilization():
-        cell_area = macro_area = 0.0
-        for master, _ in design.components.values():
+        cell_area = macro_area = spare_area = 0.0
+        for name, (master, _) in design.components.items():
             # Count cells, taps and macros, as the utilization target does; fill and decap are not cells of the design
             if master.startswith(("FILLER", "DECAP")):
                 continue
@@ -572,18 +603,21 @@ def main():
                 macro_area += area
             else:
                 cell_area += area
+                spare_area += area if re.match(r"spare_\d+_", name) else 0.0
         core = width * height
         utilization = 100.0 * (cell_area + macro_area) / core
         cell_share = 100.0 * cell_area / core
         figure = f"{utilization:.1f}% (macros {100.0 * macro_area / core:.1f}%, cells {cell_share:.1f}%)"
         if level != "lcs_part":
             print(f"  {'utilization':<26} {figure:<64} info")
+            print(f"  {'  of which spares':<26} {spare_area:.1f} um2, {100.0 * spare_area / core:.2f}% of the core")
             return
         growth = 0.0 if options.routed else GROWTH_AFTER_PLACEMENT * cell_share
         low = UTILIZATION_TARGET - UTILIZATION_SLACK - growth
         high = UTILIZATION_TARGET + UTILIZATION_SLACK
         stage = "routed" if options.routed else f"placed, routed at most {utilization + growth:.1f}%"
         report("utilization", f"{utilization:.1f}% {stage}, band {low:.1f} to {high:.1f}%", low <= utilization <= high)
+        print(f"  {'  of which spares':<26} {spare_area:.1f} um2, {100.0 * spare_area / core:.2f}% of the core")
 
     run("utilization", check_utilization)
 
@@ -758,6 +792,79 @@ def main():
                highest is not None and layers.index(highest) <= layers.index(top))
 
     run("routing layers", check_layers)
+
+    # Spare cells: complete and fixed clusters, every standard-cell site within reach of one, and their share
+    def check_spares():
+        clusters = collections.defaultdict(dict)
+        for name, (master, place) in design.components.items():
+            match = re.match(r"spare_(\d+)_(\w+)$", name)
+            if match:
+                clusters[match.group(1)][match.group(2)] = name
+        if not clusters:
+            report("spare clusters", "no spare cells", False)
+            return
+        incomplete, loose = [], []
+        centres = []
+        for cluster, cells in sorted(clusters.items()):
+            masters_of = {short: design.components[name][0] for short, name in cells.items()}
+            if sorted(cells) != sorted(SPARE_MIX) or any(
+                    not masters_of[short].startswith(SPARE_MIX[short] + "_ASAP7_75t_") for short in SPARE_MIX):
+                incomplete.append(cluster)
+                continue
+            if any(design.components[name][1][2] != "FIXED" for name in cells.values()):
+                loose.append(cluster)
+            boxes = [box_of(design, masters, name) for name in cells.values()]
+            centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+        report("spare clusters", f"{len(clusters)} of {len(SPARE_MIX)} cells, {len(incomplete)} incomplete, "
+               f"{len(loose)} not fixed" + (f", {(incomplete + loose)[0]} first" if incomplete or loose else ""),
+               not incomplete and not loose)
+        if not centres or not design.rows:
+            report("spare reach", "no complete cluster" if not centres else "no rows in the DEF", False)
+            return
+
+        # Farthest site of each row from its nearest cluster centre. Along a row the distance to the nearest
+        # centre is largest at an end of the row or where two centres are equally near, so only those points
+        # are measured, at the site centres on either side.
+        worst = (0.0, None)
+        sites = 0
+        for site_name, x, y, columns, count, step_x, step_y in design.rows:
+            if site_name not in SITES:
+                raise CheckError(f"no LEF site {site_name}")
+            site_width, site_height = SITES[site_name]
+            step_x = step_x or site_width
+            for line in range(count):
+                centre_y = y + line * (step_y or site_height) + site_height / 2
+                first = x + site_width / 2
+                last = first + (columns - 1) * step_x
+                sites += columns
+                candidates = {first, last}
+                for index, (ax, ay) in enumerate(centres):
+                    for bx, by in centres[index + 1:]:
+                        if abs(bx - ax) < 1e-9:
+                            continue
+                        cross = ((bx * bx + (by - centre_y) ** 2) - (ax * ax + (ay - centre_y) ** 2)) / (2 * (bx - ax))
+                        if first <= cross <= last:
+                            column = (cross - first) / step_x
+                            candidates.add(first + int(column) * step_x)
+                            candidates.add(first + min(columns - 1, int(column) + 1) * step_x)
+                for point in candidates:
+                    distance = min(((point - cx) ** 2 + (centre_y - cy) ** 2) ** 0.5 for cx, cy in centres)
+                    if distance > worst[0]:
+                        worst = (distance, (point, centre_y))
+        where = f" at ({worst[1][0]:.2f}, {worst[1][1]:.2f})" if worst[1] else ""
+        report("spare reach", f"farthest of {sites} sites {worst[0]:.2f} um from a cluster{where} "
+               f"(at most {SPARE_REACH:.0f})", worst[0] <= SPARE_REACH)
+
+        # Share of the level's cells: every placed cell but fill, decap and taps, macros aside
+        cells = sum(1 for master, _ in design.components.values()
+                    if not masters[master].block and not master.startswith(("FILLER", "DECAP", "TAPCELL")))
+        spares = sum(len(members) for members in clusters.values())
+        share = 100.0 * spares / cells if cells else 100.0
+        report("spare share", f"{spares} of {cells} cells, {share:.2f}% (at most {options.spare_share_max:g}%)",
+               share <= options.spare_share_max)
+
+    run("spare cells", check_spares)
 
     # Scan chains, traced from the scan inputs
     def check_chains():

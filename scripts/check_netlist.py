@@ -43,6 +43,11 @@ def kind_of(master):
     return "logic"
 
 
+# Spare cells of the level, named spare_<cluster>_<cell> at its root
+def is_spare(name):
+    return re.match(r"spare_\d+_", name.lstrip("\\")) is not None
+
+
 def threshold_of(master):
     match = re.search(r"_ASAP7_75t_(\w+)$", master)
     return {"R": "RVT", "L": "LVT", "SL": "SLVT"}.get(match.group(1), match.group(1)) if match else None
@@ -289,6 +294,14 @@ def main():
         print(f"  {'counted cells':<24} {cells} (macros and physical cells left out)")
         for threshold in sorted(thresholds):
             print(f"  {threshold:<24} {thresholds[threshold]} ({100.0 * thresholds[threshold] / max(cells, 1):.1f}%)")
+        # Spare cells count in every figure here, and stand on a line of their own
+        spare_kinds = collections.Counter(kind_of(master) for name, master, _ in top.instances if is_spare(name))
+        spare_thresholds = collections.Counter(threshold_of(master) for name, master, _ in top.instances
+                                               if is_spare(name))
+        spares = sum(spare_kinds.values())
+        print(f"  {'spare cells':<24} {spares} ({100.0 * spares / max(cells, 1):.2f}% of counted cells: "
+              + ", ".join(f"{count} {kind}" for kind, count in sorted(spare_kinds.items())) + "; "
+              + ", ".join(f"{count} {threshold}" for threshold, count in sorted(spare_thresholds.items())) + ")")
 
         # Threshold mix
         print("netlist: checks")
@@ -297,6 +310,7 @@ def main():
         else:
             share = 100.0 * thresholds["SLVT"] / cells
             report("SLVT share", f"{share:.1f}% of {cells} cells (at most {SLVT_LIMIT_PCT:.0f}%)", share <= SLVT_LIMIT_PCT)
+            print(f"  {'  of which spares':<24} {spare_thresholds['SLVT']} SLVT of {spares} spare cells")
 
         # Drivers of every net, after the assigns
         alias = {}
@@ -344,16 +358,19 @@ def main():
 
         flops = 0
         gated = 0
+        spare_flops = spare_gated = 0
         stops = collections.Counter()
         ungated_names = []
         for name, master, pins in top.instances:
             if kind_of(master) != "flop":
                 continue
             flops += 1
+            spare_flops += is_spare(name)
             clock = pins.get("CLK")
             gate, stop = gate_of(clock) if clock else (None, "no clock pin")
             if gate:
                 gated += 1
+                spare_gated += is_spare(name)
             else:
                 stops[stop.split("_ASAP7")[0]] += 1
                 ungated_names.append(name)
@@ -363,6 +380,7 @@ def main():
             share = 100.0 * gated / flops
             report("flops behind gates", f"{share:.1f}% ({gated} of {flops}, at least {GATED_MIN_PCT:.0f}%)",
                    share >= GATED_MIN_PCT)
+            print(f"  {'  of which spares':<24} {spare_gated} gated of {spare_flops} spare flops")
             if ungated_names:
                 print(f"netlist: {flops - gated} ungated flops, by where the clock trace stops: "
                       + ", ".join(f"{stop} {count}" for stop, count in stops.most_common()))

@@ -23,3 +23,8 @@ set scan_chain_limit 2000
 # over their adjusted capacity there, so placement also spreads cells for routability.
 set place_density 0.55
 set place_routability 1
+
+# Spare cells: clusters on a grid of squares at most 35 um on a side, so that every site lies within 25 um of a
+# cluster (the plan, section "Spare cells"); row pieces narrower and row stacks shorter than 25 um are channels
+set spare_pitch 35.0
+set spare_channel 25.0

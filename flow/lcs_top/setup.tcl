@@ -23,3 +23,8 @@ set place_density 0.60
 # Keep a buffer on every port
 # Repair once took the buffer off reg_rst_n, which then met the reset synchronizers' pins directly.
 set port_buffers_kept 1
+
+# Spare cells: clusters on a grid of squares at most 35 um on a side, so that every site lies within 25 um of a
+# cluster (the plan, section "Spare cells"); row pieces narrower and row stacks shorter than 25 um are channels
+set spare_pitch 35.0
+set spare_channel 25.0

@@ -13,11 +13,18 @@ source flow/stages/shift.tcl
 if {[info exists port_buffers_kept]} { keep_port_buffers $port_buffers_kept }
 buffer_ports
 
+# Spare cells on their grid, fixed ahead of placement
+source flow/stages/spares.tcl
+add_spares [ord::get_db_block] $spare_pitch $spare_channel
+
 # First global placement, timed against the clock tree still to come
 set place_options [expr {[info exists place_routability] && $place_routability ? {-routability_driven} : {}}]
 global_placement -timing_driven -virtual_cts -density $place_density {*}$place_options
 
-# Scan chains by location
+# Spare flops and clock gates on the clock of the flops around them, then scan chains by location, which take the
+# spare flops into their domain's chains
+source flow/scan/trace.tcl
+clock_spares [ord::get_db_block]
 source flow/scan/stitch.tcl
 
 # Buffer each scan input that the chains join straight to their first flop

@@ -42,6 +42,8 @@ TITLES = {
     "part_keepout": "Partition case with a flop inside the keep-out of bank_a",
     "part_sparse": "Partition case with two banks left out",
     "part_no_pins": "Partition case without its PINS section",
+    "part_spare_far": "Partition case whose second spare cluster stands 2 um from the first, leaving the east end of its row out of reach",
+    "part_spare_incomplete": "Partition case whose first spare cluster lacks its XOR",
     "top_good": "Top case that meets every floorplan and scan target",
     "top_channel": "Top case with 12 um channels between the partition columns",
     "top_orient": "Top case with u_part2 placed R0",
@@ -50,11 +52,29 @@ TITLES = {
     "top_mixed_chain": "Top case whose reg_clk chain holds a dfe_clk flop",
 }
 
-def write_def(path, design, die, comps, pins, nets, top_layer, with_pins=True):
+SPARE_MIX = [("inv_0", "INVx1", 0.162), ("inv_1", "INVx1", 0.162), ("buf_0", "BUFx2", 0.27), ("buf_1", "BUFx4", 0.378),
+             ("nand2", "NAND2x1", 0.324), ("nor2", "NOR2x1", 0.324), ("aoi21", "AOI21x1", 0.432),
+             ("oai21", "OAI21x1", 0.432), ("xor2", "XOR2x2", 0.594), ("flop", "SDFHx1", 1.35), ("icg", "ICGx1", 0.972),
+             ("tie", "TIELOx1", 0.162)]
+
+# A spare cluster as the flow places it: its cells side by side in one row, fixed
+def spare_cluster(index, x, y, orient="N", leave_out=()):
+    comps = []
+    for short, cell, width in SPARE_MIX:
+        if short not in leave_out:
+            comps.append((f"spare_{index:02d}_{short}", f"{cell}_ASAP7_75t_R", round(x, 3), y, orient, "FIXED"))
+        x += width
+    return comps
+
+def row_line(index, x, y, sites, orient="N"):
+    return f"ROW ROW_{index} asap7sc7p5t {um(x)} {um(y)} {orient} DO {sites} BY 1 STEP 54 0 ;"
+
+def write_def(path, design, die, comps, pins, nets, top_layer, with_pins=True, rows=()):
     w, h = die
     title = TITLES[os.path.basename(path)[:-4]]
     lines = [f"# {title}", "# Written by tests/cases/make_floorplan_cases.py", "", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {design} ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {um(w)} {um(h)} ) ;"]
+    lines += list(rows)
     lines.append(f"COMPONENTS {len(comps)} ;")
     for name, master, x, y, orient, status in comps:
         lines.append(f"    - {name} {master} + {status} ( {um(x)} {um(y)} ) {orient} ;")
@@ -100,6 +120,10 @@ def partition(variant=None):
         comps.append((esc(name), "SDFHx1_ASAP7_75t_R", x, y, "N", "PLACED"))
     comps.append(("scan_buffer_0", "BUFx2_ASAP7_75t_R", 8.1, 50.22, "N", "PLACED"))
     comps.append(("clock_gate_1", "ICGx1_ASAP7_75t_R", 20.0, 50.49, "FS", "PLACED"))
+    # Two spare clusters in the row at 48.6 um, each flop at the end of chain 0 and chain 1
+    comps += spare_cluster(0, 15.0, 48.6, leave_out=("xor2",) if variant == "spare_incomplete" else ())
+    comps += spare_cluster(1, 19.0 if variant == "spare_far" else 60.0, 48.6)
+    spare_flops = {0: "spare_00_flop", 1: "spare_01_flop"}
     if variant == "mixed_clock":
         comps.append(("chain3_second", "SDFHx1_ASAP7_75t_R", 45.0, 50.49, "FS", "PLACED"))
     if variant == "sync_end":
@@ -114,11 +138,14 @@ def partition(variant=None):
             side, pos = "south", 40.0
         pins.append(pin(name, side, pos, die, "OUTPUT" if name.startswith("scan_out") else "INPUT"))
     clock = [("PIN", "core_clk"), ("clock_gate_1", "CLK")] + [(esc(f), "CLK") for k, f in enumerate(flops) if k != 1]
+    clock += [(spare, "CLK") for spare in spare_flops.values()] + [(f"spare_{k:02d}_icg", "CLK") for k in spare_flops]
     if variant == "sync_end":
         clock.append((esc("u_sync.q$_DFF_P_"), "CLK"))
     nets = [("core_clk", clock, "CLOCK"),
             ("gated_clock_1", [("clock_gate_1", "GCLK"), (esc(flops[1]), "CLK")], "CLOCK"),
-            ("scan_en", [("PIN", "scan_en"), ("clock_gate_1", "SE")] + [(esc(f), "SE") for f in flops], "SIGNAL")]
+            ("scan_en", [("PIN", "scan_en"), ("clock_gate_1", "SE")] + [(esc(f), "SE") for f in flops]
+             + [(spare, "SE") for spare in spare_flops.values()] + [(f"spare_{k:02d}_icg", "SE") for k in spare_flops],
+             "SIGNAL")]
     if variant == "mixed_clock":
         nets.append(("aux_clk", [("PIN", "aux_clk"), ("chain3_second", "CLK")], "CLOCK"))
         nets[2][1].append(("chain3_second", "SE"))
@@ -131,22 +158,26 @@ def partition(variant=None):
         if variant == "mixed_clock" and k == 3:
             nets.append(("chain3_link", [(esc(f), "QN"), ("chain3_second", "SI")], "SIGNAL"))
             nets.append((f"scan_out[{k}]", [("PIN", f"scan_out[{k}]"), ("chain3_second", "QN")], "SIGNAL"))
+        elif k in spare_flops:
+            nets.append((f"chain{k}_spare_link", [(esc(f), "QN"), (spare_flops[k], "SI")], "SIGNAL"))
+            nets.append((f"scan_out[{k}]", [("PIN", f"scan_out[{k}]"), (spare_flops[k], "QN")], "SIGNAL"))
         else:
             nets.append((f"scan_out[{k}]", [("PIN", f"scan_out[{k}]"), (esc(f), "QN")], "SIGNAL"))
     if variant == "sync_end":
         next(net for net in nets if net[0] == "scan_out[5]")[1].append((esc("u_sync.q$_DFF_P_"), "D"))
         next(net for net in nets if net[0] == "scan_out[4]")[1].append((esc(flops[5]), "D"))
     name = f"part_{variant}" if variant else "part_good"
-    write_def(f"{out}/{name}.def", "lcs_part", die, comps, pins, nets, "M6", with_pins=variant != "no_pins")
+    write_def(f"{out}/{name}.def", "lcs_part", die, comps, pins, nets, "M6", with_pins=variant != "no_pins",
+              rows=[row_line(0, 0.0, 48.6, 1600)])
     table = ["chain clock flops first last"]
     for k, f in enumerate(flops):
-        count = 2 if (variant == "mixed_clock" and k == 3) else 1
-        last = "chain3_second" if count == 2 else f
+        count = 2 if (variant == "mixed_clock" and k == 3) or k in spare_flops else 1
+        last = "chain3_second" if variant == "mixed_clock" and k == 3 else spare_flops.get(k, f)
         table.append(f"{k} core_clk {count} {esc(f)} {esc(last)}")
     if variant is None:
         open(f"{out}/part_chains.txt", "w").write("\n".join(table) + "\n")
 
-for v in (None, "pin_side", "mixed_clock", "sync_end", "keepout", "sparse", "no_pins"):
+for v in (None, "pin_side", "mixed_clock", "sync_end", "keepout", "sparse", "no_pins", "spare_far", "spare_incomplete"):
     partition(v)
 
 # Top case
@@ -174,6 +205,11 @@ def top(variant=None):
         for f in flops:
             comps.append((f, "SDFHx1_ASAP7_75t_R", x, 95.04, "N", "PLACED"))
             x += 2.7
+    # Three spare clusters in the row at 95.58 um, one on each clock, each flop at the end of a chain of its clock
+    for cluster, (start, index) in enumerate(((277.1, 25), (307.1, 28), (337.1, 29))):
+        comps += spare_cluster(cluster, start, 95.58)
+        chains[index] = chains[index] + [f"spare_{cluster:02d}_flop"]
+    spare_gates = {f"spare_{cluster:02d}_icg": clocks[index] for cluster, index in enumerate((25, 28, 29))}
     comps.append(("scan_buffer_24", "BUFx2_ASAP7_75t_R", 298.0, 95.04, "N", "PLACED"))
     comps.append(("clock_gate_24", "ICGx1_ASAP7_75t_R", 300.0, 95.31, "FS", "PLACED"))
     comps.append((esc("u_sync.meta$_DFF_P_"), "DFFHQNx1_ASAP7_75t_R", 330.0, 95.31, "FS", "PLACED"))
@@ -201,6 +237,8 @@ def top(variant=None):
             if index == 24:
                 continue
             clock_loads[clocks[index]].append((f, "CLK"))
+    for gate, clock in spare_gates.items():
+        clock_loads[clock].append((gate, "CLK"))
     for clock, loads in clock_loads.items():
         nets.append((clock, [("PIN", clock)] + loads, "CLOCK"))
     nets.append(("gated_clock_24", [("clock_gate_24", "GCLK"), ("chain24_flop", "CLK")], "CLOCK"))
@@ -221,7 +259,7 @@ def top(variant=None):
     next(net for net in nets if net[0] == "scan_out[27]")[1].append((esc("u_sync.meta$_DFF_P_"), "D"))
     nets.append(("sync_stage", [(esc("u_sync.meta$_DFF_P_"), "QN"), (esc("u_sync.q$_DFF_P_"), "D")], "SIGNAL"))
     name = f"top_{variant}" if variant else "top_good"
-    write_def(f"{out}/{name}.def", "lcs_top", die, comps, pins, nets, "M7")
+    write_def(f"{out}/{name}.def", "lcs_top", die, comps, pins, nets, "M7", rows=[row_line(0, 270.0, 95.58, 1481)])
     if variant is None:
         table = ["chain clock flops first last"]
         for index, flops in chains.items():

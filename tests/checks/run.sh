@@ -49,23 +49,28 @@ part() {
   python3 scripts/check_floorplan.py --level lcs_part --def $def \
     --settings $cases/floorplan/part_settings --chains $cases/floorplan/part_chains.txt "$@"
 }
-run_case part_good pass part $cases/floorplan/part_good.def
-run_case part_pin_side "pins on the east edge" part $cases/floorplan/part_pin_side.def
-run_case part_mixed_clock "one clock a chain" part $cases/floorplan/part_mixed_clock.def
-run_case part_sync_end "chain ends" part $cases/floorplan/part_sync_end.def
-run_case part_keepout "keep-outs" part $cases/floorplan/part_keepout.def
-run_case part_sparse "utilization" part $cases/floorplan/part_sparse.def
-run_case part_no_pins "design readable" part $cases/floorplan/part_no_pins.def
-run_case part_missing "design readable" part $cases/floorplan/part_missing.def
-run_case part_layers "signal layers" part $cases/floorplan/part_good.def --settings $cases/floorplan/part_settings_layers
-run_case part_no_table "chain table" part $cases/floorplan/part_good.def --chains $cases/floorplan/part_missing.txt
+# The small cases hold a few dozen cells, so their spares are held to the share only where a case says so
+part_cases() { part "$@" --spare-share-max 100; }
+run_case part_good pass part_cases $cases/floorplan/part_good.def
+run_case part_pin_side "pins on the east edge" part_cases $cases/floorplan/part_pin_side.def
+run_case part_mixed_clock "one clock a chain" part_cases $cases/floorplan/part_mixed_clock.def
+run_case part_sync_end "chain ends" part_cases $cases/floorplan/part_sync_end.def
+run_case part_keepout "keep-outs" part_cases $cases/floorplan/part_keepout.def
+run_case part_sparse "utilization" part_cases $cases/floorplan/part_sparse.def
+run_case part_no_pins "design readable" part_cases $cases/floorplan/part_no_pins.def
+run_case part_missing "design readable" part_cases $cases/floorplan/part_missing.def
+run_case part_layers "signal layers" part_cases $cases/floorplan/part_good.def --settings $cases/floorplan/part_settings_layers
+run_case part_no_table "chain table" part_cases $cases/floorplan/part_good.def --chains $cases/floorplan/part_missing.txt
+run_case part_spare_far "spare reach" part_cases $cases/floorplan/part_spare_far.def
+run_case part_spare_incomplete "spare clusters" part_cases $cases/floorplan/part_spare_incomplete.def
+run_case part_spare_share "spare share" part $cases/floorplan/part_good.def
 python3 tests/checks/long_chain.py $cases/floorplan/part_good.def $logs/part_long_chain.def
-run_case part_long_chain "chain length" part $logs/part_long_chain.def
+run_case part_long_chain "chain length" part_cases $logs/part_long_chain.def
 
 # Floorplan check of the top
 top() {
   python3 scripts/check_floorplan.py --level lcs_top --def $1 --settings $cases/floorplan/top_settings \
-    --chains $cases/floorplan/top_chains.txt --lef $cases/floorplan/lcs_part.lef
+    --chains $cases/floorplan/top_chains.txt --lef $cases/floorplan/lcs_part.lef --spare-share-max 100
 }
 run_case top_good pass top $cases/floorplan/top_good.def
 run_case top_channel "partition channels" top $cases/floorplan/top_channel.def

@@ -7,7 +7,8 @@ BUSBITCHARS "[]" ;
 DESIGN lcs_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 380000 190000 ) ;
-COMPONENTS 20 ;
+ROW ROW_0 asap7sc7p5t 270000 95580 N DO 1481 BY 1 STEP 54 0 ;
+COMPONENTS 56 ;
     - u_part0 lcs_part + FIXED ( 0 0 ) N ;
     - u_part1 lcs_part + FIXED ( 130000 0 ) N ;
     - u_part2 lcs_part + FIXED ( 0 100000 ) FS ;
@@ -24,6 +25,42 @@ COMPONENTS 20 ;
     - chain27_flop SDFHx1_ASAP7_75t_R + PLACED ( 310800 95040 ) N ;
     - chain28_flop SDFHx1_ASAP7_75t_R + PLACED ( 313500 95040 ) N ;
     - chain29_flop SDFHx1_ASAP7_75t_R + PLACED ( 316200 95040 ) N ;
+    - spare_00_inv_0 INVx1_ASAP7_75t_R + FIXED ( 277100 95580 ) N ;
+    - spare_00_inv_1 INVx1_ASAP7_75t_R + FIXED ( 277262 95580 ) N ;
+    - spare_00_buf_0 BUFx2_ASAP7_75t_R + FIXED ( 277424 95580 ) N ;
+    - spare_00_buf_1 BUFx4_ASAP7_75t_R + FIXED ( 277694 95580 ) N ;
+    - spare_00_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 278072 95580 ) N ;
+    - spare_00_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 278396 95580 ) N ;
+    - spare_00_aoi21 AOI21x1_ASAP7_75t_R + FIXED ( 278720 95580 ) N ;
+    - spare_00_oai21 OAI21x1_ASAP7_75t_R + FIXED ( 279152 95580 ) N ;
+    - spare_00_xor2 XOR2x2_ASAP7_75t_R + FIXED ( 279584 95580 ) N ;
+    - spare_00_flop SDFHx1_ASAP7_75t_R + FIXED ( 280178 95580 ) N ;
+    - spare_00_icg ICGx1_ASAP7_75t_R + FIXED ( 281528 95580 ) N ;
+    - spare_00_tie TIELOx1_ASAP7_75t_R + FIXED ( 282500 95580 ) N ;
+    - spare_01_inv_0 INVx1_ASAP7_75t_R + FIXED ( 307100 95580 ) N ;
+    - spare_01_inv_1 INVx1_ASAP7_75t_R + FIXED ( 307262 95580 ) N ;
+    - spare_01_buf_0 BUFx2_ASAP7_75t_R + FIXED ( 307424 95580 ) N ;
+    - spare_01_buf_1 BUFx4_ASAP7_75t_R + FIXED ( 307694 95580 ) N ;
+    - spare_01_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 308072 95580 ) N ;
+    - spare_01_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 308396 95580 ) N ;
+    - spare_01_aoi21 AOI21x1_ASAP7_75t_R + FIXED ( 308720 95580 ) N ;
+    - spare_01_oai21 OAI21x1_ASAP7_75t_R + FIXED ( 309152 95580 ) N ;
+    - spare_01_xor2 XOR2x2_ASAP7_75t_R + FIXED ( 309584 95580 ) N ;
+    - spare_01_flop SDFHx1_ASAP7_75t_R + FIXED ( 310178 95580 ) N ;
+    - spare_01_icg ICGx1_ASAP7_75t_R + FIXED ( 311528 95580 ) N ;
+    - spare_01_tie TIELOx1_ASAP7_75t_R + FIXED ( 312500 95580 ) N ;
+    - spare_02_inv_0 INVx1_ASAP7_75t_R + FIXED ( 337100 95580 ) N ;
+    - spare_02_inv_1 INVx1_ASAP7_75t_R + FIXED ( 337262 95580 ) N ;
+    - spare_02_buf_0 BUFx2_ASAP7_75t_R + FIXED ( 337424 95580 ) N ;
+    - spare_02_buf_1 BUFx4_ASAP7_75t_R + FIXED ( 337694 95580 ) N ;
+    - spare_02_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 338072 95580 ) N ;
+    - spare_02_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 338396 95580 ) N ;
+    - spare_02_aoi21 AOI21x1_ASAP7_75t_R + FIXED ( 338720 95580 ) N ;
+    - spare_02_oai21 OAI21x1_ASAP7_75t_R + FIXED ( 339152 95580 ) N ;
+    - spare_02_xor2 XOR2x2_ASAP7_75t_R + FIXED ( 339584 95580 ) N ;
+    - spare_02_flop SDFHx1_ASAP7_75t_R + FIXED ( 340178 95580 ) N ;
+    - spare_02_icg ICGx1_ASAP7_75t_R + FIXED ( 341528 95580 ) N ;
+    - spare_02_tie TIELOx1_ASAP7_75t_R + FIXED ( 342500 95580 ) N ;
     - scan_buffer_24 BUFx2_ASAP7_75t_R + PLACED ( 298000 95040 ) N ;
     - clock_gate_24 ICGx1_ASAP7_75t_R + PLACED ( 300000 95310 ) FS ;
     - u_sync.meta$_DFF_P_ DFFHQNx1_ASAP7_75t_R + PLACED ( 330000 95310 ) FS ;
@@ -357,12 +394,12 @@ SPECIALNETS 2 ;
     - VSS ( * VSS ) + USE GROUND
       + ROUTED M7 288 + SHAPE STRIPE ( 3000 0 ) ( 3000 190000 ) ;
 END SPECIALNETS
-NETS 68 ;
-    - core_clk ( PIN core_clk ) ( clock_gate_24 CLK ) ( u_sync.meta$_DFF_P_ CLK ) ( u_sync.q$_DFF_P_ CLK ) ( u_part0 core_clk ) ( u_part1 core_clk ) ( u_part2 core_clk ) ( u_part3 core_clk ) ( chain25_flop CLK ) ( chain26_first CLK ) ( chain26_second CLK ) + USE CLOCK ;
-    - dfe_clk ( PIN dfe_clk ) ( chain27_flop CLK ) ( chain28_flop CLK ) ( chain29_flop CLK ) + USE CLOCK ;
+NETS 71 ;
+    - core_clk ( PIN core_clk ) ( clock_gate_24 CLK ) ( u_sync.meta$_DFF_P_ CLK ) ( u_sync.q$_DFF_P_ CLK ) ( u_part0 core_clk ) ( u_part1 core_clk ) ( u_part2 core_clk ) ( u_part3 core_clk ) ( chain25_flop CLK ) ( spare_00_flop CLK ) ( chain26_first CLK ) ( chain26_second CLK ) ( spare_00_icg CLK ) + USE CLOCK ;
+    - dfe_clk ( PIN dfe_clk ) ( chain27_flop CLK ) ( chain28_flop CLK ) ( spare_01_flop CLK ) ( chain29_flop CLK ) ( spare_02_flop CLK ) ( spare_01_icg CLK ) ( spare_02_icg CLK ) + USE CLOCK ;
     - reg_clk ( PIN reg_clk ) + USE CLOCK ;
     - gated_clock_24 ( clock_gate_24 GCLK ) ( chain24_flop CLK ) + USE CLOCK ;
-    - scan_en ( PIN scan_en ) ( clock_gate_24 SE ) ( chain24_flop SE ) ( chain25_flop SE ) ( chain26_first SE ) ( chain26_second SE ) ( chain27_flop SE ) ( chain28_flop SE ) ( chain29_flop SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( clock_gate_24 SE ) ( chain24_flop SE ) ( chain25_flop SE ) ( spare_00_flop SE ) ( chain26_first SE ) ( chain26_second SE ) ( chain27_flop SE ) ( chain28_flop SE ) ( spare_01_flop SE ) ( chain29_flop SE ) ( spare_02_flop SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_part0 scan_in\[0\] ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_part0 scan_out\[0\] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_part0 scan_in\[1\] ) + USE SIGNAL ;
@@ -415,16 +452,19 @@ NETS 68 ;
     - scan_net_24 ( scan_buffer_24 Y ) ( chain24_flop SI ) + USE SIGNAL ;
     - scan_out[24] ( PIN scan_out[24] ) ( chain24_flop QN ) + USE SIGNAL ;
     - scan_in[25] ( PIN scan_in[25] ) ( chain25_flop SI ) + USE SIGNAL ;
-    - scan_out[25] ( PIN scan_out[25] ) ( chain25_flop QN ) + USE SIGNAL ;
+    - chain25_flop_scan ( chain25_flop QN ) ( spare_00_flop SI ) + USE SIGNAL ;
+    - scan_out[25] ( PIN scan_out[25] ) ( spare_00_flop QN ) + USE SIGNAL ;
     - scan_in[26] ( PIN scan_in[26] ) ( chain26_first SI ) + USE SIGNAL ;
     - chain26_first_scan ( chain26_first QN ) ( chain26_second SI ) + USE SIGNAL ;
     - scan_out[26] ( PIN scan_out[26] ) ( chain26_second QN ) + USE SIGNAL ;
     - scan_in[27] ( PIN scan_in[27] ) ( chain27_flop SI ) + USE SIGNAL ;
     - scan_out[27] ( PIN scan_out[27] ) ( chain27_flop QN ) ( u_sync.meta$_DFF_P_ D ) + USE SIGNAL ;
     - scan_in[28] ( PIN scan_in[28] ) ( chain28_flop SI ) + USE SIGNAL ;
-    - scan_out[28] ( PIN scan_out[28] ) ( chain28_flop QN ) + USE SIGNAL ;
+    - chain28_flop_scan ( chain28_flop QN ) ( spare_01_flop SI ) + USE SIGNAL ;
+    - scan_out[28] ( PIN scan_out[28] ) ( spare_01_flop QN ) + USE SIGNAL ;
     - scan_in[29] ( PIN scan_in[29] ) ( chain29_flop SI ) + USE SIGNAL ;
-    - scan_out[29] ( PIN scan_out[29] ) ( chain29_flop QN ) + USE SIGNAL ;
+    - chain29_flop_scan ( chain29_flop QN ) ( spare_02_flop SI ) + USE SIGNAL ;
+    - scan_out[29] ( PIN scan_out[29] ) ( spare_02_flop QN ) + USE SIGNAL ;
     - sync_stage ( u_sync.meta$_DFF_P_ QN ) ( u_sync.q$_DFF_P_ D ) + USE SIGNAL ;
 END NETS
 END DESIGN
