@@ -96,7 +96,15 @@ build/%/route.stamp: build/%/cts.odb FORCE
 	$(call stamp,build/$*/cts.odb flow/stages/route.tcl $(STAGES) $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc)
 
 build/%/finish.stamp: build/%/route.odb FORCE
-	$(call stamp,build/$*/route.odb flow/stages/finish.tcl $(STAGES) $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc)
+	$(call stamp,build/$*/route.odb flow/stages/finish.tcl flow/stages/extract.tcl $(STAGES) $(wildcard flow/$*/*.tcl) constraints/$*.func.sdc)
+
+# The top's last repair reads its routed layout as sign-off extracts it, with OpenROAD and the kit's rules
+$(TOP)/route_signoff.spef: $(TOP)/route.odb flow/stages/extract.tcl
+	BLOCK=lcs_top DEF=$(TOP)/route.def SPEF=$@ VIEWS=$(PART)/views $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  flow/stages/extract.tcl > $(TOP)/route_signoff.log 2>&1 || { tail -n 5 $(TOP)/route_signoff.log; exit 1; }
+	tail -n 1 $(TOP)/route_signoff.log
+
+$(TOP)/final.odb: $(TOP)/route_signoff.spef
 
 build/%/cts.odb: build/%/cts.stamp
 	BLOCK=$* $(PNR) flow/stages/cts.tcl 2>&1 | tee build/$*/cts.log; test $${PIPESTATUS[0]} -eq 0
