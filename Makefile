@@ -69,7 +69,7 @@ $(PART)/floorplan.stamp: $(PART)/synth.v FORCE
 	$(call stamp,$(PART)/synth.v flow/stages/floorplan.tcl $(STAGES) $(wildcard flow/lcs_part/*.tcl) constraints/lcs_part.func.sdc)
 
 $(PART)/place.stamp: $(PART)/floorplan.odb FORCE
-	$(call stamp,$(PART)/floorplan.odb flow/stages/place.tcl $(STAGES) $(wildcard flow/lcs_part/*.tcl) constraints/lcs_part.func.sdc)
+	$(call stamp,$(PART)/floorplan.odb flow/stages/place.tcl flow/stages/spares.tcl $(STAGES) $(wildcard flow/lcs_part/*.tcl) constraints/lcs_part.func.sdc)
 
 $(PART)/views.stamp: $(PART)/final.odb FORCE
 	$(call stamp,$(PART)/final.odb $(PART)/final.spef flow/stages/views.tcl $(STAGES) $(wildcard flow/lcs_part/*.tcl) constraints/lcs_part.func.sdc)
@@ -78,7 +78,7 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(PART)/views/lcs_part_slow.lib FORCE
 	$(call stamp,$(TOP)/synth.v $(PART)/views/lcs_part.lef $(PART)/views/lcs_part_slow.lib flow/stages/floorplan.tcl $(STAGES) $(wildcard flow/lcs_top/*.tcl) constraints/lcs_top.func.sdc)
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
-	$(call stamp,$(TOP)/floorplan.odb flow/stages/place.tcl $(STAGES) $(wildcard flow/lcs_top/*.tcl) constraints/lcs_top.func.sdc)
+	$(call stamp,$(TOP)/floorplan.odb flow/stages/place.tcl flow/stages/spares.tcl $(STAGES) $(wildcard flow/lcs_top/*.tcl) constraints/lcs_top.func.sdc)
 
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 	BLOCK=lcs_part $(PNR) flow/stages/floorplan.tcl 2>&1 | tee $(PART)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -363,7 +363,7 @@ space := $(empty) $(empty)
 either = $(subst $(space),|,$(strip $(1)))
 .PHONY: views-check
 
-views: finish views-part
+views: finish views-part $(PART)/spares.csv $(TOP)/spares.csv
 	$(MAKE) --no-print-directory handoff
 
 # The hand-off itself, from the routed builds as they stand
@@ -376,10 +376,11 @@ handoff:
 	@for level in lcs_part lcs_top; do \
 	  out=$(HANDOFF)/$$level; \
 	  mkdir -p $$out; \
-	  rm -f $$out/*.gds $$out/*.v $$out/*.lef $$out/*.lib $$out/*.spef $$out/*.sdc; \
+	  rm -f $$out/*.gds $$out/*.v $$out/*.lef $$out/*.lib $$out/*.spef $$out/*.sdc $$out/*.csv; \
 	  cp build/$$level/final.gds $$out/$$level.gds; \
 	  cp build/$$level/final.v $$out/$$level.v; \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $$out/; \
+	  cp build/$$level/spares.csv $$out/$$level.spares.csv; \
 	  log=$(HANDOFF)/logs/$$level.spef.log; \
 	  BLOCK=$$level HANDOFF=$(HANDOFF) $(HANDOFF_OPENROAD) flow/stages/handoff_spef.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 	  tail -n 1 $$log; \
@@ -446,6 +447,34 @@ views-check:
 	done; \
 	echo "views-check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), $$((SECONDS - start)) s" | tee -a $$summary; \
 	exit $$status
+
+# Gap between the top's last hold repair and sign-off, endpoint by endpoint, from the last whole sign-off run
+.PHONY: hold-gap
+HOLD_GAP = build/hold_gap
+$(TOP)/final_signoff.spef: $(TOP)/final.odb flow/stages/extract.tcl
+	BLOCK=lcs_top DEF=$(TOP)/final.def SPEF=$@ VIEWS=$(PART)/views $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  flow/stages/extract.tcl > $(TOP)/final_signoff.log 2>&1 || { tail -n 5 $(TOP)/final_signoff.log; exit 1; }
+
+hold-gap: $(TOP)/final_signoff.spef
+	@mkdir -p $(HOLD_GAP)
+	BLOCK=lcs_top SPEF=$(TOP)/final_signoff.spef LIMIT=40 OUT=$(HOLD_GAP)/flow.tsv $(PNR) scripts/hold_gap.tcl \
+	  > $(HOLD_GAP)/flow.log 2>&1 || { tail -n 5 $(HOLD_GAP)/flow.log; exit 1; }
+	tail -n 1 $(HOLD_GAP)/flow.log
+	python3 scripts/hold_gap.py --flow $(HOLD_GAP)/flow.tsv --window 20 \
+	  --signoff $(POWER_SIGNOFF)/lcs_top/timing/func/FF/sta.tsv $(POWER_SIGNOFF)/lcs_top/timing/shift/FF/sta.tsv \
+	  | tee $(HOLD_GAP)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Spare map of a routed level, for the hand-off views
+build/%/spares.csv: build/%/final.odb flow/stages/spare_map.tcl
+	BLOCK=$* $(PNR) flow/stages/spare_map.tcl > build/$*/spare_map.log 2>&1 || { tail -n 5 build/$*/spare_map.log; exit 1; }
+	tail -n 1 build/$*/spare_map.log
+
+# Picture of the partition's spare cells, drawn by OpenROAD from the DEF
+.PHONY: picture-spares
+picture-spares: doc/images/lcs_part_spares.png
+
+doc/images/lcs_part_spares.png: $(PART)/final.odb flow/stages/spares_image.tcl
+	BLOCK=lcs_part OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit flow/stages/spares_image.tcl
 
 # README picture, drawn from the routed GDS
 picture: doc/images/lcs_top.png

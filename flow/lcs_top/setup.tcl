@@ -24,7 +24,17 @@ set place_density 0.60
 # Repair once took the buffer off reg_rst_n, which then met the reset synchronizers' pins directly.
 set port_buffers_kept 1
 
-# Spare cells: clusters on a grid of squares at most 35 um on a side, so that every site lies within 25 um of a
-# cluster (the plan, section "Spare cells"); row pieces narrower and row stacks shorter than 25 um are channels
+# Spare cells: clusters at the centres of grid squares whose corners lie within 25 um of the centre (the plan,
+# section "Spare cells"); row pieces narrower and row stacks shorter than 25 um are channels
+# The top's rows lie in four regions of the floorplan, each cut into squares of its own: the middle band between
+# the matrix macros' rows (4 x 2 squares of 31.8 x 37.8 um), the matrix channel at each end (2 x 2 of 25.0 x 42.0)
+# and the channel between the partitions' rows (8 x 1 of 45.0 x 9.9). One grid of 35 um squares over the die put 30
+# clusters here, 1.7% of the cells, since its rows and columns fall across the band and the channels.
 set spare_pitch 35.0
 set spare_channel 25.0
+set spare_regions {
+  {359.82  84.00 487.08 159.54 4 2}
+  {403.83   0.00 453.83  84.00 2 2}
+  {403.83 159.54 453.83 243.54 2 2}
+  {  0.00 116.64 359.82 126.54 8 1}
+}

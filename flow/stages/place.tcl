@@ -15,7 +15,7 @@ buffer_ports
 
 # Spare cells on their grid, fixed ahead of placement
 source flow/stages/spares.tcl
-add_spares [ord::get_db_block] $spare_pitch $spare_channel
+add_spares [ord::get_db_block] $spare_pitch $spare_channel [expr {[info exists spare_regions] ? $spare_regions : {}}]
 
 # First global placement, timed against the clock tree still to come
 set place_options [expr {[info exists place_routability] && $place_routability ? {-routability_driven} : {}}]

@@ -90,7 +90,7 @@ proc spare_stack {rows row_entry} {
   list $low $high
 }
 
-proc add_spares {block pitch_um channel_um} {
+proc add_spares {block pitch_um channel_um {regions {}}} {
   global spare_mix
   set db [ord::get_db]
   set pitch [ord::microns_to_dbu $pitch_um]
@@ -101,130 +101,141 @@ proc add_spares {block pitch_um channel_um} {
     if {$master eq "NULL"} { error "spares: no cell $master_name" }
     incr width [$master getWidth]
   }
-  # The die is cut into equal squares no wider and no taller than the pitch, a grid point at the centre of each
+  # Grid points: each region, the die by default, is cut into equal squares, a grid point at the centre of each.
+  # A region is {x0 y0 x1 y1 columns rows} in um; the die's squares are no wider and no taller than the pitch.
   set die [$block getDieArea]
-  set columns [expr {int(ceil(double([$die dx]) / $pitch))}]
-  set grid_rows [expr {int(ceil(double([$die dy]) / $pitch))}]
-  set pitch_x [expr {[$die dx] / $columns}]
-  set pitch_y [expr {[$die dy] / $grid_rows}]
-  set origin_x [expr {[$die xMin] + $pitch_x / 2}]
-  set origin_y [expr {[$die yMin] + $pitch_y / 2}]
-  puts [format "spares: grid of %d x %d squares of %.2f x %.2f um" $columns $grid_rows \
-    [ord::dbu_to_microns $pitch_x] [ord::dbu_to_microns $pitch_y]]
+  if {![llength $regions]} {
+    set regions [list [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+      [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]] \
+      [expr {int(ceil(double([$die dx]) / $pitch))}] [expr {int(ceil(double([$die dy]) / $pitch))}]]]
+  }
+  set points {}
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1 columns grid_rows
+    set pitch_x [expr {([ord::microns_to_dbu $x1] - [ord::microns_to_dbu $x0]) / $columns}]
+    set pitch_y [expr {([ord::microns_to_dbu $y1] - [ord::microns_to_dbu $y0]) / $grid_rows}]
+    set reach [expr {hypot($pitch_x / 2.0, $pitch_y / 2.0)}]
+    puts [format "spares: region (%.2f, %.2f) to (%.2f, %.2f) um, %d x %d squares of %.2f x %.2f um, corners %.2f um from the centre" \
+      $x0 $y0 $x1 $y1 $columns $grid_rows [ord::dbu_to_microns $pitch_x] [ord::dbu_to_microns $pitch_y] \
+      [ord::dbu_to_microns [expr {int($reach)}]]]
+    for {set j 0} {$j < $grid_rows} {incr j} {
+      for {set i 0} {$i < $columns} {incr i} {
+        lappend points [list [expr {[ord::microns_to_dbu $x0] + $pitch_x / 2 + $i * $pitch_x}] \
+          [expr {[ord::microns_to_dbu $y0] + $pitch_y / 2 + $j * $pitch_y}] $pitch_x $pitch_y]
+      }
+    }
+  }
   lassign [spare_free_rows $block] rows free
   set placed {}
   set channels_used {}
   set cluster 0
   set dropped 0
   set merged 0
-  for {set j 0} {$j < $grid_rows} {incr j} {
-    for {set i 0} {$i < $columns} {incr i} {
-      set gx [expr {$origin_x + $i * $pitch_x}]
-      set gy [expr {$origin_y + $j * $pitch_y}]
-      # Nearest free place whose cluster centre lies in this grid square, in a pin channel only if the channel has
-      # no cluster yet
-      set best {}
-      foreach entry $rows {
-        lassign $entry x0 y0 x1 y1 row
-        if {$x1 - $x0 < $channel && [dict exists $channels_used [list $x0 $x1 {*}[spare_stack $rows $entry]]]} continue
-        set centre_y [expr {($y0 + $y1) / 2}]
-        if {abs($centre_y - $gy) > $pitch_y / 2} continue
-        set site [[$row getSite] getWidth]
-        foreach interval [dict get $free $row] {
-          lassign $interval a b
-          if {$b - $a < $width} continue
-          set x [expr {max($a, min($b - $width, $gx - $width / 2))}]
-          set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
-          if {$x + $width > $b} continue
-          set dx [expr {$x + $width / 2 - $gx}]
-          if {abs($dx) > $pitch_x / 2} continue
-          set distance [expr {hypot($dx, $centre_y - $gy)}]
-          if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $entry] }
-        }
-      }
-      if {$best eq ""} { incr dropped; continue }
-      set entry [lindex $best 1]
+  foreach point $points {
+    lassign $point gx gy pitch_x pitch_y
+    # Nearest free place whose cluster centre lies in this grid square, in a pin channel only if the channel has
+    # no cluster yet
+    set best {}
+    foreach entry $rows {
       lassign $entry x0 y0 x1 y1 row
-      set target_x $gx
-      # A narrow row piece is a pin channel: its centre line, at mid-depth of its stack of rows
-      if {$x1 - $x0 < $channel} {
-        set target_x [expr {($x0 + $x1) / 2}]
-        lassign [spare_stack $rows $entry] low high
-        dict set channels_used [list $x0 $x1 $low $high] 1
-        set middle [expr {$low + (($high - $low) / (2 * ($y1 - $y0))) * ($y1 - $y0)}]
-        set entry [lsearch -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $rows $x0] $middle]
-      } else {
-        # A short stack of wide rows with no row under or over it is a channel along macros' long sides: its
-        # middle row
-        lassign [spare_stack $rows $entry] low high
-        set height [expr {$y1 - $y0}]
-        set beside 0
-        foreach other $rows {
-          lassign $other ox0 oy0 ox1
-          if {($oy0 == $low - $height || $oy0 == $high + $height) && $ox0 < $x1 && $ox1 > $x0} { set beside 1 }
-        }
-        if {!$beside && $high + $height - $low < $channel} {
-          set middle [expr {$low + (($high - $low) / (2 * ($y1 - $y0))) * ($y1 - $y0)}]
-          set entry [lsearch -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $rows $x0] $middle]
-        }
-      }
-      lassign $entry x0 y0 x1 y1 row
-      # Free place in that row nearest the target
+      if {$x1 - $x0 < $channel && [dict exists $channels_used [list $x0 $x1 {*}[spare_stack $rows $entry]]]} continue
+      set centre_y [expr {($y0 + $y1) / 2}]
+      if {abs($centre_y - $gy) > $pitch_y / 2} continue
       set site [[$row getSite] getWidth]
-      set spot {}
       foreach interval [dict get $free $row] {
         lassign $interval a b
         if {$b - $a < $width} continue
-        set x [expr {max($a, min($b - $width, $target_x - $width / 2))}]
+        set x [expr {max($a, min($b - $width, $gx - $width / 2))}]
         set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
         if {$x + $width > $b} continue
-        set distance [expr {abs($x + $width / 2 - $target_x)}]
-        if {$spot eq "" || $distance < [lindex $spot 0]} { set spot [list $distance $x] }
+        set dx [expr {$x + $width / 2 - $gx}]
+        if {abs($dx) > $pitch_x / 2} continue
+        set distance [expr {hypot($dx, $centre_y - $gy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $entry] }
       }
-      if {$spot eq ""} { incr dropped; continue }
-      set x [lindex $spot 1]
-      set centre [list [expr {$x + $width / 2}] [expr {($y0 + $y1) / 2}]]
-      # Two grid points that reach the same channel share its cluster
-      set near 0
-      foreach other $placed {
-        if {hypot([lindex $other 0] - [lindex $centre 0], [lindex $other 1] - [lindex $centre 1]) < min($pitch_x, $pitch_y) / 2} {
-          set near 1
-        }
-      }
-      if {$near} { incr merged; continue }
-      lappend placed $centre
-
-      # Cells of the cluster, side by side in one row
-      set orient [$row getOrient]
-      set tie_net [odb::dbNet_create $block [format "spare_%02d_tie_lo" $cluster]]
-      set cells {}
-      foreach {short master_name} $spare_mix {
-        set inst [odb::dbInst_create $block [$db findMaster $master_name] [format "spare_%02d_%s" $cluster $short]]
-        $inst setOrient $orient
-        $inst setLocation $x $y0
-        $inst setPlacementStatus FIRM
-        incr x [[$inst getMaster] getWidth]
-        dict set cells $short $inst
-      }
-      [[dict get $cells tie] findITerm L] connect $tie_net
-      foreach {short master_name} $spare_mix {
-        if {$short eq "tie"} continue
-        set inst [dict get $cells $short]
-        foreach iterm [$inst getITerms] {
-          if {![$iterm isInputSignal]} continue
-          set pin [[$iterm getMTerm] getName]
-          # Clock, test enable and scan input are wired by clock_spares and the scan chains
-          if {$pin in {CLK SE SI}} continue
-          $iterm connect $tie_net
-        }
-      }
-      lassign [lmap value $centre { ord::dbu_to_microns $value }] cx cy
-      puts [format "spares: cluster %02d at (%.2f, %.2f) um, grid point (%.2f, %.2f) um" $cluster $cx $cy \
-        [ord::dbu_to_microns $gx] [ord::dbu_to_microns $gy]]
-      # The cluster's place is no longer free
-      dict set free $row [spare_cut [dict get $free $row] [lindex $spot 1] $x]
-      incr cluster
     }
+    if {$best eq ""} { incr dropped; continue }
+    set entry [lindex $best 1]
+    lassign $entry x0 y0 x1 y1 row
+    set target_x $gx
+    # A narrow row piece is a pin channel: its centre line, at mid-depth of its stack of rows
+    if {$x1 - $x0 < $channel} {
+      set target_x [expr {($x0 + $x1) / 2}]
+      lassign [spare_stack $rows $entry] low high
+      dict set channels_used [list $x0 $x1 $low $high] 1
+      set middle [expr {$low + (($high - $low) / (2 * ($y1 - $y0))) * ($y1 - $y0)}]
+      set entry [lsearch -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $rows $x0] $middle]
+    } else {
+      # A short stack of wide rows with no row under or over it is a channel along macros' long sides: its
+      # middle row
+      lassign [spare_stack $rows $entry] low high
+      set height [expr {$y1 - $y0}]
+      set beside 0
+      foreach other $rows {
+        lassign $other ox0 oy0 ox1
+        if {($oy0 == $low - $height || $oy0 == $high + $height) && $ox0 < $x1 && $ox1 > $x0} { set beside 1 }
+      }
+      if {!$beside && $high + $height - $low < $channel} {
+        set middle [expr {$low + (($high - $low) / (2 * ($y1 - $y0))) * ($y1 - $y0)}]
+        set entry [lsearch -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $rows $x0] $middle]
+      }
+    }
+    lassign $entry x0 y0 x1 y1 row
+    # Free place in that row nearest the target
+    set site [[$row getSite] getWidth]
+    set spot {}
+    foreach interval [dict get $free $row] {
+      lassign $interval a b
+      if {$b - $a < $width} continue
+      set x [expr {max($a, min($b - $width, $target_x - $width / 2))}]
+      set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
+      if {$x + $width > $b} continue
+      set distance [expr {abs($x + $width / 2 - $target_x)}]
+      if {$spot eq "" || $distance < [lindex $spot 0]} { set spot [list $distance $x] }
+    }
+    if {$spot eq ""} { incr dropped; continue }
+    set x [lindex $spot 1]
+    set centre [list [expr {$x + $width / 2}] [expr {($y0 + $y1) / 2}]]
+    # Two grid points that reach the same channel share its cluster
+    set near 0
+    foreach other $placed {
+      if {hypot([lindex $other 0] - [lindex $centre 0], [lindex $other 1] - [lindex $centre 1]) < min($pitch_x, $pitch_y) / 2} {
+        set near 1
+      }
+    }
+    if {$near} { incr merged; continue }
+    lappend placed $centre
+
+    # Cells of the cluster, side by side in one row
+    set orient [$row getOrient]
+    set tie_net [odb::dbNet_create $block [format "spare_%02d_tie_lo" $cluster]]
+    set cells {}
+    foreach {short master_name} $spare_mix {
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] [format "spare_%02d_%s" $cluster $short]]
+      $inst setOrient $orient
+      $inst setLocation $x $y0
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+      dict set cells $short $inst
+    }
+    [[dict get $cells tie] findITerm L] connect $tie_net
+    foreach {short master_name} $spare_mix {
+      if {$short eq "tie"} continue
+      set inst [dict get $cells $short]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        # Clock, test enable and scan input are wired by clock_spares and the scan chains
+        if {$pin in {CLK SE SI}} continue
+        $iterm connect $tie_net
+      }
+    }
+    lassign [lmap value $centre { ord::dbu_to_microns $value }] cx cy
+    puts [format "spares: cluster %02d at (%.2f, %.2f) um, grid point (%.2f, %.2f) um" $cluster $cx $cy \
+      [ord::dbu_to_microns $gx] [ord::dbu_to_microns $gy]]
+    # The cluster's place is no longer free
+    dict set free $row [spare_cut [dict get $free $row] [lindex $spot 1] $x]
+    incr cluster
   }
   global_connect
 
