@@ -7,6 +7,7 @@ import sys
 
 # Instance names as the layout steps give them
 STEPS = [
+    ("spare", re.compile(r"^spare_")),
     ("tree", re.compile(r"clkbuf|^clkload")),
     ("hold", re.compile(r"^hold\d")),
     ("crosstalk", re.compile(r"^load_slew\d")),

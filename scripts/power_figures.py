@@ -111,6 +111,38 @@ def read_signoff(folder, level, recorded, name):
     return run
 
 
+# Spare cells' share of one level's sign-off power, from its power/instances.tsv
+SPARE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+
+def read_spares(folder, level):
+    path = os.path.join(folder, "power", "instances.tsv")
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise FigureError(f"cannot read the instance power of {level}: {error}")
+    if not lines or lines[0].split("\t") != SPARE_COLUMNS:
+        raise FigureError(f"{path} does not begin with the columns {', '.join(SPARE_COLUMNS)}")
+    count, total, leakage = 0, 0.0, 0.0
+    for number_, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(SPARE_COLUMNS):
+            raise FigureError(f"{path} line {number_} has {len(fields)} columns, not {len(SPARE_COLUMNS)}")
+        if not fields[0].startswith("spare_"):
+            continue
+        try:
+            total += 1000.0 * float(fields[5])
+            leakage += 1000.0 * float(fields[4])
+        except ValueError:
+            raise FigureError(f"{path} line {number_} gives no number for its power")
+        count += 1
+    if count == 0:
+        raise FigureError(f"{path} lists no spare cell of {level}")
+    print(f"figures: read {path}: {count} spare cells, {total:.4f} mW")
+    return {"path": path, "count": count, "total": total, "leakage": leakage}
+
+
 # Name a run by its main figures and compare it with every figure recorded for its level
 def compare_recorded(report, path, level, recorded):
     figures = report.get("figures")
@@ -333,6 +365,19 @@ def write_document(path, runs, cells, srams, shares, draw, sources, layouts, rec
         rows.append([f"``{level}``", f"{standard:.2f}", f"{power['macro']:.2f}", f"{power['total']:.2f}"])
     out += table(["Level", "Standard cells (mW)", "Macros with SRAM counts (mW, estimate)", "Total (mW, estimate)"],
                  rows, [16, 22, 36, 26])
+    out += ["Of the standard cells' power above, the spare cells draw the share below,",
+            "summed over the instances named ``spare_*`` in each run's instance table.",
+            "Their gates' inputs are tied and their flops are clocked, so nearly all of",
+            "it is the spare flops' and clock gates' clock pins and the cells' leakage.", ""]
+    rows = []
+    for level, run in (("lcs_part", part), ("lcs_top", top)):
+        power = run["power"]
+        standard = power["clock"] + power["sequential"] + power["combinational"]
+        spares = run["spares"]
+        rows.append([f"``{level}``", str(spares["count"]), f"{spares['total']:.4f}", f"{spares['leakage']:.4f}",
+                     f"{100.0 * spares['total'] / standard:.2f}%"])
+    out += table(["Level", "Spare cells", "Power (mW)", "Of which leakage (mW)", "Share of standard cells"],
+                 rows, [16, 12, 12, 22, 24])
 
     # Static drop
     out += ["Static drop", "~~~~~~~~~~~", "",
@@ -427,6 +472,8 @@ def main():
         runs = {level: read_signoff(folder, level, recorded, name)
                 for level, folder, name in (("lcs_part", options.part, "lcs_part"),
                                             ("lcs_top", options.top, options.top_name))}
+        for level, folder in (("lcs_part", options.part), ("lcs_top", options.top)):
+            runs[level]["spares"] = read_spares(folder, level)
         cells = read_cells(options.cells)
         srams = read_srams(options.sram)
         sources = [(options.cells, "standard-cell and macro power of the three windows (``make power-cells``)",

@@ -6,6 +6,7 @@ module lcs_top (core_clk, scan_in, scan_out);
  wire n2;
  wire n3;
  wire \u_seq.q ;
+ wire spare_03_tie_lo;
 
  DFFHQNx1_ASAP7_75t_R \u_seq.q$_DFF_P_  (.CLK(n1),
     .D(n2),
@@ -27,6 +28,9 @@ module lcs_top (core_clk, scan_in, scan_out);
     .Y(n3));
  BUFx2_ASAP7_75t_R scan_out_buffer3 (.A(n3),
     .Y(scan_out));
+ INVx1_ASAP7_75t_R spare_03_inv_0 (.A(spare_03_tie_lo),
+    .Y());
+ TIELOx1_ASAP7_75t_R spare_03_tie (.L(spare_03_tie_lo));
  fakeram7_256x32 \u_delay_line.u_ram.u_mem  (.clk(n1));
  lcs_part u_part0 (.core_clk(n1));
  TAPCELL_ASAP7_75t_R TAP_1 ();

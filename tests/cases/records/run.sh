@@ -40,6 +40,7 @@ run_case() {
 classes() { python3 scripts/cell_classes.py $cases/classes.v "$@"; }
 run_case classes_plain pass '^cell_classes: crosstalk +2$' classes
 run_case classes_power pass '^cell_classes: crosstalk +2 +0\.050 mW$' classes --power $cases/classes_good.tsv
+run_case classes_spare pass '^cell_classes: spare +2 +0\.000 mW$' classes --power $cases/classes_good.tsv
 run_case classes_missing fail 'FAIL, load_slew8 .* is not in' classes --power $cases/classes_missing.tsv
 run_case classes_inside fail 'inside the hardened block u_part0' classes --power $cases/classes_inside.tsv
 run_case classes_no_table fail 'cannot read' classes --power $cases/absent.tsv
@@ -53,6 +54,15 @@ run_case paths_missing_file fail 'no report at .*lcs_part/timing/func/SS/setup\.
 run_case paths_truncated fail 'has no slack line' paths paths_truncated signoff_truncated
 run_case paths_garbled fail "'0\.07O9' is not a number" paths paths_garbled signoff_garbled
 run_case paths_no_worst fail 'does not hold the worst path' paths paths_no_worst signoff_no_worst
+
+# Hold gap: the flow reads u_a 2.5 ps above sign-off's worse mode; a flow file without u_c, which sign-off reads
+# under the window, fails, and so does one without its header or without a sign-off file
+gap() { python3 scripts/hold_gap.py --window 20 --flow $cases/$1 --signoff "${@:2}"; }
+run_case gap_good pass '^hold_gap: gap 2\.50 ps$' gap gap_flow.tsv $cases/gap_func.tsv $cases/gap_shift.tsv
+run_case gap_short fail '1 endpoints under 20 ps at sign-off are missing from the flow' \
+  gap gap_flow_short.tsv $cases/gap_func.tsv $cases/gap_shift.tsv
+run_case gap_headless fail 'has no header line' gap gap_flow_headless.tsv $cases/gap_func.tsv
+run_case gap_no_signoff fail 'cannot read' gap gap_flow.tsv $cases/absent.tsv
 
 # Power figures on a whole build, twice to see that nothing but the figures decides the output
 figures() {
