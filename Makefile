@@ -339,7 +339,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k check-final equiv-final scan-sim xcheck flat-timing power mbist-final header-netlist views || status=1; \
+	$(MAKE) -k check-final equiv-final scan-sim xcheck flat-timing power mbist-final header-netlist views hold-gap || status=1; \
 	$(MAKE) power-figures || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	exit $$status

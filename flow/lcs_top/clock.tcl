@@ -12,11 +12,12 @@ set clock_skew 30
 # Setup repair aims 5 ps past the level's sign-off floor of +110 ps. The partitions keep their own hold margin for
 # flat timing, so the top keeps only a little until the repair on extracted wires. That one reads the routed layout
 # as sign-off extracts it (eco.tcl), so it aims at the level's floor of +7 ps plus the gap measured between its own
-# reading and sign-off's (runs/top-hold-r7.rst). Release 1.1 read the router's own extraction and kept 10 ps for the
+# reading and sign-off's: 2.03 ps, the most that the flow read any of 2,211 ends under 20 ps above sign-off on the
+# first build of release 1.3 (make hold-gap, runs/top-hold-r7.rst), rounded up to 0.1 ps. Release 1.1 read the router's own extraction and kept 10 ps for the
 # difference, after sign-off read a scan link of u_seq at +4.4 ps where the flow read +11.6 ps.
 set setup_margin 115
 set hold_margin 3
-set eco_hold_margin 9
+set eco_hold_margin 9.1
 
 # Each SRAM's clock may move up to three tree levels earlier, where that helps hold at its inputs
 set sram_clock_levels 3

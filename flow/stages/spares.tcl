@@ -13,6 +13,9 @@
 # and tie cells are marked don't-touch, which keeps them out of repair. The flop and the clock gate stay free,
 # since the tree builder stops on a don't-touch sink.
 #
+# The floorplan stage's scan swap has run by then and never sees a spare: the spare flop is a scan flop from the
+# start, and clock_spares itself puts the spare gate's test enable on scan_en, as the swap does for every other gate.
+#
 # clock_spares runs after that placement and ahead of the scan chains. It hangs each cluster's flop and clock gate
 # on the root net of the clock that most of the 20 nearest flops use, so the tree builder gives them a leaf of
 # that domain and the chain of that domain takes the flop. The flop is never behind the spare gate. The gate's
