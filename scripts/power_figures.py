@@ -374,9 +374,9 @@ def write_document(path, runs, cells, srams, shares, draw, sources, layouts, rec
         power = run["power"]
         standard = power["clock"] + power["sequential"] + power["combinational"]
         spares = run["spares"]
-        rows.append([f"``{level}``", str(spares["count"]), f"{spares['total']:.4f}", f"{spares['leakage']:.4f}",
+        rows.append([f"``{level}``", str(spares["count"]), f"{spares['total']:.4f}", f"{1000.0 * spares['leakage']:.2f}",
                      f"{100.0 * spares['total'] / standard:.2f}%"])
-    out += table(["Level", "Spare cells", "Power (mW)", "Of which leakage (mW)", "Share of standard cells"],
+    out += table(["Level", "Spare cells", "Power (mW)", "Of which leakage (uW)", "Share of standard cells"],
                  rows, [16, 12, 12, 22, 24])
 
     # Static drop
