@@ -537,7 +537,90 @@ One further finding came from reading release 1.1's records.
        on the same extraction as sign-off would let the margin come down to
        the floor plus a measured gap.
      - minor
-     - None yet; open. Release 1.2 is an ECO on release 1.1's routed top, so
-       the top's hold buffers stay as they are, and the ECO's own repair
-       keeps the same 17 ps margin.
-     - The README's open items
+     - Closed in release 1.3. The last repair reads the flow's extraction of
+       the routed top with sign-off's rules (``flow/stages/extract.tcl``),
+       and its margin is 7 ps plus the measured gap of 2.03 ps, 9.1 ps. In
+       the record run of de23fa2 it inserts 58 buffers for 66 ends, and the
+       top holds 361 hold buffers against release 1.1's 1,144; sign-off
+       reads the top's hold at +9.29 ps where the flow read +9.28 ps.
+       (Release 1.2, an ECO on release 1.1's routed top, kept the 17 ps.)
+     - ``make hold-gap`` (run by ``make signoff``), runs/top-hold-r7.rst
+
+Review of the base-layer revision plan for release 1.3
+------------------------------------------------------
+
+One reviewer read the requirements, the plan with its release 1.3 section,
+the released project's scan, placement and finishing scripts, its run
+records and the sign-off command's notes, and ran nothing. It found the
+utilization, SLVT, power, drop and CI budgets sound with about 1% spares, and
+the faults below, which were fixed in the plan before the work began. The
+last column names what covers each fix in release 1.3, all of it run in the
+record run of de23fa2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A spare flop or clock gate with its clock pin tied has no clock. The
+       scan stitcher traces no clock for it and stops, the placement stage's
+       constraint report is no longer empty, and the early, ``constrained``
+       and floorplan checks fail at both levels.
+     - serious
+     - Each cluster's flop and gate hang on the tree of the surrounding
+       domain (the clock of most of the 20 nearest flops). The flop's data
+       is tied low and it joins that domain's chain; the gate's enable is
+       tied low, its test enable is on ``scan_en`` and its output is open.
+       The flop is never behind the spare gate. Spare flops carry no
+       don't-touch.
+     - Placement constraint reports empty at both levels; sign-off's early
+       checks on the placed partition and ``constrained`` at both levels
+       pass; scan shift simulation (37 cases) and the floorplan check's
+       chain tracing pass with the spare flops on the chains
+   * - L2
+     - With clusters kept out of pin channels the 25 um reach fails: the
+       bottom of a bank channel is about 29 um from the nearest allowed
+       site, and the top's 50 um matrix-macro channel up to 86 um.
+     - serious
+     - A cluster may stand on a channel's centre line at mid-depth, clear of
+       the pin faces and halos; the top's grid covers its four standard-cell
+       regions, which gives 24 clusters (1.40% of its cells).
+     - The floorplan check's ``spare reach`` on both levels' placed and
+       routed layouts: 24.04 and 24.58 um; its cases ``part_spare_far``,
+       ``part_spare_incomplete`` and ``part_spare_share`` fail as they should
+   * - L3
+     - With a tied clock a spare can be used only by hanging it on an
+       existing leaf, which slowed a leaf by 6 ps in release 1.2 and would
+       leave a neighbour's hold under the floor once R7's margin is near it.
+     - serious
+     - Fixed by L1: spares are clocked from the start.
+     - The spare map gives each spare's clock; a later metal-only fix's
+       sign-off (none yet)
+   * - L4
+     - Release 1.0, 1.1 and 1.2 commits hold release 1.1's testbench, so
+       beside the lock that holds release 1.2's their ``lock`` item fails.
+     - minor
+     - An earlier release is rebuilt in a clone without the locked limits
+       beside it, where ``lock`` has nothing to compare; the README says so.
+     - The README's rebuild recipe (not run whole in release 1.3)
+   * - L5
+     - The parasitics that sign-off extracts exist only after a sign-off run
+       of the repaired layout, so a clean build has none for the last repair.
+     - minor
+     - The last repair reads the flow's own extraction of the routed layout
+       with sign-off's rules.
+     - ``build/lcs_top/route_signoff.spef`` in every build; runs/top-hold-r7.rst
+   * - L6
+     - If spares are added before the scan swap, the swap connects the spare
+       gate's test enable to ``scan_en`` with the rest.
+     - minor
+     - Spares are added in the placement stage, after the swap, which never
+       sees them; the spare script connects the gate's test enable itself.
+       The plan and ``flow/stages/spares.tcl`` say so.
+     - Scan shift simulation; the plan's section on release 1.3
+

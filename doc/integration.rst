@@ -11,16 +11,16 @@ and the register port, and feed its M7 straps from the bumps. What is seen at
 the ports and in the registers is given in the interface specification, and
 these notes repeat only what you need to bring the block up.
 
-These notes describe release 1.2, whose top is release 1.1's routed top
-with the group-exponent ECO (``build/lcs_top_eco``) and whose partition is
-release 1.1's. Its figures come from the clean ``make signoff`` of commit
-1a5f142, whose whole sign-off runs gave SIGNOFF PASS for ``lcs_part``,
-``lcs_top`` (release 1.1's top) and ``lcs_top_eco`` and were recorded
-(``runs/signoff-record.rst``, ``runs/signoff.csv``), and from the project's
-power, scan, memory-test and flat-timing checks of the same run; the README
-gives the verdicts of the release run. Each figure names its run. The kit's
-SRAM views are typical-only, so every figure that rests on them, or on a
-partition's abstract, is an estimate.
+These notes describe release 1.3, a base-layer revision of both levels
+with release 1.2's group exponents in the sources and spare cells in both
+levels for metal-only fixes. Its figures come from the clean ``make signoff
+SIGNOFF_FLAGS=--record`` of commit de23fa2 in a fresh clone, whose whole
+sign-off runs gave SIGNOFF PASS for ``lcs_part`` and ``lcs_top`` and were
+recorded (``runs/signoff-record.rst``, ``runs/signoff.csv``), and from the
+project's power, scan, memory-test, flat-timing, hold-gap and hand-off checks
+of the same run; the README gives the verdicts of the release run. Each
+figure names its run. The kit's SRAM views are typical-only, so every figure
+that rests on them, or on a partition's abstract, is an estimate.
 
 Group exponents for the canceller
 ---------------------------------
@@ -62,13 +62,10 @@ all four fields zero comes from release 1.1.
 Hand-off views
 --------------
 
-``make views-eco`` writes the views of release 1.2 into
-``build/handoff_eco/lcs_top/`` (the ECO'd top) and
-``build/handoff_eco/lcs_part/`` (release 1.1's partition). ``make views``
-writes release 1.1's into ``build/handoff/``. You need both folders of a
-release, because the top's netlist and parasitics stop at the four partition
-instances. In the table ``LEVEL`` is ``lcs_top`` or ``lcs_part``; the ECO'd
-top keeps the name ``lcs_top``.
+``make views`` writes the views of both levels into ``build/handoff/lcs_top/``
+and ``build/handoff/lcs_part/``. You need both folders, because the top's
+netlist and parasitics stop at the four partition instances. In the table
+``LEVEL`` is ``lcs_top`` or ``lcs_part``.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +97,11 @@ top keeps the name ``lcs_top``.
        corners ``slow``, ``typical`` and ``fast``, six files
      - The level's constraints as the timer holds them on the routed
        netlist
+   * - Spare map
+     - ``LEVEL.spares.csv``
+     - Every spare cell of the level: name, cell, lower-left corner in um,
+       orientation and the clock of its cluster's flop and clock gate
+       (see "Metal-only fixes")
 
 The SPEF is extracted by OpenROAD from the routed DEF with the kit's
 extraction rules and the kit's via resistance, which its technology LEF
@@ -132,16 +134,16 @@ The views were checked as follows.
   the kit's libraries and the copies above. It fails if any driver with a
   load lacks parasitics, and it holds the worst setup and hold slack to
   those of the level's sign-off run within 1 ps. In the clean ``make
-  signoff`` of 1a5f142 all 24 comparisons of both levels read back within
-  0.01 ps of their sign-off runs, for release 1.1's views and for release
-  1.2's (``make views-eco``).
+  signoff --record`` of de23fa2 all 12 comparisons of each level read back
+  within 0.01 ps of their sign-off runs.
 * The top's sign-off run times the partitions through the partition's GDS,
   LEF and three Liberty views in ``build/lcs_part/``, of which the hand-off
   files are copies. In the recorded top run its ``macros``, ``sdc`` and
   ``slack`` checks passed in both modes at the slow, typical and fast
-  corners. Flat timing of both levels (``make flat-timing-eco`` on the
-  ECO'd top) confirmed the sum on ``core_clk``, with setup +39.9 ps and hold
-  +9.1 ps in the same run.
+  corners. Flat timing of both levels (``make flat-timing``) confirmed the
+  sum on ``core_clk``, with setup +32.5 ps; its hold of +4.5 ps at the fast
+  corner (``mat_ready`` into ``u_matrix_store.mat_valid``) misses the +7 ps
+  floor, an open item of the README.
 * The sign-off command's ``rebuilt`` check was not applicable in the recorded
   runs, because the project commits no views for it to compare. Instead, a
   clean rebuild from a fresh clone (``make signoff`` then ``make views``,
@@ -383,7 +385,8 @@ test but before its answer is back, the command counts as refused, although
 you should therefore judge a command by its refusal flag.
 
 The timing views carry the clock insertion delay of each pin. For
-``core_clk`` the recorded sign-off run of the ECO'd top (1a5f142) gives
+``core_clk`` release 1.2's recorded sign-off run (1a5f142, not yet brought
+up to release 1.3's record in runs/signoff.csv) gave
 400.2 ps at the slow corner with 29.4 ps of skew (release 1.1: 399.7 ps and
 23.5 ps, ``runs/signoff-record.rst``), and flat timing puts the top's
 registers at 379.4 to 404.9 ps and the partitions' 0.8 to 7.8 ps later on
@@ -446,7 +449,8 @@ minimum is 0 ps, so the block itself closes hold at its ports.
      - 3.0 ns
      - ``shift``
 
-In the recorded sign-off run of the ECO'd top (1a5f142) the top met every
+In release 1.2's recorded sign-off run (1a5f142; release 1.3's record run
+of de23fa2 passed the same sdc, slack and clocks checks) the top met every
 budget in ``func`` at the slow, typical and fast corners. The worst output
 path was ``mat_last``, with +291.9 ps of setup slack at the slow corner, and
 the least output hold +39.0 ps at the fast corner on ``mat_data[7]``
@@ -487,12 +491,11 @@ The block has three power states that you choose through the register port.
 The specification limits standard-cell power to 15% of full load in idle and
 60% with half the antennas, with no SRAM enabled in idle and the accumulator
 banks enabled in at most 8% of full-load cycles. The figures below are those
-of release 1.2, generated by ``scripts/power_figures.py`` from the recorded
-runs of 1a5f142 (``make power-figures-eco``), and ``make signoff``
-generates them again from its own runs. Release 1.1's, from the same run, are
-in ``doc/power_figures.rst``.
+of release 1.3, generated by ``scripts/power_figures.py`` from the recorded
+runs of de23fa2 (``make power-figures``), and ``make signoff`` generates
+them again from its own runs.
 
-.. include:: power_figures_eco.rst
+.. include:: power_figures.rst
 
 Memory test
 -----------
@@ -626,10 +629,35 @@ every clock runs at 100 MHz and the resets are released. A chain loads in one
 20 us. Clock gates take ``scan_en`` as their test enable, so every flop
 shifts.
 ``make scan-sim`` shifts a 128-bit pattern through all 30 chains of the routed
-netlists at once, with all three clock pins on one 100 MHz clock, and ``make
-scan-sim-eco`` does the same on the ECO'd top with its chain table. In both
-runs all 30 chains passed, and a cut link in partition chain 2 failed exactly
+netlists at once, with all three clock pins on one 100 MHz clock, and in the record run of de23fa2 all 30 chains passed, spare flops included, and a cut link in partition chain 2 failed exactly
 that chain.
+
+Metal-only fixes
+----------------
+
+Both levels carry spare cells for a fix in the metal layers alone: 20
+clusters in each partition and 24 at the top, each of two ``INVx1``, a
+``BUFx2``, a ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x2``, a scan flop ``SDFHx1``, a clock gate ``ICGx1`` and a tie cell,
+with every standard-cell site within 25 um of a cluster. ``LEVEL.spares.csv``
+in the hand-off views lists each spare's cell, place and clock.
+
+* Take the spares nearest the logic to be changed from the map. Disconnect a
+  spare gate's inputs from its cluster's tie net and wire them to the new
+  signals, and wire its output, which is open, to the new loads. The tie
+  cell and its net stay for the inputs left unused.
+* A spare flop is already clocked by the leaf of its cluster's domain and on
+  that domain's scan chain, so a fix that uses it needs no new clock or scan
+  wiring: rewire only its D (tied low) and its Q or QN. Take a flop whose
+  clock in the map is the domain of the logic it joins.
+* A spare clock gate is clocked the same way; its enable is tied low, its
+  test enable is on ``scan_en`` and its output is open. To gate new
+  registers, wire its enable and its output to them. Never put the spare
+  flop behind the spare gate of its own cluster unless the gate's enable is
+  rewired first.
+* Spare gates and tie cells are marked don't-touch in the layout database,
+  and spare flops and clock gates are not. Extract and sign off again after
+  the change, as for any ECO (``eco/README.rst``).
 
 Known limits
 ------------

@@ -1019,9 +1019,9 @@ off its databases.
 * An overrun leaves the header of the held matrix as it is, because a
   discarded period never raises ``store_start``.
 
-The RTL and test changes are the patches in ``eco/group_exponents/``, which
-``make eco-source`` applies to a copy under ``build/eco``. The ECO stage
-(``flow/eco/group_exponents.tcl``) adds the change's cells to the routed top:
+Release 1.2 kept the RTL and test changes as patches, applied to a copy of
+the sources, and the ECO stage (``flow/eco/group_exponents.tcl`` at a8817fc)
+added the change's cells to the routed top:
 40 scan registers named as synthesis of the patched RTL names them, 8 clock
 gates, so that the new registers stay behind gates, and 103 gates, with every
 start cell locked. The registers join the end of scan chain 26 (754 to 794
@@ -1032,3 +1032,178 @@ configuration ``lcs_top_eco`` signs the result off with the top's limits, a
 203 cells to the top, 50 of them repair buffers, so release 1.2 holds 4 x
 24,596 + 21,039 = 119,423 cells, and its outlines, drop and layout results
 above are release 1.1's (recorded run of 1a5f142).
+
+Release 1.3: base-layer revision with spare cells
+-------------------------------------------------
+
+Release 1.3 lays both levels out again from sources that hold release 1.2's
+header change, with spare cells in both levels so that a later fix can be
+made in the metal layers alone, and with the top's last hold repair timed
+on sign-off's extraction (finding R7). No function changes beyond release
+1.2.
+
+* **Sources.** Release 1.2's RTL and test patches are applied to ``rtl/``,
+  ``tb/``, the model and the unit benches, and the ECO's patches, stage,
+  configuration and targets are retired; ``eco/README.rst`` says how the next
+  ECO is laid out. The locked testbench is release 1.2's. An earlier release
+  is rebuilt from its commit in a clone without the locked limits beside it
+  (README, "Releases").
+* **Layout.** Every floorplan, tree, grid and scan rule of release 1.1
+  stands, with the release 1.1 outlines.
+
+Spare cells
+~~~~~~~~~~~
+
+*Grid.* Clusters stand on a square grid over each level's standard-cell
+rows. A site inside a square of pitch p lies at most p / sqrt(2) from the
+square's centre, so every site is within 25 um of a cluster if p is at most
+25 x sqrt(2) = 35.36 um and every square holds a cluster near its centre.
+The pitch is 35 um (``spare_pitch``), giving 24.7 um in an open square and
+0.3 um for a cluster that cannot stand on its grid point. Each grid point
+takes the free place nearest to it within its own square. A row piece
+narrower than 25 um is a pin channel: its cluster stands on the channel's
+centre line at mid-depth, clear of the pin faces, one a channel. Macro halos
+hold no rows, so no cluster stands in one.
+
+* ``lcs_part``: 5 x 4 squares of 34.99 x 29.16 um over the 174.96 x
+  116.64 um die, farthest site 22.8 um from a square's centre on paper. The
+  squares over macros have no rows, and the clusters of the bank channels
+  sit on their centre lines, which gives 20 clusters, and 24.04 um measured
+  on the placed layout.
+* ``lcs_top``: one grid over the whole die gives 30 clusters, 1.7% of the
+  top's cells, because most squares hold only the rows that skirt the
+  partitions and macros. The grid is laid over the four regions that hold
+  the top's standard cells instead: the band east of the partitions
+  (359.82 to 487.08 x 84 to 159.54 um, 4 x 2 squares of 31.8 x 37.8 um), the
+  matrix macros' channels south and north of it (50 x 84 um each, 2 x 2 of
+  25 x 42 um) and the channel between the partition rows (359.82 x 9.9 um,
+  8 x 1 of 45.0 x 9.9 um, 23.0 um to a corner). That gives 24 clusters,
+  1.40% of the cells, and 24.58 um measured.
+
+The floorplan check holds the placed and routed layouts to this: every
+cluster complete and fixed, every standard-cell site within 25 um of a
+cluster's centre, and spares at most 1.5% of the level's cells.
+
+*Mix.* A cluster holds the functions that a fix most often needs, from the
+cells that synthesis uses most (counts of release 1.3's synthesized
+netlists, partition and top) and from release 1.2's change, which took 40
+scan flops, 8 clock gates, 20 inverters and about 80 small gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Reason
+   * - ``INVx1``
+     - 2
+     - The most used logic cell (4,965 in the partition, 2,510 at the top);
+       release 1.2 needed 20 for the complements of registers whose scan
+       flops have no Q
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - Delay and drive for a hold or slew fix on a changed net, the drives
+       that repair uses most at the top
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - The universal two-input gates (162 and 298 in the partition, 167 and
+       442 at the top), from which any small function is built
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - An AND-OR and an OR-AND in one cell, as release 1.2's 20 port-register
+       gates needed; ``AO21x1`` is the top's most used complex cell (1,123)
+   * - ``XOR2x2``
+     - 1
+     - Compare and parity terms (357 in the partition), which take three or
+       four two-input gates otherwise
+   * - ``SDFHx1``
+     - 1
+     - The netlists' register cell, a scan flop, so that it sits on a chain
+   * - ``ICGx1``
+     - 1
+     - The clock gate of every gated register (639 and 841); release 1.2
+       needed 8
+   * - ``TIELOx1``
+     - 1
+     - Ties the gates' inputs, the flop's data and the gate's enable
+
+A cluster is 12 cells of about 1.5 um2, all RVT. The partition takes 20
+clusters (240 cells, 0.96% of 24,903) and the top 24 (288 cells, 1.40% of
+20,562), within the 1% aim and the 1.5% bound, and the partition stays at
+56.4% routed utilization with the spares counted.
+
+*Flow.* ``flow/stages/spares.tcl`` adds the clusters in the placement stage,
+before the first global placement, named ``spare_NN_FUNCTION`` at the
+level's root and placed ``FIRM``, so they are fixed before the clock tree.
+The floorplan stage's scan swap has run by then, so it never sees a spare:
+the spare flop is a scan flop from the start, and the script itself puts the
+spare gate's test enable on ``scan_en`` (finding L6). Gates, tie cells and
+tie nets are don't-touch, which keeps them out of timing repair; the flop
+and the clock gate are not, since a don't-touch sink stops the tree builder.
+After the first global placement the script hangs each cluster's flop and
+clock gate on the clock that most of the 20 nearest flops use, so that the
+tree builder gives them a leaf of the surrounding domain and the scan
+stitcher, which runs next, chains the flop into that domain's chain. The
+flop's data is tied low; the gate's enable is tied low and its output is
+open, and the flop is never behind it. A spare gate's output is open.
+
+*Counting.* Spares count in utilization, cell counts, power, the SLVT share
+and the flop-gating figure; the floorplan check, the netlist check and the
+power figures give them a line of their own. The flow writes a spare map
+(name, cell, place, orientation, clock) into the hand-off views.
+
+Hold repair on sign-off's extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's last hold repair reads the routed layout as extracted by
+``flow/stages/extract.tcl``, with the kit's rules and via resistance that
+sign-off uses, instead of the router's own extraction. Its margin is the
++7 ps floor plus the gap that ``make hold-gap`` measures between the flow's
+and sign-off's timing of the same extraction: 2.03 ps on the first build,
+so 9.1 ps (runs/top-hold-r7.rst).
+
+Layout results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells by the layout step that added them, on the routed netlists of the
+record run of de23fa2 (``scripts/cell_classes.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Partition
+     - Top
+   * - Synthesis, some cells resized or merged later
+     - 22,267
+     - 13,572
+   * - Spare cells
+     - 240
+     - 288
+   * - Clock trees
+     - 785
+     - 1,048
+   * - Hold repair (1.1: 176 and 1,144)
+     - 132
+     - 361
+   * - Repair of slew, load and setup
+     - 1,386
+     - 2,091
+   * - The router's crosstalk repair
+     - 11
+     - 2,897
+   * - Port buffers
+     - 75
+     - 293
+   * - Scan chain ends
+     - 7
+     - 12
+   * - Total
+     - 24,903
+     - 20,562
+
+The whole design holds 4 x 24,903 + 20,562 = 120,174 cells, 1,248 of them
+spares (4 x 240 + 288).
+The outlines are release 1.1's: 174.96 x 116.64 um at 56.4% routed, and
+487.08 x 243.54 um with channels of 9.912 um.
+

@@ -632,3 +632,32 @@ shares then in force, 0.5% in the partition and 1.5% at the top. The
 partition was open on its drop (0.765% and 0.867%) and the top on ``levels``,
 with setup +31.0 ps and +113.4 ps and hold +7.3 ps and +5.6 ps. A clean
 ``make signoff`` of that commit took 183 minutes and repeated those figures.
+
+Release 1.3 record run
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8`` of commit
+de23fa2 in a fresh clone beside the locked limits, with ``build/`` pointing
+to an empty folder, on 22 December, about 50 minutes, exit 0. It wrote
+``runs/signoff.csv``, ``runs/worst-paths.rst`` and ``doc/power_figures.rst``
+(the last generated again from the same run's files by the generator of the
+next commit, which gives the spares' leakage in uW). Excerpt of its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS lcs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   floorplan: PASS, 0 checks failed        (both levels, routed)
+   netlist: PASS, 0 checks failed          (both levels, routed)
+   equivalence: PASS                       (both routed netlists)
+   37 passed, 0 failed                     (scan-sim)
+   3 passed, 0 failed                      (xcheck)
+   flat timing: PASS, 14 s                 (core_clk setup +32.5 ps, hold +4.5 ps at FF)
+   mbist: routed netlists: PASS, 0 checks failed
+   2 passed, 0 failed                      (header-netlist)
+   views-check: PASS, 185 s
+   hold_gap: gap 2.03 ps
+
+Figures: partition setup +41.97 ps, hold +7.298 ps, 21.85 mW, 24,903 cells;
+top setup +162.71 ps, hold +9.288 ps, 91.74 mW, 20,562 cells. No release run
+of release 1.3 has been made yet.

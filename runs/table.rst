@@ -695,3 +695,21 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - 3,451 um2, 21,039 cells; frozen: 0 moved, 0 resized, 203 added, 285 nets
+   * - ``signoff-record``, release 1.3 record run of de23fa2
+     - ``lcs_part``
+     - sign-off, PASS
+     - +42.0 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - drc passed
+     - 24,903 cells, 240 spares
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +162.7 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - drc passed
+     - 20,562 cells, 288 spares, 361 hold buffers (``top-hold-r7``)
