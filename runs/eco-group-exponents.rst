@@ -1,6 +1,15 @@
 Group exponents as an ECO on release 1.1
 ========================================
 
+.. note::
+
+   This is the record of release 1.2 as it was built, from commits up to
+   a8817fc. Release 1.3 folded the patches into ``rtl/``, ``tb/``, ``model/``
+   and ``tests/`` and retired ``eco/group_exponents/``,
+   ``signoff/lcs_top_eco.toml``, the patched copy and the ``*-eco`` make
+   targets, so the commands below run only in a checkout of a8817fc (README,
+   "Building earlier releases"). The figures below are release 1.2's.
+
 Release 1.2 adds each antenna group's exponent ``e_p`` to the matrix header
 (bits 32+8p+4 to 32+8p). It is a functional ECO on release 1.1's routed top:
 release 1.1's RTL, bench, constraints and scripts stay as they are, the RTL

@@ -391,3 +391,41 @@ cycles after the last one, while a store takes about 2,100, so the store's
 copy never changes what the port shows. It is kept as the store keeps its
 shared exponent, mask and frame (the plan, "Release 1.2: group exponents by
 ECO"), and it is listed as a survivor.
+
+Release 1.3: the folded sources
+-------------------------------
+
+Release 1.3 carries release 1.2's RTL and bench in the sources, so
+``lcs_top`` draws its mutants from the folded RTL, and no ``lcs_top_eco``
+configuration is left. The mutants check ran inside the whole sign-off run of
+3bb274f on 22 December (``make signoff``, working tree, not a recorded run);
+its lists of mutants were read in full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``lcs_part``
+     - 28 of 30 (one more proved equivalent)
+     - 18 of 20
+     - ``lcs_part_bist`` ``element <= 3'd4`` stuck at 0, ``drain[1]``
+       inverted and ``next_second`` stuck at 1; ``lcs_pass_seq``
+       ``pend_age[2]`` stuck at 0
+   * - ``lcs_top``
+     - 27 of 30 (one more proved equivalent, one set aside)
+     - 17 of 20
+     - ``dump_end[3]`` stuck at 1 in ``dump_got``, ``count[1]`` of the
+       register domain's reset stuck at 1, the reload of ``linger`` stuck at
+       1, ``pend_age[2]`` inverted in ``u_part1``, ``word_valid`` without
+       its reset, ``start`` of the matrix memory test stuck at 0
+
+The bars are 85% and 70% (the specification's limits), so both levels pass.
+Every survivor is one that this record already describes: the partition's
+four under "Partition mutants", the top's six under "Release 1.2: the
+group-exponent ECO" and the sections it points to. No new survivor came up,
+and none of the 50 drawn at the top falls in release 1.2's logic, whose
+hand-made mutants are in the table of that section. The survivors' earlier
+reasons were not tried again on the folded sources.
