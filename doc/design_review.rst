@@ -542,7 +542,10 @@ One further finding came from reading release 1.1's records.
        and its margin is 7 ps plus the measured gap of 2.03 ps, 9.1 ps. In
        the record run of de23fa2 it inserts 58 buffers for 66 ends, and the
        top holds 361 hold buffers against release 1.1's 1,144; sign-off
-       reads the top's hold at +9.29 ps where the flow read +9.28 ps.
+       reads the top's hold at +9.29 ps where the flow read +9.28 ps. With
+       10 ps more at the ``core_clk`` inputs for flat timing, the record run
+       of f2fe590 inserts 59 for 68 ends, the top holds 362, and the gap
+       reads 0.07 ps.
        (Release 1.2, an ECO on release 1.1's routed top, kept the 17 ps.)
      - ``make hold-gap`` (run by ``make signoff``), runs/top-hold-r7.rst
 
@@ -555,7 +558,7 @@ records and the sign-off command's notes, and ran nothing. It found the
 utilization, SLVT, power, drop and CI budgets sound with about 1% spares, and
 the faults below, which were fixed in the plan before the work began. The
 last column names what covers each fix in release 1.3, all of it run in the
-record run of de23fa2.
+record run of de23fa2 and again in that of f2fe590.
 
 .. list-table::
    :header-rows: 1

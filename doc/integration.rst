@@ -14,7 +14,7 @@ these notes repeat only what you need to bring the block up.
 These notes describe release 1.3, a base-layer revision of both levels
 with release 1.2's group exponents in the sources and spare cells in both
 levels for metal-only fixes. Its figures come from the clean ``make signoff
-SIGNOFF_FLAGS=--record`` of commit de23fa2 in a fresh clone, whose whole
+SIGNOFF_FLAGS=--record`` of commit f2fe590 in a fresh clone, whose whole
 sign-off runs gave SIGNOFF PASS for ``lcs_part`` and ``lcs_top`` and were
 recorded (``runs/signoff-record.rst``, ``runs/signoff.csv``), and from the
 project's power, scan, memory-test, flat-timing, hold-gap and hand-off checks
@@ -134,16 +134,15 @@ The views were checked as follows.
   the kit's libraries and the copies above. It fails if any driver with a
   load lacks parasitics, and it holds the worst setup and hold slack to
   those of the level's sign-off run within 1 ps. In the clean ``make
-  signoff --record`` of de23fa2 all 12 comparisons of each level read back
+  signoff --record`` of f2fe590 all 12 comparisons of each level read back
   within 0.01 ps of their sign-off runs.
 * The top's sign-off run times the partitions through the partition's GDS,
   LEF and three Liberty views in ``build/lcs_part/``, of which the hand-off
   files are copies. In the recorded top run its ``macros``, ``sdc`` and
   ``slack`` checks passed in both modes at the slow, typical and fast
   corners. Flat timing of both levels (``make flat-timing``) confirmed the
-  sum on ``core_clk``, with setup +32.5 ps; its hold of +4.5 ps at the fast
-  corner (``mat_ready`` into ``u_matrix_store.mat_valid``) misses the +7 ps
-  floor, an open item of the README.
+  sum on ``core_clk``, with setup +32.5 ps at the slow corner and hold
+  +7.8 ps at the fast one (a scan link into ``u_seq.peak_exp_q[0][3]``).
 * The sign-off command's ``rebuilt`` check was not applicable in the recorded
   runs, because the project commits no views for it to compare. Instead, a
   clean rebuild from a fresh clone (``make signoff`` then ``make views``,
@@ -385,12 +384,18 @@ test but before its answer is back, the command counts as refused, although
 you should therefore judge a command by its refusal flag.
 
 The timing views carry the clock insertion delay of each pin. For
-``core_clk`` release 1.2's recorded sign-off run (1a5f142, not yet brought
-up to release 1.3's record in runs/signoff.csv) gave
-400.2 ps at the slow corner with 29.4 ps of skew (release 1.1: 399.7 ps and
-23.5 ps, ``runs/signoff-record.rst``), and flat timing puts the top's
-registers at 379.4 to 404.9 ps and the partitions' 0.8 to 7.8 ps later on
-average.
+``core_clk`` the top's recorded sign-off run (f2fe590) gave a clock arrival
+of 449.9 ps at the slow corner (its figure
+``clock_arrival_core_clk_func_SS_ns``) with 19.9 ps of skew, and the
+partition's 217.2 ps with 24.0 ps (release 1.2, 1a5f142: 400.2 ps and 29.4
+ps at the top). Flat timing of the same run puts the top's registers at
+421.8 to 443.0 ps at the slow corner, and the partitions' means 11.5 ps
+before to 3.0 ps after the top's mean of 436.0 ps. At the fast corner the
+partitions' means lie 3.5 to 13.8 ps before the top's, so flat timing,
+which counts port budgets from the mean over both levels, reads the
+``core_clk`` inputs' hold up to about 9 ps tighter than the top's own
+sign-off. The top keeps 10 ps more hold at those inputs for that reason
+(the plan's "Hold repair on sign-off's extraction").
 
 Port budgets
 ------------
@@ -449,12 +454,13 @@ minimum is 0 ps, so the block itself closes hold at its ports.
      - 3.0 ns
      - ``shift``
 
-In release 1.2's recorded sign-off run (1a5f142; release 1.3's record run
-of de23fa2 passed the same sdc, slack and clocks checks) the top met every
-budget in ``func`` at the slow, typical and fast corners. The worst output
-path was ``mat_last``, with +291.9 ps of setup slack at the slow corner, and
-the least output hold +39.0 ps at the fast corner on ``mat_data[7]``
-(release 1.1: +290.6 ps and +39.4 ps, ``runs/signoff-record.rst``). ``scan_en`` is held low in
+In release 1.3's recorded sign-off run (f2fe590) the top met every
+budget in ``func`` at the slow, typical and fast corners. The worst input
+path was ``mat_ready`` into ``u_matrix_store.mat_valid``, with +131.1 ps of
+setup slack at the slow corner; the worst output path was ``mat_last``, with
++308.2 ps. The least input hold at the fast corner was +9.4 ps on
+``csr_wdata[0]``, and the least output hold +38.5 ps on ``mat_data[37]``
+(release 1.2: ``mat_last`` +291.9 ps and ``mat_data[7]`` +39.0 ps). ``scan_en`` is held low in
 ``func``. The three resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the
 other two) from the pin to their synchronizers and have no hold check.
 
@@ -492,7 +498,7 @@ The specification limits standard-cell power to 15% of full load in idle and
 60% with half the antennas, with no SRAM enabled in idle and the accumulator
 banks enabled in at most 8% of full-load cycles. The figures below are those
 of release 1.3, generated by ``scripts/power_figures.py`` from the recorded
-runs of de23fa2 (``make power-figures``), and ``make signoff`` generates
+runs of f2fe590 (``make power-figures``), and ``make signoff`` generates
 them again from its own runs.
 
 .. include:: power_figures.rst
@@ -629,7 +635,7 @@ every clock runs at 100 MHz and the resets are released. A chain loads in one
 20 us. Clock gates take ``scan_en`` as their test enable, so every flop
 shifts.
 ``make scan-sim`` shifts a 128-bit pattern through all 30 chains of the routed
-netlists at once, with all three clock pins on one 100 MHz clock, and in the record run of de23fa2 all 30 chains passed, spare flops included, and a cut link in partition chain 2 failed exactly
+netlists at once, with all three clock pins on one 100 MHz clock, and in the record run of f2fe590 all 30 chains passed, spare flops included, and a cut link in partition chain 2 failed exactly
 that chain.
 
 Metal-only fixes

@@ -1162,11 +1162,20 @@ sign-off uses, instead of the router's own extraction. Its margin is the
 and sign-off's timing of the same extraction: 2.03 ps on the first build,
 so 9.1 ps (runs/top-hold-r7.rst).
 
+The same repair gives the inputs timed on ``core_clk`` (``mat_ready`` and
+the scan inputs of chains 0 to 26) 10 ps more hold. Port budgets count from
+the mean clock arrival at the registers, and flat timing sees the
+partitions' registers as well as the top's. ``core_clk`` reaches the
+partitions' registers earlier, so flat timing moves these ports' reference
+9.3 ps earlier at FF than the top's own sign-off does. The record run of
+de23fa2, made without this margin, read ``mat_ready``'s hold +4.5 ps flat,
+where the top's sign-off read +12.95 ps.
+
 Layout results of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cells by the layout step that added them, on the routed netlists of the
-record run of de23fa2 (``scripts/cell_classes.py``):
+record run of f2fe590 (``scripts/cell_classes.py``):
 
 .. list-table::
    :header-rows: 1
@@ -1185,7 +1194,7 @@ record run of de23fa2 (``scripts/cell_classes.py``):
      - 1,048
    * - Hold repair (1.1: 176 and 1,144)
      - 132
-     - 361
+     - 362
    * - Repair of slew, load and setup
      - 1,386
      - 2,091
@@ -1200,9 +1209,9 @@ record run of de23fa2 (``scripts/cell_classes.py``):
      - 12
    * - Total
      - 24,903
-     - 20,562
+     - 20,563
 
-The whole design holds 4 x 24,903 + 20,562 = 120,174 cells, 1,248 of them
+The whole design holds 4 x 24,903 + 20,563 = 120,175 cells, 1,248 of them
 spares (4 x 240 + 288).
 The outlines are release 1.1's: 174.96 x 116.64 um at 56.4% routed, and
 487.08 x 243.54 um with channels of 9.912 um.

@@ -659,5 +659,38 @@ next commit, which gives the spares' leakage in uW). Excerpt of its log:
    hold_gap: gap 2.03 ps
 
 Figures: partition setup +41.97 ps, hold +7.298 ps, 21.85 mW, 24,903 cells;
-top setup +162.71 ps, hold +9.288 ps, 91.74 mW, 20,562 cells. No release run
-of release 1.3 has been made yet.
+top setup +162.71 ps, hold +9.288 ps, 91.74 mW, 20,562 cells. Flat hold at
+FF (+4.5 ps) missed the +7 ps floor. The release run of f46cfe6 (README,
+"Releases") repeated these figures; the second record run below supersedes
+both.
+
+Release 1.3 record run with the flat input margin
+-------------------------------------------------
+
+The same command on commit f2fe590, which gives the top's ``core_clk``
+inputs 10 ps more hold in its last repair (runs/top-hold-r7.rst), in a fresh
+clone beside the locked limits with ``build/`` pointing to an empty folder,
+on 22 December from 17:21 to 18:12 (51 minutes), exit 0. It wrote
+``runs/signoff.csv``, ``runs/worst-paths.rst`` and ``doc/power_figures.rst``;
+``make picture`` drew ``doc/images/lcs_top.png`` from its routed GDS.
+Excerpt of its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS lcs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   floorplan: PASS, 0 checks failed        (both levels, routed)
+   netlist: PASS, 0 checks failed          (both levels, routed)
+   equivalence: PASS in 5 s / PASS in 4 s  (both routed netlists)
+   37 passed, 0 failed                     (scan-sim)
+   3 passed, 0 failed                      (xcheck)
+   flat timing: PASS, 18 s                 (core_clk setup +32.5 ps at SS, hold +7.8 ps at FF)
+   ir: PASS, 0 checks failed               (1.792% VDD, 1.423% VSS at 1.25 times)
+   mbist: routed netlists: PASS, 0 checks failed
+   2 passed, 0 failed                      (header-netlist)
+   views-check: PASS, 220 s
+   hold_gap: gap 0.07 ps
+
+Figures: partition as in the run of de23fa2 (setup +41.97 ps, hold +7.298
+ps, 21.85 mW, 24,903 cells, the same DEF); top setup +131.1 ps, hold +9.288
+ps, 91.74 mW, 20,563 cells.

@@ -25,7 +25,7 @@ lcs_top,bench_idle_end_ns,22161.9
 lcs_top,bench_idle_start_ns,1661.9
 lcs_top,bench_load_end_ns,67401.9
 lcs_top,bench_load_start_ns,34061.9
-lcs_top,cell_area_um2,3439.45
+lcs_top,cell_area_um2,3439.55
 lcs_top,core_area_um2,118623
 lcs_top,die_area_um2,118623
 lcs_top,excepted_endpoints,4446
@@ -34,10 +34,10 @@ lcs_top,hold_slack_ns,0.009288
 lcs_top,max_delays_ns,2.888
 lcs_top,period_ns,0.888888
 lcs_top,power_mw,91.7393
-lcs_top,setup_slack_ns,0.162708
+lcs_top,setup_slack_ns,0.1311
 lcs_top,synth_cells,13630
 lcs_top,timed_endpoints,23972
-lcs_top,wire_length_um,288085
+lcs_top,wire_length_um,288086
 lcs_top_eco,bench_block_cycles,8514
 lcs_top_eco,bench_half_end_ns,67401.9
 lcs_top_eco,bench_half_start_ns,34058.7

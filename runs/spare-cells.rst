@@ -9,7 +9,9 @@ the record run of de23fa2 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
 clone with an empty build) unless another run is named; the first build of
 release 1.3 (951dba0 with the spare-class scripts of 74d1571, built in the
 working checkout) gave the same partition and the same spare placement at
-the top.
+the top. The record run of f2fe590, which changed only the top's last
+hold repair (one hold buffer more), gave the same spares at both levels; its
+top holds 20,563 cells, so the top's share stays 1.40%.
 
 Where
 -----

@@ -713,3 +713,21 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - 20,562 cells, 288 spares, 361 hold buffers (``top-hold-r7``)
+   * - ``signoff-record``, release 1.3 record run of f2fe590
+     - ``lcs_part``
+     - sign-off, PASS
+     - +42.0 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - drc passed
+     - 24,903 cells, 240 spares; the same DEF as de23fa2's
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +131.1 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - drc passed
+     - 20,563 cells, 288 spares, 362 hold buffers; flat hold +7.8 ps (``top-hold-r7``)

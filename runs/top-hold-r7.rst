@@ -139,3 +139,60 @@ ports, 1 scan link).
 
 Release 1.1's class counts at the clock tree were not recorded for its last
 layout, so the "before" side is given by stage only.
+
+Flat margin at the ``core_clk`` inputs (f2fe590)
+-----------------------------------------------
+
+Flat timing of the record run of de23fa2 read ``core_clk`` hold at +4.5 ps
+at FF, from ``mat_ready`` into ``u_matrix_store.mat_valid``, under the +7 ps
+floor, where the top's sign-off read the same end at +12.95 ps. Port budgets
+count from the mean clock arrival at the registers; the flat session also
+counts the partitions' registers, whose mean at FF is 3.5 to 13.8 ps before
+the top's, so the mean over both levels (272.5 ps) lies 9.3 ps before the
+top's own (281.8 ps) and the input's reference moves with it. No other
+endpoint was under +7 ps flat.
+
+From f2fe590 the last repair reads the minimum input delays of ``mat_ready``
+and ``scan_in[0]`` to ``scan_in[26]`` (the inputs timed on ``core_clk``)
+10 ps earlier than the constraints give them (``flow/lcs_top/eco.tcl``). The
+constraints and sign-off are unchanged. Record run of f2fe590 against that
+of de23fa2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - de23fa2
+     - f2fe590
+   * - Ends under the margin before the last repair
+     - 66
+     - 68
+   * - Hold buffers of the last repair, cells resized
+     - 58, 8
+     - 59, 9
+   * - Hold buffers in the routed top
+     - 361
+     - 362
+   * - ``mat_ready`` hold at FF, top's sign-off
+     - +12.95 ps (``mat_valid``)
+     - +21.6 ps (``word_valid``, the least of its ends)
+   * - Top hold at sign-off, worst
+     - +9.288 ps
+     - +9.288 ps
+   * - Flat hold at FF, ``core_clk``
+     - +4.5 ps (``mat_ready``)
+     - +7.8 ps (a scan link into ``u_seq.peak_exp_q[0][3]``)
+   * - Top setup at sign-off (SS)
+     - +162.71 ps
+     - +131.1 ps
+   * - Hold gap (``make hold-gap``)
+     - 2.03 ps
+     - 0.07 ps
+
+The new buffer on ``mat_ready``'s path into ``mat_valid`` is a BUFx2 of
+32.7 ps at SS, so that path, the top's worst for setup, lost 31.6 ps and
+stands at +131.1 ps, over the +110 ps floor (runs/worst-paths.rst). The two
+ends that made the 2.03 ps gap (``u_matrix_store.word_buffer[151]`` and
+``mat_valid``) took more hold in this repair and no longer lie under 20 ps,
+so the gap of this run is 0.07 ps; the margin stays 9.1 ps, from the larger
+gap of the first build.
