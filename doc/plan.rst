@@ -1129,7 +1129,7 @@ scan flops, 8 clock gates, 20 inverters and about 80 small gates:
 
 A cluster is 12 cells of about 1.5 um2, all RVT. The partition takes 20
 clusters (240 cells, 0.96% of 24,903) and the top 24 (288 cells, 1.40% of
-20,562), within the 1% aim and the 1.5% bound, and the partition stays at
+20,563 in the record run of f2fe590), within the 1% aim and the 1.5% bound, and the partition stays at
 56.4% routed utilization with the spares counted.
 
 *Flow.* ``flow/stages/spares.tcl`` adds the clusters in the placement stage,
