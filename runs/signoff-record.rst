@@ -694,3 +694,31 @@ Excerpt of its log:
 Figures: partition as in the run of de23fa2 (setup +41.97 ps, hold +7.298
 ps, 21.85 mW, 24,903 cells, the same DEF); top setup +131.1 ps, hold +9.288
 ps, 91.74 mW, 20,563 cells.
+
+Release run of 764cf36
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of 764cf36
+(the commit that records the run above) with ``build/`` pointing to an empty
+folder, on 22 December, 3,288 s, exit 0. A CI trial ran beside it for its
+first 13 minutes and a rebuild of a8817fc for its last 43. Excerpt of its
+log:
+
+.. code-block:: text
+
+   SIGNOFF PASS lcs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       21 of 21 items passed   (lcs_part)
+   PASS  record       22 of 22 items passed   (lcs_top)
+   equivalence: PASS in 7 s / PASS in 4 s
+   37 passed, 0 failed                     (scan-sim)
+   3 passed, 0 failed                      (xcheck)
+   flat timing: PASS, 21 s                 (core_clk setup +32.5 ps at SS, hold +7.8 ps at FF)
+   mbist: routed netlists: PASS, 0 checks failed
+   2 passed, 0 failed                      (header-netlist)
+   views-check: PASS, 259 s
+   hold_gap: gap 0.07 ps
+
+Afterwards ``git status`` showed no file changed: the generated records
+(``runs/signoff.csv``, ``runs/worst-paths.rst``, ``doc/power_figures.rst``)
+came out as committed.

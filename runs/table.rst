@@ -731,3 +731,21 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - 20,563 cells, 288 spares, 362 hold buffers; flat hold +7.8 ps (``top-hold-r7``)
+   * - ``signoff-record``, release run of 764cf36 (release 1.3) in a clean checkout, ``--release``
+     - ``lcs_part``
+     - sign-off, PASS
+     - +42.0 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - drc passed
+     - record 21 of 21 items passed
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +131.1 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - drc passed
+     - record 22 of 22 items passed; flat hold +7.8 ps, hold gap 0.07 ps
