@@ -141,7 +141,7 @@ Release 1.1's class counts at the clock tree were not recorded for its last
 layout, so the "before" side is given by stage only.
 
 Flat margin at the ``core_clk`` inputs (f2fe590)
------------------------------------------------
+------------------------------------------------
 
 Flat timing of the record run of de23fa2 read ``core_clk`` hold at +4.5 ps
 at FF, from ``mat_ready`` into ``u_matrix_store.mat_valid``, under the +7 ps
