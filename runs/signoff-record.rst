@@ -701,7 +701,7 @@ Release run of 764cf36
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of 764cf36
 (the commit that records the run above) with ``build/`` pointing to an empty
 folder, on 22 December, 3,288 s, exit 0. A CI trial ran beside it for its
-first 13 minutes and a rebuild of a8817fc for its last 43. Excerpt of its
+first 13 minutes and a rebuild of a8817fc from its fifth minute on. Excerpt of its
 log:
 
 .. code-block:: text
