@@ -198,7 +198,7 @@ header-netlist-bad:
 # Each mode and corner is timed in a session of its own, on the routed netlists and parasitics that the flow left in
 # build/. Every session runs and prints its figures before the target fails.
 FLAT_MODES ?= func shift
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow typical fast
 .PHONY: flat-timing flat-timing-test
 flat-timing flat-timing-test: THREADS = $(CHECK_THREADS)
 
