@@ -36,8 +36,9 @@ module lcs_delay_line (
   logic [31:0] ram_rdata;
   logic        read_now;
 
-  // Read the word written D chips ago, unless fewer than D chips were sent
-  assign read_now = chip_push && wait_count == 9'd0;
+  // Read the word written D chips ago, unless fewer than D chips were sent.
+  // A push in the start's own cycle sends chip 0, which is never read since D is at least 1.
+  assign read_now = chip_push && !run_start && wait_count == 9'd0;
 
   always_ff @(posedge clk) begin
     if (run_start) begin
@@ -47,10 +48,11 @@ module lcs_delay_line (
     end
   end
 
-  // Start the read pointer D behind; a delay of 256 reads the slot about to be written
+  // Start the read pointer D behind; a delay of 256 reads the slot about to be written.
+  // A push in the start's cycle steps the pointer that the start loads.
   always_ff @(posedge clk) begin
     if (run_start) begin
-      read_pointer <= 8'd0 - run_delay[7:0];
+      read_pointer <= {7'd0, chip_push} - run_delay[7:0];
     end else if (chip_push) begin
       read_pointer <= read_pointer + 8'd1;
     end
@@ -58,7 +60,7 @@ module lcs_delay_line (
 
   always_ff @(posedge clk) begin
     if (run_start) begin
-      wait_count <= run_delay;
+      wait_count <= run_delay - {8'd0, chip_push};
     end else if (chip_push && wait_count != 9'd0) begin
       wait_count <= wait_count - 9'd1;
     end
