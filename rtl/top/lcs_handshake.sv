@@ -21,9 +21,11 @@ module lcs_handshake (
   logic acknowledge_sync;
   logic acknowledge_late;
 
-  // Toggle the request, parked low while either end is down
+  // Toggle the request, parked low while either end is down. It parks on the
+  // link alone, which falls with the source's up flag, so that a source reset
+  // parks it no earlier than the edge that drops up, whatever the reset's skew.
   always_ff @(posedge src_clk) begin
-    if (!src_rst_n || !src_link) begin
+    if (!src_link) begin
       request <= 1'b0;
     end else if (src_send) begin
       request <= ~request;
@@ -37,9 +39,8 @@ module lcs_handshake (
     .q     (request_sync)
   );
 
-  // Delay the request one stage beyond the link state. A source reset parks
-  // the request in the cycle that drops the source's up flag, so the link
-  // is seen down before the parked request can look like an event.
+  // Delay the request one stage beyond the link state, so that the link is
+  // seen down before a request parked by a source reset can look like an event
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
       request_late <= 1'b0;
@@ -48,9 +49,9 @@ module lcs_handshake (
     end
   end
 
-  // Acknowledge, parked low while either end is down
+  // Acknowledge, parked low on the link alone like the request
   always_ff @(posedge dst_clk) begin
-    if (!dst_rst_n || !dst_link) begin
+    if (!dst_link) begin
       acknowledge <= 1'b0;
     end else if (dst_accept) begin
       acknowledge <= ~acknowledge;
