@@ -4,6 +4,7 @@ module lcs_seq (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        dfe_link,
+  input  logic        dfe_run,
   input  logic        reg_link,
 
   input  logic        set_present,
@@ -65,6 +66,7 @@ module lcs_seq (
   logic [4:0]  window_count;
   logic        window;
   logic [3:0]  demand;
+  logic        between_periods;
   logic [3:0]  linger [4];
   logic [1:0]  gate_age [4];
   logic [3:0]  gate_ready;
@@ -143,8 +145,14 @@ module lcs_seq (
   assign window   = window_count != 5'd16;
   assign set_mask = set_flags[10:7];
 
+  // Open every gate from a period's last set until the next period's first
+  // set goes, and before a run's first set, since the next mask is known only
+  // then and a set must not wait for its gate while the slots behind it fill
+  assign between_periods = dfe_run && dfe_link &&
+                           (!period_active || (set_present && set_flags[FLAG_PERIOD_LAST]));
+
   for (genvar p = 0; p < 4; p++) begin : g_gate
-    assign demand[p] = window || bist_active || stat_busy_q[p] ||
+    assign demand[p] = window || bist_active || stat_busy_q[p] || between_periods ||
                        (period_active && period_mask[p]) ||
                        (pend_state != PEND_IDLE && pend_mask[p]) ||
                        (set_present && set_mask[p]);

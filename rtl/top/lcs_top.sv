@@ -110,6 +110,8 @@ module lcs_top (
   logic [10:0] run_last_block;
   logic [8:0]  run_delay;
   logic [3:0]  ant_mask;
+  logic        dfe_run_q;
+  logic        core_dfe_run;
   logic        chips_active;
   logic        chip_push;
   logic [31:0] chip_word;
@@ -561,12 +563,25 @@ module lcs_top (
     .smp_flags       (smp_flags)
   );
 
+  // Pass the run state to the core logic, which opens every partition clock
+  // ahead of a probe period's first set
+  always_ff @(posedge dfe_clk) begin
+    if (!dfe_rst_n_sync) begin
+      dfe_run_q <= 1'b0;
+    end else if (dfe_run_q != run_active) begin
+      dfe_run_q <= run_active;
+    end
+  end
+
+  lcs_sync u_dfe_run_core (.clk(core_clk), .rst_n(core_rst_n_sync), .d(dfe_run_q), .q(core_dfe_run));
+
   // Core domain
 
   lcs_seq u_seq (
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
     .dfe_link        (core_dfe_link),
+    .dfe_run         (core_dfe_run),
     .reg_link        (core_reg_link),
     .set_present     (set_present),
     .set_flags       (set_flags),
