@@ -19,9 +19,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
 
-# Shift is on throughout this mode, so only the chains and the clock gates' test inputs are timed
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 # Timing views are written without drivers, since the view would count the driver into every arc
 if {![info exists ::port_drivers] || $::port_drivers} {
@@ -61,6 +58,16 @@ dict for {chain edge} $chain_clock {
   set_input_delay {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$edge -max 3000 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# Scan enable
+# The enable is left free with the scan ports' budget on each test clock, so that its change is timed at every scan
+# flop and clock gate of both levels.
+set_input_delay {*}$core_edge -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+foreach edge [list $dfe_edge $reg_edge] {
+  set_input_delay {*}$edge -max 3000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$edge -min 0 -add_delay [get_ports scan_en]
 }
 
 # Resets
