@@ -299,8 +299,9 @@ Clocks and resets
      - ``reg_rst_n``
      - Register port
 
-The three clocks are asynchronous to each other, and any ratio between them
-is legal. Every transfer between two domains is held until the far end
+The three clocks are asynchronous to each other. During a run ``core_clk``
+must be at least 2.2 times ``dfe_clk`` (Frigate-LCS plan, "Block schedule").
+Register access, resets and the memory test work at any ratio. Every transfer between two domains is held until the far end
 acknowledges it, so none relies on one clock being faster than another. The
 crossing latency ``X`` is 8 cycles of the slower of the two clocks involved.
 A transfer reaches the far domain within ``X``, and its acknowledge is back
@@ -370,8 +371,9 @@ gives the outcome (interface specification, "Commands that meet a reset").
        with ``bist_busy`` and ``bist_done`` low, but the core logic finishes
        its own part, and ``arm`` is refused until it has.
    * - ``core_rst_n``
-     - ``arm`` and ``bist_start`` are refused. A ``clear`` is dropped, because
-       the reset clears the overrun count.
+     - ``arm`` and ``bist_start`` are refused. A ``clear`` still clears the
+       sticky flags. Its overrun part is dropped, because the reset clears the
+       overrun count.
      - The reset disarms the sounder or ends the run. A running test ends
        with ``bist_busy`` and ``bist_done`` low.
    * - ``reg_rst_n``

@@ -33,7 +33,9 @@ Clocks and resets
      - ``reg_rst_n``
      - register port
 
-The three clocks are asynchronous to each other, and their ratio is free:
+The three clocks are asynchronous to each other. During a run ``core_clk``
+must be at least 2.2 times ``dfe_clk`` (Frigate-LCS plan, "Block schedule").
+Register access, resets and the memory test work at any ratio, and
 ``reg_clk`` may be faster than ``dfe_clk`` or ``core_clk`` as well as far
 slower. Every transfer between two domains is a request that waits for the
 acknowledge of the far end, so none relies on one clock being faster than the
@@ -239,30 +241,35 @@ are then numbered 0, 1, 2 and so on in the order of acceptance, whatever gaps
 ``rx_tvalid`` has. Set ``s`` is paired with the delayed chip word ``s``, which
 holds chip ``s - D`` of the run (``D`` is ``DELAY``). Words for ``s < D`` hold
 no chip, and their terms count as zero. A set that is complete before its
-word exists waits for it, with ``rx_tready`` low. At most 8 words may wait for
-their sets; a ninth ends the run with ``STATUS.fifo_error``.
+word exists waits for it, with ``rx_tready`` low. A word waits until its set
+is complete (its ``rx_tlast`` beat accepted). At most 8 words may wait for
+their sets. A ninth ends the run at once with ``STATUS.fifo_error``, with the
+effects of a misplaced ``rx_tlast``.
 
 A set whose ``rx_tlast`` comes on another beat than the fourth, or is missing
 on the fourth, ends the run at once with ``STATUS.tlast_error``. The probe
 period in progress gives no matrix, chip output stops, the sounder is disarmed,
 and a new run needs ``CONTROL.arm`` and a trigger. Matrices of probe periods
-that had ended before the error are stored and read as usual.
+that had ended before the error are stored and read as usual. A set whose
+first beat was accepted before chip 0 is discarded up to its ``rx_tlast``,
+whatever its length, without error.
 
 Probe periods and blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Probe period ``N`` (``N = 0, 1, 2`` from the trigger) consists of sets ``NL``
 to ``NL + L - 1``. Its sets are grouped into blocks of 128 sets from set 0 on.
-A stop requested during probe period ``N`` ends the run after chip ``NL + L -
-1`` has been sent and set ``NL + L - 1`` has been accepted.
+A stop that the DFE logic takes no later than the chip enable of chip ``NL +
+L - 1`` of period ``N`` ends the run once that chip has been sent and set ``NL
++ L - 1`` has been accepted. A later stop ends the run after period ``N + 1``.
 
 Antenna groups
 ~~~~~~~~~~~~~~
 
-``ANT_MASK`` bit ``p`` enables antennas ``4p`` to ``4p + 3``. The mask is
-taken at the start of each probe period and stored in that period's matrix
-header. A change of ``ANT_MASK`` during a period takes effect at the next
-period. The correlator of a disabled group does not run, and its part of the
+``ANT_MASK`` bit ``p`` enables antennas ``4p`` to ``4p + 3``. ``ANT_MASK`` is
+taken when the first set of each probe period is complete and paired with its
+delayed chip word, and it is stored in that period's matrix header. A change
+of ``ANT_MASK`` during a period takes effect at the next period. The correlator of a disabled group does not run, and its part of the
 matrix reads as zero.
 
 A group that is enabled again after one or more periods without it has no
@@ -515,8 +522,8 @@ Configuration during a run
 
 ``PROBE_BLOCKS`` and ``DELAY`` are taken at the trigger. Writing them during a
 run changes the registers at once and the run at its next trigger.
-``ANT_MASK`` is taken at the start of every probe period. A trigger during a
-run is ignored.
+``ANT_MASK`` is taken when the first set of each probe period is complete and
+paired with its delayed chip word. A trigger during a run is ignored.
 
 Resets of one domain
 --------------------
@@ -534,22 +541,29 @@ accepted in those cycles is discarded.
    * - Reset
      - Effect
    * - ``reg_rst_n``
-     - The registers return to their reset values. The run ends as for a
-       ``tlast_error`` but without the flag: the period in progress gives no
-       matrix. The DFE logic then takes the reset values of the configuration.
-       Matrices already complete are stored and can still be read. Mirrored
-       status bits read zero until refreshed, within ``3X`` after the reset
-       ends.
+     - The configuration registers and the sticky flags return to their
+       reset values. The run ends as for a ``tlast_error`` but without the
+       flag: the period in progress gives no matrix. The DFE logic then takes
+       the reset values of the configuration. Matrices already complete are stored and can still
+       be read. ``OVERRUN_COUNT``, ``FRAME_COUNT`` and ``BLOCK_CYCLES`` are
+       kept in the core logic, and like the mirrored status bits they read
+       zero until refreshed, within ``3X`` after the reset ends.
    * - ``dfe_rst_n``
      - The run ends and the period in progress gives no matrix. The DFE logic
        forgets its configuration and reloads it from the registers when its
        reset ends, before it can be armed. The sounder is disarmed.
-       ``rx_tready`` is low during the reset.
+       ``rx_tready`` is low during the reset. A tlast or fifo error less than
+       ``X`` before the reset may leave its flag clear.
    * - ``core_rst_n``
      - The core logic and the four partitions return to their reset state.
        Any stored matrix, the counts kept in the core logic and a running
        memory test are lost. The run ends, ``rx_tready`` is low during the
        reset, and ``mat_valid`` is low during the reset.
+
+A period has ended once the core logic has its last set, up to ``X`` after
+that set is complete and paired with its word. A reset in that time can lose
+the period's matrix. A DFE reset clears ``bist_done``, ``bist_fail`` and
+``BIST_RESULT``. A core or register reset keeps the result of a finished test.
 
 A request presented in the first cycle after a reset ends is served normally.
 An access to a register whose source domain is in reset completes: a read
@@ -580,8 +594,9 @@ logic answers each command when it has carried it out or refused it, and a
        with ``bist_busy`` and ``bist_done`` low, but the core logic finishes
        its own part, and ``arm`` is refused until it has.
    * - ``core_rst_n``
-     - ``arm`` and ``bist_start`` are refused. A ``clear`` is dropped, because
-       the reset clears the overrun count.
+     - ``arm`` and ``bist_start`` are refused. A ``clear`` still clears the
+       sticky flags. Its overrun part is dropped, because the reset clears the
+       overrun count.
      - The reset disarms the sounder or ends the run. A running test ends
        with ``bist_busy`` and ``bist_done`` low.
    * - ``reg_rst_n``
@@ -623,7 +638,11 @@ memory test is in progress and all matrices are processed, no memory is
 enabled and the partition clocks are stopped. A partition's clock runs while it
 is enabled for the current probe period, while it still processes blocks or
 sweeps sums of an earlier period, during a memory test, and during
-``core_rst_n`` and 16 cycles after it.
+``core_rst_n`` and 16 cycles after it. In a run every partition's clock also
+runs from a few cycles after the trigger to the run's first set, and from the
+last set of each probe period to the first set of the next, so that no set
+waits for a clock to start. A partition outside the mask stops again within
+16 ``core_clk`` cycles after that first set.
 
 Partition interface
 -------------------

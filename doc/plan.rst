@@ -123,6 +123,15 @@ the oldest word it needs is overwritten.
 The tightest case is group 0, with 627 cycles to spare. The testbench must
 assert that no pass reads a chip-buffer word after it has been overwritten.
 
+The schedule counts ``core_clk`` cycles, while the sets arrive on ``dfe_clk``,
+one every 32 cycles. With ``core_clk`` at ``r`` times ``dfe_clk``, the set
+that overwrites group 0's oldest word arrives 125 x 32 = 4,000 ``dfe_clk``
+cycles, or 4,000 ``r`` ``core_clk`` cycles, after the passes start. Group 0
+finishes in time when 8,528 <= 4,000 ``r``, that is for ``r`` of at least
+2.13, and the block then also ends before the next one (8,528 <= 4,096
+``r``). During a run ``core_clk`` must therefore be at least 2.2 times
+``dfe_clk``, 3% above that bound. The rated clocks give 2.29.
+
 Word widths
 -----------
 
