@@ -70,6 +70,16 @@ foreach edge [list $dfe_edge $reg_edge] {
   set_input_delay {*}$edge -min 0 -add_delay [get_ports scan_en]
 }
 
+# Each register times the enable against its own clock. The same change counted from another test clock is not a
+# crossing, so its setup is not held to the crossings' bounds below.
+foreach launch {core_clk dfe_clk reg_clk} {
+  foreach capture {core_clk dfe_clk reg_clk} {
+    if {$launch ne $capture} {
+      set_false_path -setup -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+    }
+  }
+}
+
 # Resets
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_input_delay {*}$dfe_edge 0 [get_ports dfe_rst_n]
