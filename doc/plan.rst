@@ -549,7 +549,12 @@ top-level clock gate. Its enable is quasi-static and follows the
 specification's power states. It is on while the partition is enabled for the
 current period, while it still processes blocks or sweeps sums of an earlier
 period (``stat_busy``), during a memory test, and during ``core_rst_n`` and for
-16 cycles after it. Gates whose enables change at pass rate sit at the leaves,
+16 cycles after it. In a run every gate is also on from a period's last set
+to the next period's first set, and before the run's first set, because the
+next period's mask is known only with its first set and that set must not
+wait three gated edges while the crossing slots behind it fill. The DFE
+logic's run state reaches the sequencer through a synchronizer for this.
+Gates whose enables change at pass rate sit at the leaves,
 never at the root. The top's tree is balanced against the partitions'
 insertion delay, and flat timing across the hierarchy confirms it.
 
