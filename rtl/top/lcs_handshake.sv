@@ -40,13 +40,11 @@ module lcs_handshake (
   );
 
   // Delay the request one stage beyond the link state, so that the link is
-  // seen down before a request parked by a source reset can look like an event
+  // seen down before a request parked by a source reset can look like an event.
+  // This stage has no reset: it clears from the synchronizer, no earlier than
+  // the edge that drops the destination's up flag.
   always_ff @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
-      request_late <= 1'b0;
-    end else begin
-      request_late <= request_sync;
-    end
+    request_late <= request_sync;
   end
 
   // Acknowledge, parked low on the link alone like the request
@@ -70,11 +68,7 @@ module lcs_handshake (
   // Delay the acknowledge the same way, so that an acknowledge parked by a
   // reset of the far end never looks like the answer to a new request
   always_ff @(posedge src_clk) begin
-    if (!src_rst_n) begin
-      acknowledge_late <= 1'b0;
-    end else begin
-      acknowledge_late <= acknowledge_sync;
-    end
+    acknowledge_late <= acknowledge_sync;
   end
 
   // Send the next toggle only after the far end has answered the last one
