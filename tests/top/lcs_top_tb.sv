@@ -198,6 +198,7 @@ module lcs_top_tb;
   int          last_probe_valid = 1000;
   int          sets_seen [4][64];
   int          start_seen [4][64];
+  logic [11:0] set_tag [MAX_CHIPS];
 
   // Check the probe port against the Gold model
   always @(posedge dfe_clk) begin
@@ -239,6 +240,7 @@ module lcs_top_tb;
       if (beat_position == 0) begin
         if ((run_numbering || (probe_valid && probe_start && run_chips == 0)) && run_sets < run_set_limit) begin
           tag_to_set[rx_tdata[15:4]] <= run_sets;
+          set_tag[run_sets % MAX_CHIPS] <= rx_tdata[15:4];
           run_sets <= run_sets + 1;
         end else begin
           tag_to_set[rx_tdata[15:4]] <= -1;
@@ -532,6 +534,171 @@ module lcs_top_tb;
              header[36:32], header[44:40], header[52:48], header[60:56]);
   endtask
 
+  // Reference matrix of one probe period, from the tags of its sets and the Gold model
+  logic        model_active = 1'b0;
+  longint      model_real [8192];
+  longint      model_imag [8192];
+  logic [4:0]  model_group [4];
+  logic [4:0]  model_exponent;
+  int          model_frame;
+  int          model_misses;
+  int          model_first_miss;
+  logic [63:0] model_miss_data;
+  logic [63:0] model_miss_expected;
+  int          model_matrices = 0;
+
+  function automatic longint larger_magnitude(input longint peak, input longint value);
+    longint magnitude;
+    magnitude = value < 0 ? -value : value;
+    return magnitude > peak ? magnitude : peak;
+  endfunction
+
+  // Keep entry (m, t, l) at 512 m + 32 t + l and walk it in flat loops of 8,192 steps. Verilator unrolls nested
+  // loops of 64 steps or fewer, which multiplies the size of the build.
+  function automatic int entry_of(input int m, input int t, input int l);
+    return (16 * m + t) * 32 + l;
+  endfunction
+
+  task automatic build_model(input int period);
+    int           first;
+    int           join_set [4];
+    int           chip;
+    int           join_period;
+    int           m;
+    int           t;
+    int           l;
+    longint       sample_i [16];
+    longint       sample_q [16];
+    longint       sign_i;
+    longint       sign_q;
+    longint       peak [4];
+    logic [127:0] data;
+    logic [31:0]  iq;
+    logic [3:0]   mask;
+
+    first = period * run_length;
+    mask  = period_mask[period % 64];
+
+    // Find the first set of each group's current membership
+    for (int p = 0; p < 4; p++) begin
+      join_period = period;
+      while (join_period > 0 && period_mask[(join_period - 1) % 64][p]) begin
+        join_period--;
+      end
+      join_set[p] = join_period * run_length;
+    end
+
+    // Sum x * conj(c) over the period's sets
+    for (int entry = 0; entry < 8192; entry++) begin
+      model_real[entry] = 0;
+      model_imag[entry] = 0;
+    end
+    for (int s = first; s < first + run_length; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        data = beat_data(set_tag[s % MAX_CHIPS], b);
+        for (int a = 0; a < 4; a++) begin
+          sample_i[4 * b + a] = longint'($signed(data[32 * a + 4 +: 12]));
+          sample_q[4 * b + a] = longint'($signed(data[32 * a + 20 +: 12]));
+        end
+      end
+      for (int entry = 0; entry < 8192; entry++) begin
+        m    = entry / 512;
+        t    = entry / 32 % 16;
+        l    = entry % 32;
+        chip = s - l - run_delay;
+        if (chip < 0 || !mask[m / 4] || s - l < join_set[m / 4]) begin
+          continue;
+        end
+        iq     = period_iq[chip % run_length];
+        sign_i = iq[2 * t] ? -1 : 1;
+        sign_q = iq[2 * t + 1] ? -1 : 1;
+        model_real[entry] += sign_i * sample_i[m] + sign_q * sample_q[m];
+        model_imag[entry] += sign_i * sample_q[m] - sign_q * sample_i[m];
+      end
+    end
+
+    // Take each group's peak and exponent, and the shared exponent
+    for (int p = 0; p < 4; p++) begin
+      peak[p] = 0;
+    end
+    for (int entry = 0; entry < 8192; entry++) begin
+      peak[entry / 2048] = larger_magnitude(peak[entry / 2048], model_real[entry]);
+      peak[entry / 2048] = larger_magnitude(peak[entry / 2048], model_imag[entry]);
+    end
+    model_exponent = 5'd0;
+    for (int p = 0; p < 4; p++) begin
+      model_group[p] = 5'd0;
+      while (mask[p] && (peak[p] >> (15 + model_group[p])) != 0) begin
+        model_group[p]++;
+      end
+      if (model_group[p] > model_exponent) begin
+        model_exponent = model_group[p];
+      end
+    end
+    model_frame      = period;
+    model_misses     = 0;
+    model_first_miss = -1;
+  endtask
+
+  function automatic logic [15:0] model_round(input longint value);
+    longint half;
+    longint rounded;
+    half    = model_exponent > 0 ? longint'(1) << (model_exponent - 1) : 0;
+    rounded = (value + half) >>> model_exponent;
+    rounded = rounded > 32767 ? 32767 : rounded < -32768 ? -32768 : rounded;
+    return rounded[15:0];
+  endfunction
+
+  function automatic logic [63:0] model_beat(input int index);
+    int p;
+    int address;
+    int m;
+    int l;
+    int q;
+    p       = index / 1024;
+    address = (index / 4) % 256;
+    m       = 4 * p + index % 4;
+    l       = 4 * (7 - address / 32) + address % 4;
+    q       = (address / 4) % 8;
+    if (!period_mask[model_frame % 64][p]) begin
+      return 64'd0;
+    end
+    return {model_round(model_imag[entry_of(m, 2 * q + 1, l)]), model_round(model_real[entry_of(m, 2 * q + 1, l)]),
+            model_round(model_imag[entry_of(m, 2 * q, l)]), model_round(model_real[entry_of(m, 2 * q, l)])};
+  endfunction
+
+  // Compare a header with the reference matrix of its period
+  task automatic check_model_header(input logic [63:0] header);
+    logic [63:0] expected;
+    build_model(int'(header[31:16]));
+    expected = {3'd0, model_group[3], 3'd0, model_group[2], 3'd0, model_group[1], 3'd0, model_group[0],
+                header[31:16], 4'd0, period_mask[model_frame % 64], 3'd0, model_exponent};
+    if (header !== expected) begin
+      fail($sformatf("frame %0d: header %016h, model %016h", model_frame, header, expected));
+    end
+  endtask
+
+  // Compare a data beat with the reference matrix, and report the matrix once at its last beat
+  task automatic check_model_beat(input int index, input logic [63:0] data);
+    logic [63:0] expected;
+    expected = model_beat(index);
+    if (data !== expected) begin
+      if (model_misses == 0) begin
+        model_first_miss    = index;
+        model_miss_data     = data;
+        model_miss_expected = expected;
+      end
+      model_misses++;
+    end
+    if (index == 4095) begin
+      model_matrices++;
+      if (model_misses > 0) begin
+        fail($sformatf("frame %0d: %0d of 4096 data beats differ from the model, first beat %0d %016h, model %016h",
+                       model_frame, model_misses, model_first_miss, model_miss_data, model_miss_expected));
+      end
+    end
+  endtask
+
   task automatic check_beat();
     int p;
     int address;
@@ -557,6 +724,9 @@ module lcs_top_tb;
       if (plan_active) begin
         check_plan(mat_data);
       end
+      if (model_active) begin
+        check_model_header(mat_data);
+      end
       if (header_mask !== period_mask[mat_data[31:16] % 64]) begin
         fail($sformatf("header mask %h for frame %0d", header_mask, mat_data[31:16]));
       end
@@ -581,6 +751,9 @@ module lcs_top_tb;
       end
       if (mat_data !== expected) begin
         fail($sformatf("beat %0d: %016h, expected %016h", beat_index, mat_data, expected));
+      end
+      if (model_active) begin
+        check_model_beat(beat_index, mat_data);
       end
       if (mat_last !== (beat_index == 4095)) begin
         fail($sformatf("mat_last %0d on beat %0d", mat_last, beat_index));
@@ -609,6 +782,12 @@ module lcs_top_tb;
   endtask
 
   task automatic start_run(input int blocks, input int delay, input logic [3:0] mask);
+    prepare_run(blocks, delay, mask);
+    trigger();
+  endtask
+
+  // Configure and arm a run, leaving the trigger to the caller
+  task automatic prepare_run(input int blocks, input int delay, input logic [3:0] mask);
     run_length    = 128 * blocks;
     run_delay     = delay;
     run_chips     = 0;
@@ -616,6 +795,9 @@ module lcs_top_tb;
     run_numbering = 1'b0;
     run_set_limit = 1 << 30;
     block_cycles_max = 0;
+    matrices       = 0;
+    last_frame     = -1;
+    model_matrices = 0;
     for (int n = 0; n < 64; n++) begin
       period_mask[n] = mask;
       for (int p = 0; p < 4; p++) begin
@@ -629,7 +811,6 @@ module lcs_top_tb;
     csr_wr(6'h05, 32'(mask));
     csr_wr(6'h01, 32'h1);
     wait_status(0, 1'b1, 5);
-    trigger();
   endtask
 
   task automatic trigger();
@@ -1173,7 +1354,6 @@ module lcs_top_tb;
     wait_idle_gates("after a core reset");
   endtask
 
-
   initial begin
     for (int i = 0; i < 4096; i++) begin
       tag_to_set[i] = -1;
@@ -1216,3 +1396,4 @@ module lcs_top_tb;
   end
 
 endmodule
+
