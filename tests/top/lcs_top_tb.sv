@@ -232,6 +232,26 @@ module lcs_top_tb;
     end
   end
 
+  // Count dfe_clk edges and keep the chip enable at one phase of the free-running counter
+  int dfe_edge = 0;
+  int chip_edge = -1;
+  int chip_zero_edge = -1;
+
+  always @(posedge dfe_clk) begin
+    if (!dfe_rst_n) begin
+      chip_edge <= -1;
+    end else if (probe_valid) begin
+      if (chip_edge >= 0 && (dfe_edge - chip_edge) % 32 != 0) begin
+        fail($sformatf("chip enable %0d cycles after the one before", dfe_edge - chip_edge));
+      end
+      chip_edge <= dfe_edge;
+      if (probe_start && run_chips == 0) begin
+        chip_zero_edge <= dfe_edge;
+      end
+    end
+    dfe_edge <= dfe_edge + 1;
+  end
+
   // Number accepted sets from the one that meets chip 0
   int beat_position = 0;
 
@@ -1354,6 +1374,83 @@ module lcs_top_tb;
     wait_idle_gates("after a core reset");
   endtask
 
+  // The trigger's phase is counted in dfe_clk cycles from a cycle with probe_valid high in an earlier run, phase 0
+  // being a trigger sampled in such a cycle. The chip counter runs free from the DFE reset on, so the phase holds
+  // between runs.
+  task automatic test_trigger_phase();
+    int delays [2];
+    int latency [32];
+    int taken_edge;
+    int shortest;
+    int longest;
+
+    delays       = '{2, 37};
+    rx_mode      = 0;
+    model_active = 1'b1;
+    watchdog_ps  = 64'd5000000000;
+
+    // Run once to find the chip enable and to leave old words in the delay line
+    start_run(4, 5, 4'hF);
+    stop_in_period(0);
+    wait_matrices(1, 100);
+    if (chip_edge < 0) begin
+      fail("no chip enable seen in the first run");
+    end
+
+    foreach (delays[d]) begin
+      for (int phase = 0; phase < 32; phase++) begin
+        prepare_run(4, delays[d], 4'hF);
+        repeat (100) @(posedge dfe_clk);
+
+        // Raise slot_trigger for the one cycle that the DFE logic samples at this phase
+        while ((dfe_edge + 1 - chip_edge) % 32 != phase) begin
+          @(posedge dfe_clk);
+        end
+        slot_trigger <= 1'b1;
+        taken_edge = dfe_edge + 1;
+        @(posedge dfe_clk);
+        slot_trigger <= 1'b0;
+
+        // Compare the run's matrix with the model
+        stop_in_period(0);
+        wait_matrices(1, 100);
+        check_sets(1, $sformatf("delay %0d, phase %0d", delays[d], phase));
+        if (model_matrices != 1) begin
+          fail($sformatf("delay %0d, phase %0d: %0d matrices compared with the model", delays[d], phase,
+                         model_matrices));
+        end
+        latency[phase] = chip_zero_edge - taken_edge;
+        $display("  delay %0d, phase %2d: chip 0 %2d cycles after the trigger, %0d data beats off the model",
+                 delays[d], phase, latency[phase], model_misses);
+      end
+
+      // Check that chip 0 came with the first chip enable after the trigger, whatever the phase
+      shortest = latency[0];
+      longest  = latency[0];
+      foreach (latency[phase]) begin
+        shortest = latency[phase] < shortest ? latency[phase] : shortest;
+        longest  = latency[phase] > longest ? latency[phase] : longest;
+      end
+      if (shortest < 1 || longest - shortest != 31) begin
+        fail($sformatf("delay %0d: chip 0 came %0d to %0d cycles after the trigger", delays[d], shortest, longest));
+      end
+    end
+    wait_idle_gates("after the trigger phases");
+  endtask
+
+  // Start these tests from initial blocks of their own. Verilator inlines every task that a test calls into the
+  // block that calls it, and a single block for every test takes about three times as long to build.
+  logic test_ready = 1'b0;
+  logic test_over = 1'b0;
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "trigger_phase") begin
+      test_trigger_phase();
+      test_over = 1'b1;
+    end
+  end
+
   initial begin
     for (int i = 0; i < 4096; i++) begin
       tag_to_set[i] = -1;
@@ -1362,22 +1459,24 @@ module lcs_top_tb;
       test_name = "csr";
     end
     reset_all();
+    test_ready = 1'b1;
     case (test_name)
-      "csr":        test_csr();
-      "run":        test_run(5, 0);
-      "delay1":     test_run(1, 30);
-      "delay256":   test_run(256, 10);
-      "catch_up":   test_catch_up();
-      "mask":       test_mask();
-      "overrun":    test_overrun();
-      "tlast":      test_tlast();
-      "fifo":       test_fifo();
-      "bist":       test_bist();
-      "reset_reg":  test_reset_reg();
-      "reset_dfe":  test_reset_dfe();
-      "reset_core": test_reset_core();
-      "fields":     test_fields();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "csr":           test_csr();
+      "run":           test_run(5, 0);
+      "delay1":        test_run(1, 30);
+      "delay256":      test_run(256, 10);
+      "catch_up":      test_catch_up();
+      "mask":          test_mask();
+      "overrun":       test_overrun();
+      "tlast":         test_tlast();
+      "fifo":          test_fifo();
+      "bist":          test_bist();
+      "reset_reg":     test_reset_reg();
+      "reset_dfe":     test_reset_dfe();
+      "reset_core":    test_reset_core();
+      "fields":        test_fields();
+      "trigger_phase": wait (test_over);
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin
       $display("TEST %s PASS", test_name);
@@ -1387,9 +1486,13 @@ module lcs_top_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, which a long test may move on
+  longint watchdog_ps = 2000000000;
+
   initial begin
-    #2000000000;
+    while ($time < watchdog_ps) begin
+      #1000000;
+    end
     $display("watchdog: chips %0d, sets %0d, matrices %0d, beat %0d", run_chips, run_sets, matrices, beat_index);
     $display("TEST %s FAIL (watchdog)", test_name);
     $finish;
