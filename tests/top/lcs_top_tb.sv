@@ -446,6 +446,7 @@ module lcs_top_tb;
   int          rx_stall = 0;
   int          rx_bad_tlast_at = -1;
   int          rx_gap_percent = 0;
+  int          rx_hold_set = 1 << 30;
   logic [11:0] tx_tag = 12'd0;
   int          tx_beat = 0;
   int          tx_sets = 0;
@@ -482,6 +483,8 @@ module lcs_top_tb;
       rx_tvalid <= 1'b1;
     end else if (rx_stall > 0) begin
       rx_stall  <= rx_stall - 1;
+      rx_tvalid <= 1'b0;
+    end else if (beat == 0 && run_sets >= rx_hold_set) begin
       rx_tvalid <= 1'b0;
     end else begin
       rx_tvalid <= rx_mode == 0 || ($urandom_range(99) >= rx_gap_percent);
@@ -1438,6 +1441,95 @@ module lcs_top_tb;
     wait_idle_gates("after the trigger phases");
   endtask
 
+  // Hold the sender until chip first + lead has been sent, then send six sets back to back. Their words exist, so
+  // rx_tready must stay high in every cycle of the burst.
+  task automatic send_burst(input int first, input int lead, input string what);
+    int beats;
+    int cycles;
+    int low;
+    int first_low;
+
+    while (run_chips <= first + lead) begin
+      @(posedge dfe_clk);
+    end
+    if (run_sets != first) begin
+      fail($sformatf("%s: sender not held at set %0d (%0d sets taken)", what, first, run_sets));
+    end
+    rx_hold_set = 1 << 30;
+
+    beats     = 0;
+    cycles    = 0;
+    low       = 0;
+    first_low = -1;
+    while (beats < 24 && cycles < 200) begin
+      @(posedge dfe_clk);
+      if (rx_tvalid) begin
+        if (rx_tready) begin
+          beats++;
+        end else begin
+          first_low = low == 0 ? cycles : first_low;
+          low++;
+        end
+        cycles++;
+      end
+    end
+    if (low > 0 || beats < 24) begin
+      fail($sformatf("%s: rx_tready low in %0d cycles of the burst after chip %0d, first %0d cycles after set %0d began",
+                     what, low, first + lead, first_low, first));
+    end
+    $display("  %s: sets %0d to %0d after chip %0d in %0d cycles, rx_tready low in %0d", what, first, first + 5,
+             first + lead, cycles, low);
+  endtask
+
+  task automatic test_tready_burst();
+    int    leads [4];
+    int    delays [4];
+    int    first;
+    string what;
+
+    leads        = '{5, 6, 7, 5};
+    delays       = '{1, 4, 17, 60};
+    rx_mode      = 0;
+    model_active = 1'b1;
+
+    // Burst at the start of a run from idle, then at the start of period 1 as groups 2 and 3 rejoin
+    for (int i = 0; i < 8; i++) begin
+      first = i < 4 ? 0 : 512;
+      if (i < 4) begin
+        what = $sformatf("run start, delay %0d", delays[i]);
+      end else begin
+        what = $sformatf("groups 2 and 3 rejoin, delay %0d", delays[i % 4]);
+      end
+      wait_idle_gates("before the burst");
+      rx_hold_set = first;
+      prepare_run(4, delays[i % 4], i < 4 ? 4'hF : 4'h3);
+      if (i >= 4) begin
+        for (int n = 1; n < 64; n++) begin
+          period_mask[n] = 4'hF;
+        end
+      end
+      trigger();
+
+      // Enable all four groups from period 1 on
+      if (i >= 4) begin
+        while (run_sets < 256) begin
+          @(posedge dfe_clk);
+        end
+        csr_wr(6'h05, 32'hF);
+      end
+
+      send_burst(first, leads[i % 4], what);
+      stop_in_period(first / 512);
+      wait_matrices(first / 512 + 1, 200);
+      check_sets(first / 512 + 1, what);
+    end
+
+    if (model_matrices != 2) begin
+      fail($sformatf("%0d matrices of the last run compared with the model", model_matrices));
+    end
+    wait_idle_gates("after the bursts");
+  endtask
+
   // Start these tests from initial blocks of their own. Verilator inlines every task that a test calls into the
   // block that calls it, and a single block for every test takes about three times as long to build.
   logic test_ready = 1'b0;
@@ -1447,6 +1539,14 @@ module lcs_top_tb;
     wait (test_ready);
     if (test_name == "trigger_phase") begin
       test_trigger_phase();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "tready_burst") begin
+      test_tready_burst();
       test_over = 1'b1;
     end
   end
@@ -1476,6 +1576,7 @@ module lcs_top_tb;
       "reset_core":    test_reset_core();
       "fields":        test_fields();
       "trigger_phase": wait (test_over);
+      "tready_burst":  wait (test_over);
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin
