@@ -440,6 +440,9 @@ module lcs_top_tb;
     end
   end
 
+  // Count transfers on every crossing
+  bind lcs_handshake lcs_handshake_monitor u_monitor (.*);
+
   // Receive stream driver
 
   int          rx_mode = 0;
@@ -1601,3 +1604,41 @@ module lcs_top_tb;
 
 endmodule
 
+// Transfers of one crossing
+
+module lcs_handshake_monitor (
+  input logic src_clk,
+  input logic src_rst_n,
+  input logic src_link,
+  input logic src_send,
+  input logic dst_clk,
+  input logic dst_link,
+  input logic dst_accept,
+  input logic dst_pending
+);
+
+  int sends = 0;
+  int accepts = 0;
+
+  // Count the sends that toggle the request
+  always @(posedge src_clk) begin
+    if (src_rst_n === 1'b1 && src_link === 1'b1 && src_send === 1'b1) begin
+      sends++;
+    end
+  end
+
+  // Count again from zero once both ends have seen the link down, and take no transfer that was not sent
+  always @(posedge dst_clk) begin
+    if (src_link === 1'b0 && dst_link === 1'b0) begin
+      sends   = 0;
+      accepts = 0;
+    end else if (dst_accept === 1'b1 && dst_pending === 1'b1) begin
+      accepts++;
+      if (accepts > sends) begin
+        lcs_top_tb.fail($sformatf("%m: far end took transfer %0d with %0d sent since the link came up", accepts,
+                                  sends));
+      end
+    end
+  end
+
+endmodule
