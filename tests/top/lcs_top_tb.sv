@@ -443,6 +443,48 @@ module lcs_top_tb;
   // Count transfers on every crossing
   bind lcs_handshake lcs_handshake_monitor u_monitor (.*);
 
+  localparam int CROSSINGS = 9;
+
+  function automatic string crossing_name(input int c);
+    case (c)
+      0:       return "command";
+      1:       return "clear";
+      2:       return "DFE status";
+      3:       return "core status";
+      4:       return "control";
+      5:       return "answer";
+      default: return $sformatf("receive slot %0d", c - 6);
+    endcase
+  endfunction
+
+  function automatic int crossing_sends(input int c);
+    case (c)
+      0:       return dut.u_command_handshake.u_monitor.sends;
+      1:       return dut.u_clear_handshake.u_monitor.sends;
+      2:       return dut.u_dfe_status_handshake.u_monitor.sends;
+      3:       return dut.u_core_status_handshake.u_monitor.sends;
+      4:       return dut.u_control_handshake.u_monitor.sends;
+      5:       return dut.u_answer_handshake.u_monitor.sends;
+      6:       return dut.u_rx_ingest.g_handshake[0].u_handshake.u_monitor.sends;
+      7:       return dut.u_rx_ingest.g_handshake[1].u_handshake.u_monitor.sends;
+      default: return dut.u_rx_ingest.g_handshake[2].u_handshake.u_monitor.sends;
+    endcase
+  endfunction
+
+  function automatic int crossing_accepts(input int c);
+    case (c)
+      0:       return dut.u_command_handshake.u_monitor.accepts;
+      1:       return dut.u_clear_handshake.u_monitor.accepts;
+      2:       return dut.u_dfe_status_handshake.u_monitor.accepts;
+      3:       return dut.u_core_status_handshake.u_monitor.accepts;
+      4:       return dut.u_control_handshake.u_monitor.accepts;
+      5:       return dut.u_answer_handshake.u_monitor.accepts;
+      6:       return dut.u_rx_ingest.g_handshake[0].u_handshake.u_monitor.accepts;
+      7:       return dut.u_rx_ingest.g_handshake[1].u_handshake.u_monitor.accepts;
+      default: return dut.u_rx_ingest.g_handshake[2].u_handshake.u_monitor.accepts;
+    endcase
+  endfunction
+
   // Receive stream driver
 
   int          rx_mode = 0;
@@ -1533,6 +1575,216 @@ module lcs_top_tb;
     wait_idle_gates("after the bursts");
   endtask
 
+  // Wait until the far end has taken every transfer sent on a crossing
+  task automatic wait_crossing(input int c);
+    int cycles;
+    cycles = 0;
+    while (crossing_accepts(c) != crossing_sends(c) && cycles < 1000) begin
+      @(posedge reg_clk);
+      cycles++;
+    end
+    if (crossing_accepts(c) != crossing_sends(c)) begin
+      fail($sformatf("%s crossing: %0d of %0d transfers taken", crossing_name(c), crossing_accepts(c),
+                     crossing_sends(c)));
+    end
+  endtask
+
+  // Require an odd count of transfers on a crossing, so that its request stands high when the reset parks it
+  task automatic need_odd(input int c, input string what);
+    wait_crossing(c);
+    if (crossing_sends(c) % 2 != 1) begin
+      fail($sformatf("%s: %0d transfers on the %s crossing, the case needs an odd count", what, crossing_sends(c),
+                     crossing_name(c)));
+    end
+  endtask
+
+  task automatic show_crossings(input string what);
+    string counts;
+    counts = "";
+    for (int c = 0; c < CROSSINGS; c++) begin
+      counts = {counts, $sformatf(" %s %0d,", crossing_name(c), crossing_sends(c))};
+    end
+    $display("  %s; transfers since the links came up:%s", what, counts.substr(0, counts.len() - 2));
+  endtask
+
+  // Reset one domain with its up flag falling one edge of its clock after the rest of the domain, as reset-net skew
+  // can leave it. The force acts on up rather than on the request flops, so that it models the skew wherever the
+  // crossings park their requests.
+  task automatic skewed_reset(input string domain);
+    case (domain)
+      "DFE": begin
+        @(posedge dfe_clk);
+        if (dut.u_dfe_reset.up !== 1'b1) begin
+          fail("DFE logic not up before its reset");
+        end
+        force dut.u_dfe_reset.up = 1'b1;
+        dfe_rst_n <= 1'b0;
+        @(posedge dfe_clk);
+        if (dut.dfe_rst_n_sync !== 1'b0) begin
+          fail("DFE reset not synchronized low at the first edge");
+        end
+        @(negedge dfe_clk);
+        release dut.u_dfe_reset.up;
+        @(posedge dfe_clk);
+        #1;
+        if (dut.u_dfe_reset.up !== 1'b0) begin
+          fail("DFE up flag did not fall one edge late");
+        end
+        repeat (6) @(posedge dfe_clk);
+        dfe_rst_n <= 1'b1;
+      end
+      "register": begin
+        @(posedge reg_clk);
+        if (dut.u_reg_reset.up !== 1'b1) begin
+          fail("register logic not up before its reset");
+        end
+        force dut.u_reg_reset.up = 1'b1;
+        reg_rst_n <= 1'b0;
+        @(posedge reg_clk);
+        if (dut.reg_rst_n_sync !== 1'b0) begin
+          fail("register reset not synchronized low at the first edge");
+        end
+        @(negedge reg_clk);
+        release dut.u_reg_reset.up;
+        @(posedge reg_clk);
+        #1;
+        if (dut.u_reg_reset.up !== 1'b0) begin
+          fail("register up flag did not fall one edge late");
+        end
+        repeat (6) @(posedge reg_clk);
+        reg_rst_n <= 1'b1;
+      end
+      "core": begin
+        @(posedge core_clk);
+        if (dut.u_core_reset.up !== 1'b1) begin
+          fail("core logic not up before its reset");
+        end
+        force dut.u_core_reset.up = 1'b1;
+        core_rst_n <= 1'b0;
+        @(posedge core_clk);
+        if (dut.core_rst_n_sync !== 1'b0) begin
+          fail("core reset not synchronized low at the first edge");
+        end
+        @(negedge core_clk);
+        release dut.u_core_reset.up;
+        @(posedge core_clk);
+        #1;
+        if (dut.u_core_reset.up !== 1'b0) begin
+          fail("core up flag did not fall one edge late");
+        end
+        repeat (6) @(posedge core_clk);
+        core_rst_n <= 1'b1;
+      end
+      default: fail($sformatf("no domain %s", domain));
+    endcase
+  endtask
+
+  task automatic test_reset_skew();
+    string       domain [4];
+    string       label [4];
+    logic [31:0] frames;
+    logic [31:0] cycles;
+    logic [31:0] rdata;
+
+    domain       = '{"DFE", "DFE", "register", "core"};
+    label        = '{"DFE reset after a run", "DFE reset in period 1", "register reset with the sounder armed",
+                     "core reset after a run"};
+    rx_mode      = 0;
+    model_active = 1'b1;
+
+    // Keep the four cases in one loop body, since Verilator inlines every task call into the test
+    foreach (domain[k]) begin
+      if (k > 0) begin
+        reset_all();
+        csr_first_write = 1'b1;
+      end
+
+      // Count one clear and hold the matrix port before the register reset, so that two overruns are counted
+      if (k == 2) begin
+        csr_wr(6'h01, 32'h8);
+        ready_hold = 1'b1;
+      end
+
+      // Run up to the reset, which comes in period 1 or after the run
+      start_run(4, k == 2 ? 1 : 3, 4'hF);
+      if (k == 1) begin
+        wait_matrices(1, 100);
+        while (run_sets < 512 + 200) begin
+          @(posedge dfe_clk);
+        end
+      end else begin
+        stop_in_period(k == 2 ? 2 : 0);
+        if (k == 2) begin
+          wait_register(6'h06, 32'd2, 100);
+        end else begin
+          wait_matrices(1, 100);
+        end
+        wait_status(2, 1'b0, 20);
+      end
+
+      // Even out the command count with a write of the same DELAY, so that the arm leaves it odd
+      if (k == 2) begin
+        wait_crossing(0);
+        if (crossing_sends(0) % 2 == 1) begin
+          csr_wr(6'h04, 32'd1);
+        end
+        csr_wr(6'h01, 32'h1);
+        wait_status(0, 1'b1, 5);
+        need_odd(1, label[k]);
+      end
+
+      // Require an odd count on control for a DFE reset, command for a register reset and answer for a core reset
+      need_odd(k < 2 ? 4 : k == 2 ? 0 : 5, label[k]);
+      show_crossings(label[k]);
+      csr_rd(6'h07, frames);
+      csr_rd(6'h08, cycles);
+      if (frames == 32'd0 || cycles == 32'd0) begin
+        fail($sformatf("%s: FRAME_COUNT %0d and BLOCK_CYCLES %0d before the reset", label[k], frames, cycles));
+      end
+
+      skewed_reset(domain[k]);
+
+      // Wait for the domain to come up, the run to end and the status to be mirrored again
+      if (k == 2) begin
+        csr_first_write = 1'b1;
+      end else begin
+        wait_status(k == 3 ? 11 : 10, 1'b0, 5);
+      end
+      wait_status(1, 1'b0, 20);
+      repeat (30000) @(posedge core_clk);
+
+      // Check that only the core reset cleared the counts, and that no command or clear ran again
+      csr_expect(6'h02, k == 2 ? 32'h8 : 32'h0, {"STATUS after a skewed ", label[k]});
+      csr_expect(6'h06, k == 2 ? 32'd2 : 32'd0, {"OVERRUN_COUNT after a skewed ", label[k]});
+      csr_expect(6'h07, k == 3 ? 32'd0 : frames, {"FRAME_COUNT after a skewed ", label[k]});
+      csr_rd(6'h08, rdata);
+      if (k == 3 ? rdata != 32'd0 : k == 1 ? rdata < cycles : rdata != cycles) begin
+        fail($sformatf("BLOCK_CYCLES after a skewed %s: %0d, before it %0d", label[k], rdata, cycles));
+      end
+      if (matrices != (k == 2 ? 0 : 1)) begin
+        fail($sformatf("%0d matrices after a skewed %s", matrices, label[k]));
+      end
+
+      // Read the matrix that waited through the register reset
+      if (k == 2) begin
+        ready_hold = 1'b0;
+        wait_matrices(1, 100);
+        repeat (2000) @(posedge reg_clk);
+        csr_expect(6'h02, 32'd0, "STATUS once the matrix is read");
+      end
+    end
+
+    // Run once more after the resets
+    start_run(4, 3, 4'hF);
+    stop_in_period(0);
+    wait_matrices(1, 100);
+    check_sets(1, "run after the skewed resets");
+    if (model_matrices != 1) begin
+      fail("matrix after the skewed resets not compared with the model");
+    end
+  endtask
+
+
   // Start these tests from initial blocks of their own. Verilator inlines every task that a test calls into the
   // block that calls it, and a single block for every test takes about three times as long to build.
   logic test_ready = 1'b0;
@@ -1550,6 +1802,14 @@ module lcs_top_tb;
     wait (test_ready);
     if (test_name == "tready_burst") begin
       test_tready_burst();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_skew") begin
+      test_reset_skew();
       test_over = 1'b1;
     end
   end
@@ -1580,6 +1840,7 @@ module lcs_top_tb;
       "fields":        test_fields();
       "trigger_phase": wait (test_over);
       "tready_burst":  wait (test_over);
+      "reset_skew":    wait (test_over);
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/top_rtl
 mkdir -p "$build"
 
-tests="csr run delay1 delay256 catch_up mask overrun tlast fifo bist reset_reg reset_dfe reset_core fields trigger_phase tready_burst"
+tests="csr run delay1 delay256 catch_up mask overrun tlast fifo bist reset_reg reset_dfe reset_core fields trigger_phase tready_burst reset_skew"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
