@@ -209,7 +209,8 @@ Second review
        set 0 is the first set whose first beat is accepted in or after chip
        0's cycle.
      - tests/model/test_alignment.py (same lag at all 32 trigger phases),
-       ``+test=delay_edges``
+       ``+test=delay_edges``, top unit case ``trigger_phase`` (every
+       matrix at all 32 trigger phases)
    * - S5
      - A memory test started while a matrix waited to be read overwrote the
        matrix macros. A trigger during the test started a run on memories
@@ -230,7 +231,8 @@ Second review
        flag, and the period in progress gives no matrix. The DFE logic then
        takes the reset configuration. Sources hold their requests while the
        far end is in reset, and mirrored status reads zero until refreshed.
-     - ``+test=reset_reg``
+     - ``+test=reset_reg``, top unit case ``reset_skew`` (each domain's up
+       flag falling one edge after the rest of the domain)
 
 Review of the drop shares
 -------------------------
