@@ -61,24 +61,16 @@ dict for {chain edge} $chain_clock {
 }
 
 # Scan enable
-# The enable is left free with the scan ports' budget on each test clock, so that its change is timed at every scan
-# flop and clock gate of both levels.
-set_input_delay {*}$core_edge -max 3000 [get_ports scan_en]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-foreach edge [list $dfe_edge $reg_edge] {
-  set_input_delay {*}$edge -max 3000 -add_delay [get_ports scan_en]
-  set_input_delay {*}$edge -min 0 -add_delay [get_ports scan_en]
-}
-
-# Each register times the enable against its own clock. The same change counted from another test clock is not a
-# crossing, so its setup is not held to the crossings' bounds below.
-foreach launch {core_clk dfe_clk reg_clk} {
-  foreach capture {core_clk dfe_clk reg_clk} {
-    if {$launch ne $capture} {
-      set_false_path -setup -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
-    }
-  }
-}
+# The tester drives the enable and all three clock ports from one 100 MHz clock, and changes the enable within the
+# scan ports' 3.0 ns. A virtual clock stands for the tester's, at the mean arrival of core_clk at its registers, so
+# that every scan flop and clock gate of both levels times the enable against its own clock edge and no launch of it
+# counts as a crossing.
+create_clock -name scan_clk -period 10000
+set_clock_uncertainty -setup 27 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_clock_latency [mean_clock_arrival core_clk] [get_clocks scan_clk]
+set_input_delay -clock scan_clk -max 3000 [get_ports scan_en]
+set_input_delay -clock scan_clk -min 0 [get_ports scan_en]
 
 # Resets
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
