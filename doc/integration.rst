@@ -455,6 +455,12 @@ minimum is 0 ps, so the block itself closes hold at its ports.
      - 3.0 ns
      - 3.0 ns
      - ``shift``
+   * - Scan enable
+     - ``scan_clk``, 100 MHz
+     - north
+     - 3.0 ns
+     -
+     - ``shift``
 
 In release 1.3's recorded sign-off run (f2fe590) the top met every
 budget in ``func`` at the slow, typical and fast corners. The worst input
@@ -463,7 +469,10 @@ setup slack at the slow corner; the worst output path was ``mat_last``, with
 +308.2 ps. The least input hold at the fast corner was +9.4 ps on
 ``csr_wdata[0]``, and the least output hold +38.5 ps on ``mat_data[37]``
 (release 1.2: ``mat_last`` +291.9 ps and ``mat_data[7]`` +39.0 ps). ``scan_en`` is held low in
-``func``. The three resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the
+``func``. In ``shift`` it is timed at every scan flop and clock gate of both
+levels against ``scan_clk``, a virtual clock for the tester's 100 MHz clock
+at the mean arrival of ``core_clk`` at the block's registers, since your
+tester drives the enable and all three clock pins from that one clock. The three resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the
 other two) from the pin to their synchronizers and have no hold check.
 
 The matrix port needs no backpressure inside the block, but a matrix is stored
