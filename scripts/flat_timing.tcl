@@ -170,8 +170,9 @@ figure "parasitics partially annotated" - $partial [expr {$partial == 0 ? "ok" :
 puts "flat: reading constraints/lcs_top.$mode.sdc"
 set clock_tree_built 1
 read_sdc constraints/lcs_top.$mode.sdc
-set_propagated_clock [all_clocks]
-set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+# Judge only clocks that reach registers; a virtual clock, such as the shift mode's tester clock, launches paths only
+set clocks [lsort [lmap clock [all_clocks] { if {[$clock is_virtual]} continue; get_name $clock }]]
+set_propagated_clock [get_clocks $clocks]
 
 # Setup and hold by capturing clock
 # Every path group counts (register, port, asynchronous, gating and bounded crossings), each endpoint once.
