@@ -41,10 +41,14 @@ module lcs_handshake (
 
   // Delay the request one stage beyond the link state, so that the link is
   // seen down before a request parked by a source reset can look like an event.
-  // This stage has no reset: it clears from the synchronizer, no earlier than
-  // the edge that drops the destination's up flag.
+  // This stage clears on the link, not on the reset, so that a reset of the
+  // destination never clears it before the edge that drops the up flag.
   always_ff @(posedge dst_clk) begin
-    request_late <= request_sync;
+    if (!dst_link) begin
+      request_late <= 1'b0;
+    end else begin
+      request_late <= request_sync;
+    end
   end
 
   // Acknowledge, parked low on the link alone like the request
@@ -68,7 +72,11 @@ module lcs_handshake (
   // Delay the acknowledge the same way, so that an acknowledge parked by a
   // reset of the far end never looks like the answer to a new request
   always_ff @(posedge src_clk) begin
-    acknowledge_late <= acknowledge_sync;
+    if (!src_link) begin
+      acknowledge_late <= 1'b0;
+    end else begin
+      acknowledge_late <= acknowledge_sync;
+    end
   end
 
   // Send the next toggle only after the far end has answered the last one
