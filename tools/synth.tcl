@@ -44,6 +44,10 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 set options [list -top $level]
 foreach box $black_boxes { lappend options -blackbox $box }
+# Reset inputs of the top
+# Named, the synchronized resets are taken as synchronous resets everywhere. Found by their use alone, they were taken
+# as data once the handshakes' late stages lost their reset, and 690 register bits lost their clock gates.
+if {$level eq "lcs_top"} { set_reset_inputs {core_rst_n dfe_rst_n reg_rst_n} }
 read_rtl {*}$options {*}$sources
 
 # Registers as written
