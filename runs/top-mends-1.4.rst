@@ -125,3 +125,47 @@ with the same 3.0 ns max and 0 min (4870a42). No launch of the enable is
 then a crossing, and no exception is needed. Sign-off of that build's top
 with the new file passed slack (42 of 42), crossings (20), constrained (19),
 clocks (22), sdc (24) and exceptions (3).
+
+Gating and the record run
+-------------------------
+
+The record run of 4870a42 passed sign-off at both levels but failed make
+check-final at the top: flops behind gates 79.7% (3,894 of 4,885). Removing
+the reset of the handshakes' late stages had made synthesis take the
+synchronized resets as data. The late stages now clear on the link
+(6b35d5a), and synthesis names the top's reset inputs (4e3147a): 831 gates
+for 4,576 bits. make flat-timing also failed there on the virtual clock
+alone (9a2c5e0 mends the script).
+
+The record run of 4e3147a (fresh clone, empty build, 4,907 s, exit 0):
+
+.. code-block:: text
+
+   SIGNOFF PASS lcs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flops behind gates       93.7% (4576 of 4885, at least 92%)                         ok
+   VDD at 1.25 times        1.25 x (0.927 + 0.441) = 1.711% (at most 3%)               ok
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (f2fe590)
+     - Release 1.4 (4e3147a)
+   * - Top setup, hold
+     - +131.1 ps, +9.288 ps
+     - +134.7 ps, +9.1 ps
+   * - Top power at sign-off
+     - 91.74 mW
+     - 91.77 mW
+   * - Top cells, gated flops
+     - 20,563, 93.8%
+     - 20,335, 93.7%
+   * - Flat core_clk hold at FF
+     - +7.8 ps
+     - +9.1 ps
+
+Not run: a ``--release`` run of 4e3147a, the mutant lists of this run were
+not read in full, and the scan enable's own slack is from a probe session on
+the build of 4870a42 (setup +4.01 ns at SS, hold +37.8 ps at FF), not from
+this run.
