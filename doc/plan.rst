@@ -1034,8 +1034,8 @@ off its databases.
   discarded period never raises ``store_start``.
 
 Release 1.2 kept the RTL and test changes as patches, applied to a copy of
-the sources, and the ECO stage (``flow/eco/group_exponents.tcl`` at a8817fc)
-added the change's cells to the routed top:
+the sources, and the ECO stage (``flow/eco/group_exponents.tcl``, kept in
+``eco/group_exponents/`` and run at a8817fc) added the change's cells to the routed top:
 40 scan registers named as synthesis of the patched RTL names them, 8 clock
 gates, so that the new registers stay behind gates, and 103 gates, with every
 start cell locked. The registers join the end of scan chain 26 (754 to 794
@@ -1058,8 +1058,9 @@ on sign-off's extraction (finding R7). No function changes beyond release
 
 * **Sources.** Release 1.2's RTL and test patches are applied to ``rtl/``,
   ``tb/``, the model and the unit benches, and the ECO's patches, stage,
-  configuration and targets are retired; ``eco/README.rst`` says how the next
-  ECO is laid out. The locked testbench is release 1.2's. An earlier release
+  configuration and targets leave the build; they stay in
+  ``eco/group_exponents/``, which neither the build nor CI reads, and run at
+  a8817fc. ``eco/README.rst`` says how the next ECO is laid out. The locked testbench is release 1.2's. An earlier release
   is rebuilt from its commit in a clone without the locked limits beside it
   (README, "Releases").
 * **Layout.** Every floorplan, tree, grid and scan rule of release 1.1
