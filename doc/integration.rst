@@ -11,10 +11,13 @@ and the register port, and feed its M7 straps from the bumps. What is seen at
 the ports and in the registers is given in the interface specification, and
 these notes repeat only what you need to bring the block up.
 
-These notes describe release 1.3, a base-layer revision of both levels
-with release 1.2's group exponents in the sources and spare cells in both
-levels for metal-only fixes. Its figures come from the clean ``make signoff
-SIGNOFF_FLAGS=--record`` of commit f2fe590 in a fresh clone, whose whole
+These notes describe release 1.4. It mends three faults of release 1.3's
+top and times ``scan_en`` in the shift mode, with the top laid out again and
+the partition unchanged; release 1.3 was a base-layer revision of both
+levels with release 1.2's group exponents in the sources and spare cells in
+both levels for metal-only fixes. Release 1.4's figures come from the clean
+``make signoff SIGNOFF_FLAGS=--record`` of commit 4e3147a in a fresh clone,
+whose whole
 sign-off runs gave SIGNOFF PASS for ``lcs_part`` and ``lcs_top`` and were
 recorded (``runs/signoff-record.rst``, ``runs/signoff.csv``), and from the
 project's power, scan, memory-test, flat-timing, hold-gap and hand-off checks
@@ -134,7 +137,7 @@ The views were checked as follows.
   the kit's libraries and the copies above. It fails if any driver with a
   load lacks parasitics, and it holds the worst setup and hold slack to
   those of the level's sign-off run within 1 ps. In the clean ``make
-  signoff --record`` of f2fe590 all 12 comparisons of each level read back
+  signoff --record`` of 4e3147a all 12 comparisons of each level read back
   within 0.01 ps of their sign-off runs.
 * The top's sign-off run times the partitions through the partition's GDS,
   LEF and three Liberty views in ``build/lcs_part/``, of which the hand-off
@@ -386,18 +389,19 @@ test but before its answer is back, the command counts as refused, although
 you should therefore judge a command by its refusal flag.
 
 The timing views carry the clock insertion delay of each pin. For
-``core_clk`` the top's recorded sign-off run (f2fe590) gave a clock arrival
-of 449.9 ps at the slow corner (its figure
-``clock_arrival_core_clk_func_SS_ns``) with 19.9 ps of skew, and the
-partition's 217.2 ps with 24.0 ps (release 1.2, 1a5f142: 400.2 ps and 29.4
+``core_clk`` the top's recorded sign-off run (4e3147a) gave a clock arrival
+of 467.8 ps at the slow corner (its figure
+``clock_arrival_core_clk_func_SS_ns``) with 16.7 ps of skew, and the
+partition's 217.2 ps with 24.0 ps (release 1.3, f2fe590: 449.9 ps and 19.9
 ps at the top). Flat timing of the same run puts the top's registers at
-421.8 to 443.0 ps at the slow corner, and the partitions' means 11.5 ps
-before to 3.0 ps after the top's mean of 436.0 ps. At the fast corner the
-partitions' means lie 3.5 to 13.8 ps before the top's, so flat timing,
-which counts port budgets from the mean over both levels, reads the
-``core_clk`` inputs' hold up to about 9 ps tighter than the top's own
-sign-off. The top keeps 10 ps more hold at those inputs for that reason
-(the plan's "Hold repair on sign-off's extraction").
+438.4 to 454.1 ps at the slow corner, and the partitions' means 3.7 to 18.0
+ps before the top's mean of 445.9 ps. At the fast corner the partitions'
+means lie 9.3 to 21.1 ps before the top's, and the mean over both levels
+13.4 ps before it, so flat timing, which counts port budgets from the mean
+over both levels, reads the ``core_clk`` inputs' hold up to about 13 ps
+tighter than the top's own sign-off. The top keeps 10 ps more hold at those
+inputs for that reason (the plan's "Hold repair on sign-off's extraction"),
+and flat hold at the fast corner is +9.1 ps in that run.
 
 Port budgets
 ------------
@@ -462,17 +466,22 @@ minimum is 0 ps, so the block itself closes hold at its ports.
      -
      - ``shift``
 
-In release 1.3's recorded sign-off run (f2fe590) the top met every
+In release 1.4's recorded sign-off run (4e3147a) the top met every
 budget in ``func`` at the slow, typical and fast corners. The worst input
-path was ``mat_ready`` into ``u_matrix_store.mat_valid``, with +131.1 ps of
-setup slack at the slow corner; the worst output path was ``mat_last``, with
-+308.2 ps. The least input hold at the fast corner was +9.4 ps on
-``csr_wdata[0]``, and the least output hold +38.5 ps on ``mat_data[37]``
-(release 1.2: ``mat_last`` +291.9 ps and ``mat_data[7]`` +39.0 ps). ``scan_en`` is held low in
-``func``. In ``shift`` it is timed at every scan flop and clock gate of both
-levels against ``scan_clk``, a virtual clock for the tester's 100 MHz clock
-at the mean arrival of ``core_clk`` at the block's registers, since your
-tester drives the enable and all three clock pins from that one clock. The three resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the
+path was ``mat_ready`` into a clock gate's enable in ``u_matrix_store``,
+with +134.7 ps of setup slack at the slow corner; the worst output path was
+``mat_valid``, with +307.3 ps. The least input hold at the fast corner was
++10.8 ps on ``csr_addr[0]``, and the least output hold +38.1 ps on
+``mat_data[58]`` (release 1.3: ``mat_last`` +308.2 ps and ``mat_data[37]``
++38.5 ps). ``scan_en`` is held low in ``func``. In ``shift`` it is timed
+with the scan ports' 3.0 ns at every scan flop and clock gate of both
+levels, against ``scan_clk`` at the top, a virtual clock for the tester's
+100 MHz clock at the mean arrival of ``core_clk`` at the block's registers,
+since your tester drives the enable and all three clock pins from that one
+clock. In the same run the enable's setup slack was +3.761 ns at the top
+(at ``u_part2/scan_en``) and +5.268 ns in the partition at the slow corner,
+and its hold +38.1 ps and +12.4 ps at the fast corner (the sign-off
+command's timing tables of each level). The three resets are bounded to 888 ps (``core_rst_n``) and 2 ns (the
 other two) from the pin to their synchronizers and have no hold check.
 
 The matrix port needs no backpressure inside the block, but a matrix is stored
@@ -508,8 +517,8 @@ The block has three power states that you choose through the register port.
 The specification limits standard-cell power to 15% of full load in idle and
 60% with half the antennas, with no SRAM enabled in idle and the accumulator
 banks enabled in at most 8% of full-load cycles. The figures below are those
-of release 1.3, generated by ``scripts/power_figures.py`` from the recorded
-runs of f2fe590 (``make power-figures``), and ``make signoff`` generates
+of release 1.4, generated by ``scripts/power_figures.py`` from the recorded
+runs of 4e3147a (``make power-figures``), and ``make signoff`` generates
 them again from its own runs.
 
 .. include:: power_figures.rst
@@ -598,9 +607,8 @@ Scan
 
 The block has 30 mux-D scan chains. Each chain is clocked by one clock only,
 is stitched by location, and never ends on a synchronizer's first stage. The
-partition's lengths below are those that ``make scan-sim`` traced in the
-routed netlists of the recorded layouts. The rebuilt top has its chains
-stitched again.
+lengths and polarities below are those that ``make scan-sim`` traced in the
+routed netlists of the record run of 4e3147a.
 
 .. list-table::
    :header-rows: 1
@@ -614,39 +622,45 @@ stitched again.
    * - 0 to 23
      - Partition ``k/6``, six chains each
      - ``core_clk``
-     - 826, and 822 for 5, 11, 17, 23
-     - not inverting
+     - 829, and 827 for 5, 11, 17, 23
+     - inverting
    * - 24, 25
      - Top
      - ``core_clk``
-     - 754
+     - 774
      - not inverting
    * - 26
      - Top
      - ``core_clk``
-     - 794 (release 1.1: 754)
-     - not inverting
-   * - 27, 28
+     - 773
+     - inverting
+   * - 27
      - Top
      - ``dfe_clk``
-     - 1,125
+     - 1,128
+     - not inverting
+   * - 28
+     - Top
+     - ``dfe_clk``
+     - 1,127
      - inverting
    * - 29
      - Top
      - ``reg_clk``
-     - 240
-     - not inverting
+     - 241
+     - inverting
 
-The partition chains hold 19,808 flops. Release 1.2's 40 new registers end
-chain 26, after ``u_matrix_store.mat_data[59]``, so its last flop is
-``u_seq.group_exponent[0][0]``. An inverting chain delivers the
+These are the lengths and polarities of release 1.4's record run of
+4e3147a; a new layout stitches the chains again, and both may change. The
+partition chains hold 19,888 flops and the top's 4,817, spare flops
+included. An inverting chain delivers the
 complement of the bits shifted in. In the ``shift`` mode ``scan_en`` is high,
 every clock runs at 100 MHz and the resets are released. A chain loads in one
 10 ns cycle per flop, so a chain of the most allowed 2,000 flops loads in
 20 us. Clock gates take ``scan_en`` as their test enable, so every flop
 shifts.
 ``make scan-sim`` shifts a 128-bit pattern through all 30 chains of the routed
-netlists at once, with all three clock pins on one 100 MHz clock, and in the record run of f2fe590 all 30 chains passed, spare flops included, and a cut link in partition chain 2 failed exactly
+netlists at once, with all three clock pins on one 100 MHz clock, and in the record run of 4e3147a all 30 chains passed, spare flops included, and a cut link in partition chain 2 failed exactly
 that chain.
 
 Metal-only fixes

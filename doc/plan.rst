@@ -1231,3 +1231,62 @@ spares (4 x 240 + 288).
 The outlines are release 1.1's: 174.96 x 116.64 um at 56.4% routed, and
 487.08 x 243.54 um with channels of 9.912 um.
 
+
+Release 1.4: three mends of the top and a timed scan enable
+-----------------------------------------------------------
+
+Release 1.4 changes the top's RTL in three places and the shift mode's
+constraints of both levels (runs/top-mends-1.4.rst):
+
+* the delay line's push in the cycle of a run's start acts on the values
+  that the start loads;
+* the DFE logic's run state crosses to the core logic, and the sequencer
+  opens every partition gate while a run is on and no period is open
+  (Power);
+* the handshakes' request, acknowledge and late stages park or clear on the
+  link alone;
+* ``scan_en`` is an input of the shift mode with the scan ports' 3.0 ns
+  budget, against ``core_clk`` in the partition and against a virtual test
+  clock at ``core_clk``'s mean arrival at the top.
+
+The partition's RTL, floorplan and flow inputs did not change, and it was
+rebuilt with the same cells. The top was laid out again with release 1.3's
+floorplan, spare grid, tree, grid and repair steps, including the last hold
+repair on sign-off's extraction with its 10 ps at the ``core_clk`` inputs.
+Flat timing now places the partitions' mean ``core_clk`` arrival 13.4 ps
+before the top's at FF (277.3 against 290.7 ps), and flat hold is +9.1 ps.
+
+Layout results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells of the top by the layout step that added them, on the routed netlist
+of the record run of 4e3147a (``scripts/cell_classes.py``); the partition's
+are release 1.3's above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Top
+   * - Synthesis, some cells resized or merged later
+     - 13,513
+   * - Spare cells
+     - 288
+   * - Clock trees
+     - 875
+   * - Hold repair
+     - 396
+   * - Repair of slew, load and setup
+     - 2,172
+   * - The router's crosstalk repair
+     - 2,789
+   * - Port buffers
+     - 290
+   * - Scan chain ends
+     - 12
+   * - Total
+     - 20,335
+
+The whole design holds 4 x 24,903 + 20,335 = 119,947 cells, 1,248 of them
+spares (4 x 240 + 288, the top's 1.42% of its cells). The outlines are
+release 1.1's.

@@ -429,3 +429,39 @@ group-exponent ECO" and the sections it points to. No new survivor came up,
 and none of the 50 drawn at the top falls in release 1.2's logic, whose
 hand-made mutants are in the table of that section. The survivors' earlier
 reasons were not tried again on the folded sources.
+
+Release 1.4: the top's three mends
+----------------------------------
+
+The mutants check ran inside the record run of 4e3147a (fresh clone, empty
+build, ``make signoff SIGNOFF_FLAGS=--record``, 23 December). Its lists of
+mutants (``mutants.csv`` of each level) were read in full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``lcs_part``
+     - 28 of 30 (one more proved equivalent)
+     - 18 of 20
+     - the same four as in release 1.3
+   * - ``lcs_top``
+     - 27 of 30 (one more proved equivalent, one set aside)
+     - 17 of 20
+     - the same six as in release 1.3
+
+Three of the top's 50 mutants fall in modules that release 1.4 changed, and
+the bench catches all three: in the delay line's new wait count on a start
+with a push (``run_delay - {8'd0, chip_push}``, bit 6 stuck at 0, caught by
+``reset_dfe``), in the control handshake's request register, whose reset
+changed (``~request`` stuck at 1, caught by ``regs_bist``), and in its
+unchanged source-busy term (``!src_link`` inverted, caught by
+``regs_bist``). None falls in the sequencer's gate demand between periods
+or in the synchronizer of the DFE logic's run state. The survivors' earlier
+reasons were not tried again on release 1.4's sources. The mutants check
+runs the twelve testbench runs, not the top unit bench, so the new unit
+cases (``trigger_phase``, ``tready_burst``, ``reset_skew``) play no part in
+these counts.

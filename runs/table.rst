@@ -749,3 +749,57 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - record 22 of 22 items passed; flat hold +7.8 ps, hold gap 0.07 ps
+   * - ``top-mends-1.4``, record run of 48e144c (``scan_en`` free in shift), stopped after the top's sign-off
+     - ``lcs_top``
+     - sign-off, FAIL: slack, crossings, sdc
+     - -4.709 ns in ``shift`` at SS, ``scan_en`` to ``u_part0/scan_en``
+     - -
+     - -
+     - -
+     - -
+     - 5,686 of 17,506 shift endpoints missed; the run's other figures were not kept
+   * - ``top-mends-1.4``, record run of 1e7749c (``scan_en`` against each test clock, other launches cut)
+     - ``lcs_top``
+     - sign-off, FAIL: constrained, exceptions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cut launches read as unbounded crossings; one exception matched no path; the run's other figures were not kept
+   * - ``top-mends-1.4``, record run of 4870a42 (``scan_en`` against the virtual ``scan_clk``)
+     - ``lcs_part``
+     - sign-off, PASS
+     - +42.0 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - drc passed
+     - 24,903 cells; equal to release 1.3's figures in all 19
+   * - ``top-mends-1.4``, the same run
+     - ``lcs_top``
+     - sign-off, PASS; check-final and flat timing FAIL
+     - +138.1 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - drc passed
+     - 3,435 um2, 14,168 cells from synthesis; flops behind gates 79.7%; flat timing failed on the virtual clock
+   * - ``top-mends-1.4``, record run of 4e3147a (release 1.4)
+     - ``lcs_part``
+     - sign-off, PASS
+     - +42.0 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - drc passed
+     - 4,028 um2, 24,903 cells, 240 spares
+   * - ``top-mends-1.4``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +134.7 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - drc passed
+     - 3,414 um2, 20,335 cells, 288 spares, 396 hold buffers; flat hold +9.1 ps, hold gap 0.67 ps

@@ -1,5 +1,5 @@
 Three faults of the top and the untimed scan enable (release 1.4)
-================================================================
+=================================================================
 
 Release 1.3 had three functional faults in the top's RTL and a shift mode
 that held ``scan_en`` constant, so that no mode timed it. All four change the
@@ -165,7 +165,22 @@ The record run of 4e3147a (fresh clone, empty build, 4,907 s, exit 0):
      - +7.8 ps
      - +9.1 ps
 
-Not run: a ``--release`` run of 4e3147a, the mutant lists of this run were
-not read in full, and the scan enable's own slack is from a probe session on
-the build of 4870a42 (setup +4.01 ns at SS, hold +37.8 ps at FF), not from
-this run.
+The scan enable's own slacks in this run, read from the sign-off command's
+timing tables (``timing/shift/CORNER/sta.tsv`` of each level, the endpoints
+whose path starts at ``scan_en``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+   * - ``lcs_top``
+     - +3.761 ns, ``u_part2/scan_en``
+     - +38.1 ps, ``u_matrix_store.word_buffer[253]`` (SE)
+   * - ``lcs_part``
+     - +5.268 ns, a bank clock gate's SE
+     - +12.4 ps, ``spare_19_icg`` (SE)
+
+The mutant lists of this run were read in full (``runs/mutants.rst``,
+"Release 1.4: the top's three mends").
