@@ -722,3 +722,60 @@ log:
 Afterwards ``git status`` showed no file changed: the generated records
 (``runs/signoff.csv``, ``runs/worst-paths.rst``, ``doc/power_figures.rst``)
 came out as committed.
+
+Release 1.4 record run of 4e3147a
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 4e3147a beside
+the locked limits, ``build/`` pointing to an empty folder, on 23 December,
+4,907 s, exit 0, with a CI trial beside it. The runs of 48e144c, 1e7749c and
+4870a42 that came before it are in runs/top-mends-1.4.rst. Excerpt of its
+log:
+
+.. code-block:: text
+
+   SIGNOFF PASS lcs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flops behind gates       93.7% (4576 of 4885, at least 92%)   (lcs_top)
+   equivalence: PASS in 7 s / PASS in 5 s
+   37 passed, 0 failed                     (scan-sim)
+   3 passed, 0 failed                      (xcheck)
+   flat timing: PASS, 40 s                 (core_clk setup +32.5 ps at SS, hold +9.1 ps at FF)
+   ir: PASS, 0 checks failed               (1.711% VDD, 1.351% VSS at 1.25 times)
+   mbist: routed netlists: PASS, 0 checks failed
+   views-check: PASS, 363 s
+   hold_gap: gap 0.67 ps
+
+Figures: partition as in release 1.3 (setup +41.97 ps, hold +7.298 ps,
+21.85 mW, 24,903 cells); top setup +134.7 ps, hold +9.1 ps, 91.77 mW,
+20,335 cells. The run wrote ``runs/signoff.csv``, ``runs/worst-paths.rst``
+and ``doc/power_figures.rst``, committed in e9857ec.
+
+Release run of 2a97a07
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 THREADS=8`` in a
+fresh clone of 2a97a07 beside the locked limits (the record of the run
+above, with release 1.2's ECO files kept in ``eco/group_exponents/``, which
+no build reads), ``build/`` pointing to an empty folder, on 23 December,
+5,616 s, exit 0, with nothing else running on the machine. Excerpt of its
+log:
+
+.. code-block:: text
+
+   SIGNOFF PASS lcs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       21 of 21 items passed   (lcs_part)
+   PASS  record       22 of 22 items passed   (lcs_top)
+   equivalence: PASS in 12 s / PASS in 10 s
+   37 passed, 0 failed                     (scan-sim)
+   3 passed, 0 failed                      (xcheck)
+   flat timing: PASS, 56 s                 (core_clk setup +32.5 ps at SS, hold +9.1 ps at FF)
+   ir: PASS, 0 checks failed               (1.711% VDD, 1.351% VSS at 1.25 times)
+   mbist: routed netlists: PASS, 0 checks failed
+   2 passed, 0 failed                      (header-netlist)
+   views-check: PASS, 476 s
+   hold_gap: gap 0.67 ps
+
+Afterwards ``git status`` showed no file changed: the generated records
+came out as committed, and the figures equal the record run's.

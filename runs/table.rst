@@ -803,3 +803,21 @@ and without fillers, with the utilization of the core.
      - 0
      - drc passed
      - 3,414 um2, 20,335 cells, 288 spares, 396 hold buffers; flat hold +9.1 ps, hold gap 0.67 ps
+   * - ``signoff-record``, release run of 2a97a07 (release 1.4) in a clean checkout, ``--release``
+     - ``lcs_part``
+     - sign-off, PASS
+     - +42.0 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - drc passed
+     - record 21 of 21 items passed
+   * - ``signoff-record``, the same run
+     - ``lcs_top``
+     - sign-off, PASS
+     - +134.7 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - drc passed
+     - record 22 of 22 items passed; flat hold +9.1 ps, hold gap 0.67 ps
